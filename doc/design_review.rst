@@ -1,0 +1,169 @@
+SUMATRA-NLEQ design review
+==========================
+
+The architecture was reviewed before any design work by readers who had only
+the requirements and the architecture description. They worked concrete cases
+through it cycle by cycle, recomputed its budgets, and reported only faults
+that they could show with a failing case (R1 to R13). A second review of the
+same kind found two more cases (S1 and S2). Every fix below is part of the
+specification, and no requirement was eased. The state column says whether
+the test or run that covers a row has passed. Nothing has been run yet, so
+every row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 24 24 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - With the update index taken from the cycle count, one beat in four at
+       3M = 6 reaches only three of the six coefficients. One beat in 2, 3 or
+       6 starves some coefficients the same way.
+     - high
+     - The index k advances modulo 3M on each applied update and is reset
+       to 0.
+     - bench runs test=partial and test=quarter, RTL assertion that every
+       index is written within any 3M applied updates
+     - open
+   * - R2
+     - A history read pointer advanced at the update engine reads entry
+       i-1 or i-2 for beat i at full load, so the gradient uses another
+       beat's regressor.
+     - high
+     - Each beat carries its history write address to the read stage.
+       History 1 is read at that address, or one below it for tap 1.
+     - RTL assertion that a beat's read address is the one its W stage
+       wrote, bench runs test=workload and test=quarter against the model
+     - open
+   * - R3
+     - The kit's 256x64 model ORs each write into the old word and drives
+       unknowns while idle. A set saved over an unwritten word restores as
+       unknown, and a bit once set can never be cleared.
+     - high
+     - Own models of both macros with the LEF pins, a plain overwrite, a
+       registered read and unwritten words unknown.
+     - bench run test=context (A to B to A with two sets saved to one
+       context), on RTL and netlists
+     - open
+   * - R4
+     - The previous-beat register is not reset, and the first beat after
+       reset reads history entry 63. The first tap-1 update writes unknowns,
+       or stale data after a mid-traffic reset.
+     - high
+     - The register is reset to zero, and a previous-beat flag zeroes the
+       gradient's older tap until the first data beat.
+     - four-state reset check, bench run test=reset (two runs with different
+       data before the reset match after it)
+     - open
+   * - R5
+     - A switch after reset to context 200, never saved, restores an
+       unwritten word.
+     - high
+     - One written flag per context, cleared by reset and set by a save. A
+       restore of an unwritten context loads the identity set.
+     - bench run test=context, with the SRAM models starting unknown
+     - open
+   * - R6
+     - Coefficient and configuration registers gated only by their write
+       strobes are never clocked by a reset without a beat, so the identity
+       set and the defaults are never loaded.
+     - high
+     - Each gate's enable is the OR of every writer of its bank, reset
+       included.
+     - four-state reset check on every coefficient and configuration
+       register, bench run test=context
+     - open
+   * - R7
+     - With each stage's reset delayed by its depth, beats in flight run
+       ahead of the reset to the output and update the coefficients after
+       the identity load.
+     - high
+     - The input valid register takes ``rst_n``, and every other reset
+       register takes one registered copy of it, placed per region (see S2
+       for the output).
+     - bench run test=reset (resets of 1 and 20 cycles in mid-traffic)
+     - open
+   * - R8
+     - At SS a stage has about 719 ps of LVT logic, and the basis, gradient
+       and accumulate stages need 780 to 1,030 ps. Closing them with SLVT
+       would take about 38% of cells against the limit of 28%.
+     - high
+     - Each basis product in two stages, C2 and C3 split, the gradient in
+       G1 to G3, and the copies as a stage of their own. The loop is 12 of
+       14 cycles.
+     - flow runs: first synthesis with SLVT excluded (worst path per stage),
+       SLVT share after repair at placement
+     - open
+   * - R9
+     - Multiplier operands forced to zero between beats switch the array
+       twice per beat, which puts quarter-load power at 42 to 48% of full
+       load against 40%.
+     - medium
+     - Operands are held. The W registers hold the basis, and the 12-bit
+       copies load only as a data beat is captured into W.
+     - power script at full and quarter load
+     - open
+   * - R10
+     - The early read of coefficient k misses a load on the edge of that
+       read, and the update writes the old value plus its step.
+     - medium
+     - A load cancels every pending update of its coefficient, so nothing is
+       forwarded into the early read (see S1).
+     - bench run test=config (load-to-update offsets -3 to +3, checked by
+       readback)
+     - open
+   * - R11
+     - An outline sized from the synthesized netlist leaves out the scan
+       swap, taps and repair cells, and the routed design ends near 60%
+       instead of 54%.
+     - medium
+     - The outline is sized from the first placement after the scan swap
+       and repair, with an allowance for the clock tree and hold buffers.
+     - flow runs: utilization after placement and on the routed design
+     - open
+   * - R12
+     - A context SRAM turned by 90 degrees runs its M4 supply stripes
+       parallel to the M5 straps, and its supply pins stay unconnected.
+     - medium
+     - Macros are placed in R0 or MY only, pin side toward a channel.
+     - flow runs: placement run in CI (no unconnected supply), floorplan
+       target check of macro orientation, sign-off grid checks
+     - open
+   * - R13
+     - ``m_axis_tuser`` is gated and not reset, so it is unknown after reset
+       until the first output word.
+     - low
+     - ``m_axis_tvalid`` and ``m_axis_tuser`` are reset.
+     - four-state reset check
+     - open
+   * - S1
+     - A beat due to update coefficient 3 is followed by a freeze and a load
+       of coefficient 3. Its update, with a step from an error made with the
+       old set, still lands on the loaded value, and with adaptation frozen
+       nothing corrects it.
+     - high
+     - A load cancels every pending update of its coefficient from beats
+       ahead of it, the one writing at the load's edge included.
+     - bench run test=config (freeze then load, load and update collisions)
+     - open
+   * - S2
+     - ``rst_n`` is low at one edge in mid-traffic. The registered copy is
+       still high there, so an old beat enters the output register and is
+       seen valid at the next edge, when ``rst_n`` is already high.
+     - high
+     - ``m_axis_tvalid`` and ``m_axis_tuser`` are cleared when ``rst_n`` or
+       its registered copy is low.
+     - bench run test=reset (one-cycle reset in mid-traffic)
+     - open
+
+The review also recomputed and found sound the port budgets (285, 463 and
+418 ps), the input path to the first-stage clock gates with the gates beside
+the pins, the macro area (2,575 um²), the pin counts on each edge, the share of
+gated flops and hold into the SRAMs. It noted that the 64x64 macro's Liberty
+gives about 6 mW with both ports busy, twice the 3 mW taken for the IR check,
+so the grid over those macros is given room.

@@ -1,0 +1,903 @@
+SUMATRA-NLEQ specification
+==========================
+
+SUMATRA-NLEQ is the nonlinear channel equalizer of one demodulator channel of a
+Ka-band gateway modem. It sits after carrier recovery and removes the AM/AM and
+AM/PM distortion of the satellite amplifier from APSK carriers of up to
+2.25 GBaud. It is a decision-directed memory-polynomial equalizer. Each output
+symbol is a weighted sum of three odd orders (``x``, ``x·|x|²`` and ``x·|x|⁴``)
+over a window of M symbols. The sum is sliced to the nearest constellation
+point, and the error adapts the weights by partial-update LMS, one complex
+coefficient per adapting beat.
+
+Two polyphase lanes carry two symbols per clock cycle, so the block takes and
+returns 2.25 Gsymbol/s at 1.125 GHz. It is one flat block in ASAP7 with about
+50,000 placed standard cells and five SRAM macros. There is one clock (``clk``)
+and one synchronous active-low reset (``rst_n``). The clock period is 888 ps,
+the period of 1.125 GHz rounded down to a whole picosecond. The ports, the
+configuration packets and the behaviour seen at the ports are given in the
+interface description.
+
+Units
+-----
+
+The window length M is the top-level parameter ``WINDOW``. It is 2 by default
+and may be set to 1 (see Outline and size). The block has 3M complex
+coefficients. Every unit is a module of its own, and the SRAMs and clock gates
+are placed behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 8 48
+
+   * - Unit
+     - Module
+     - Copies
+     - Content
+   * - Reset
+     - ``nleq_reset``
+     - 1
+     - four registered copies of ``rst_n`` (``rst_q``)
+   * - Input parser
+     - ``nleq_input_parser``
+     - 1
+     - IN and P registers, configuration decoder, lane split, switch spacing
+   * - Configuration pipeline
+     - ``nleq_config_pipe``
+     - 1
+     - carries each configuration word to the stage where it acts
+   * - Basis generator
+     - ``nleq_basis``
+     - 2
+     - stages B1 to B6
+   * - Window
+     - ``nleq_window``
+     - 1
+     - W registers, previous-beat register and flag, history write
+   * - Regressor history
+     - ``nleq_history``
+     - 1
+     - two ``nleq_history_ram`` wrappers, one 64x64 two-port SRAM per lane
+   * - Coefficient copy
+     - ``nleq_coef_copy``
+     - 2
+     - 12-bit copies of the coefficients beside each combiner
+   * - Combiner
+     - ``nleq_combiner``
+     - 2
+     - stages C1 to C3
+   * - Slicer and error
+     - ``nleq_slicer``
+     - 2
+     - stages S1 to S3 and E
+   * - Update engine
+     - ``nleq_update``
+     - 1
+     - index k, history read, stages G1 to G3 and U, coefficient registers
+   * - Context bank
+     - ``nleq_context_bank``
+     - 1
+     - three ``nleq_context_ram`` wrappers (256x64 SRAMs), written flags,
+       switch sequencing
+   * - Output stage
+     - ``nleq_output``
+     - 1
+     - readback pipeline, OUT register
+   * - Clock gate
+     - ``nleq_clock_gate``
+     - per bank
+     - wrapper of the kit's ``ICGx1_ASAP7_75t_L``
+
+Number formats
+--------------
+
+Every value is an integer code, and a code with LSB 2^-f stands for the code
+times 2^-f. Every narrowing rounds half up and then saturates, using these
+operators:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Operator
+     - Definition
+   * - ``rhu(v, n)``
+     - ``floor((v + 2^(n-1)) / 2^n)`` for n ≥ 1, and ``v`` for n = 0
+       (an arithmetic shift right with the half added first)
+   * - ``sat(v, w)``
+     - ``v`` clamped to [-2^(w-1), 2^(w-1) - 1]
+   * - ``usat(v, w)``
+     - ``v`` clamped to [0, 2^w - 1]
+
+The quantities of the datapath are listed below. Complex values have the
+stated width in each of I and Q.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 10 14 36
+
+   * - Quantity
+     - Width
+     - LSB
+     - Range
+     - Formed as
+   * - input symbol ``x``
+     - 10 signed
+     - 2^-9
+     - [-1, 1)
+     - port
+   * - envelope ``e2``
+     - 10 unsigned
+     - 2^-9
+     - [0, 2)
+     - ``usat(rhu(xI² + xQ², 9), 10)``
+   * - envelope ``e4``
+     - 10 unsigned
+     - 2^-9
+     - [0, 2)
+     - ``usat(rhu(e2², 9), 10)``
+   * - basis ``t1``
+     - 10 signed
+     - 2^-9
+     - [-1, 1)
+     - ``x``
+   * - basis ``t3``
+     - 10 signed
+     - 2^-9
+     - [-1, 1)
+     - ``sat(rhu(xI·e2, 9), 10)``, same for Q
+   * - basis ``t5``
+     - 10 signed
+     - 2^-9
+     - [-1, 1)
+     - ``sat(rhu(xI·e4, 9), 10)``, same for Q
+   * - coefficient ``c``
+     - 16 signed
+     - 2^-14
+     - [-2, 2)
+     - ``sat(c + delta, 16)``, load or restore
+   * - coefficient copy ``c12``
+     - 12 signed
+     - 2^-10
+     - [-2, 2)
+     - ``sat(rhu(c, 4), 12)``
+   * - combiner sum ``acc``
+     - full
+     - 2^-19
+     -
+     - sum of products
+   * - output ``y``
+     - 12 signed
+     - 2^-10
+     - [-2, 2)
+     - ``sat(rhu(acc, 9), 12)``
+   * - decision ``d``
+     - 12 signed
+     - 2^-10
+     - [-2, 2)
+     - slicer or pilot point
+   * - error ``e``
+     - 12 signed
+     - 2^-10
+     - [-2, 2)
+     - ``sat(d - y, 12)``
+   * - lane product ``P``
+     - full
+     - 2^-19
+     -
+     - ``e·conj(r)``
+   * - gradient ``g``
+     - 24 signed
+     - 2^-19
+     -
+     - ``P`` of lane 0 plus ``P`` of lane 1
+   * - step ``delta``
+     - 16 signed
+     - 2^-14
+     - [-2, 2)
+     - ``sat(rhu(g, 5 + s), 16)``
+
+Basis generator
+~~~~~~~~~~~~~~~
+
+Each lane has its own basis generator. The basis order index o is 0 for
+``t1``, 1 for ``t3`` and 2 for ``t5``. Each product takes two stages, a
+carry-save stage and an add, round and saturate stage, because a multiply, an
+add and a saturate do not fit one LVT cycle at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Stage
+     - Work
+   * - B1
+     - products ``xI·xI`` and ``xQ·xQ``
+   * - B2
+     - ``e2``
+   * - B3
+     - products ``xI·e2``, ``xQ·e2`` and ``e2·e2``
+   * - B4
+     - ``t3`` and ``e4``
+   * - B5
+     - products ``xI·e4`` and ``xQ·e4``
+   * - B6
+     - ``t5``
+
+``x`` and ``t3`` are delayed alongside. The three terms of a lane form a 60-bit
+history word: ``t1`` I in bits 9:0, ``t1`` Q in 19:10, ``t3`` I in 29:20,
+``t3`` Q in 39:30, ``t5`` I in 49:40 and ``t5`` Q in 59:50. Bits 63:60 are
+written 0.
+
+Combiner and window
+~~~~~~~~~~~~~~~~~~~
+
+Coefficient j = 3m + o weights order o of tap m (m from 0 to M-1). The window
+crosses lanes. For data beat n, with ``x0[n]`` and ``x1[n]`` the symbols of
+lane 0 and lane 1, the taps are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Lane
+     - Tap 0
+     - Tap 1 (M = 2 only)
+   * - 0
+     - ``x0[n]``
+     - ``x1[n-1]``
+   * - 1
+     - ``x1[n]``
+     - ``x0[n]``
+
+``x1[n-1]`` is lane 1 of the previous data beat. Configuration words do not
+count as beats. The previous-beat register that holds it is reset to zero, so
+lane 0 takes a zero older tap for the first data beat after reset.
+
+Each lane sums the products of its 12-bit coefficient copies and the basis
+terms ``b`` of its taps::
+
+   accI = sum over j of (c12I·bI - c12Q·bQ)
+   accQ = sum over j of (c12I·bQ + c12Q·bI)
+   y    = (sat(rhu(accI, 9), 12), sat(rhu(accQ, 9), 12))
+
+The copies are ``c12 = (sat(rhu(cI, 4), 12), sat(rhu(cQ, 4), 12))`` of the
+16-bit coefficients. The identity set has coefficient 0 at (16384, 0), which is
+1.0, and every other coefficient at (0, 0). With the identity set, ``y`` is
+twice ``x`` in codes, which is the same value. Each lane's copies sit beside
+its multipliers and drive them with no register between.
+
+Slicer and error
+~~~~~~~~~~~~~~~~
+
+Each lane slices its own ``y``. The modulation sets the rings in use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Modulation (code)
+     - Ring 0
+     - Ring 1
+     - Ring 2
+   * - QPSK (0)
+     - 4 points
+     -
+     -
+   * - 8PSK (1)
+     - 8 points
+     -
+     -
+   * - 16APSK (2)
+     - 4 points
+     - 12 points
+     -
+   * - 32APSK (3)
+     - 4 points
+     - 12 points
+     - 16 points
+
+Stage S1 forms the squared magnitude and folds the point into the first octant:
+
+* ``p16 = usat(rhu(yI² + yQ², 8), 16)``, LSB 2^-12
+* ``a = |yI|``, ``b = |yQ|`` (12-bit unsigned), ``u = max(a, b)``,
+  ``v = min(a, b)``, ``swap = (b > a)``
+* signs ``sI = (yI < 0)`` and ``sQ = (yQ < 0)``
+
+Stage S2 decides the ring and the folded angle index ``alpha`` in units of
+7.5 degrees. The ring is 0 for QPSK and 8PSK. For 16APSK it is 1 if
+``p16 ≥ T1`` and 0 otherwise. For 32APSK it is 2 if ``p16 ≥ T2``, else 1 if
+``p16 ≥ T1``, else 0. The angle compares ``4096·v`` with a constant times
+``u``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Points on the ring
+     - ``alpha``
+     - Folded angles
+   * - 4
+     - 6
+     - 45°
+   * - 8
+     - 6 if ``4096·v ≥ 1697·u``, else 0
+     - 0°, 45°
+   * - 12
+     - 6 if ``4096·v ≥ 2365·u``, else 2
+     - 15°, 45°
+   * - 16
+     - 6 if ``4096·v ≥ 2737·u``, else 3 if ``4096·v ≥ 815·u``, else 0
+     - 0°, 22.5°, 45°
+
+The first-quadrant index is ``theta = swap ? 12 - alpha : alpha``.
+
+Stage S3 forms the ideal point from the ring radius ``R`` of the chosen ring
+and the table ``COS[i] = round(4096·cos(7.5°·i))``:
+
+====== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+i         0    1    2    3    4    5    6    7    8    9   10   11   12
+COS[i] 4096 4061 3959 3784 3547 3254 2896 2493 2048 1567 1060  534    0
+====== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
+
+::
+
+   mI = min(rhu(R·COS[theta], 12), 2047)
+   mQ = min(rhu(R·COS[12 - theta], 12), 2047)
+   dI = sI ? -mI : mI
+   dQ = sQ ? -mQ : mQ
+
+When the pilot flag of the lane is set, ``d`` is the pilot point (PI, PQ)
+instead. Stage E forms ``e = (sat(dI - yI, 12), sat(dQ - yQ, 12))``.
+
+The ring radii R0 to R2 are 12-bit unsigned with LSB 2^-10. The thresholds are
+16-bit unsigned with LSB 2^-12 in ``|y|²``. T0 is stored and never used. The
+pilot point is 12-bit signed with LSB 2^-10.
+
+Gradient and update
+~~~~~~~~~~~~~~~~~~~
+
+An adapting beat updates one coefficient, k, with the errors of both lanes.
+The regressors ``r0`` (lane 0) and ``r1`` (lane 1) are the order-o basis terms
+of the taps that coefficient k = 3m + o weights:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Tap m
+     - ``r0``
+     - ``r1``
+   * - 0
+     - ``x0[n]``
+     - ``x1[n]``
+   * - 1
+     - ``x1[n-1]`` if the previous-beat flag is set, else 0
+     - ``x0[n]``
+
+::
+
+   G1:  PI = eI·rI + eQ·rQ,  PQ = eQ·rI - eI·rQ         per lane
+   G2:  g = P(lane 0) + P(lane 1)
+   G3:  delta = (sat(rhu(gI, 5 + s), 16), sat(rhu(gQ, 5 + s), 16))
+   U:   c_k = (sat(cI + deltaI, 16), sat(cQ + deltaQ, 16))
+
+The shift by 5 brings the gradient to the coefficient LSB, and s (0 to 15)
+sets the step size 2^-s.
+
+Pipeline
+--------
+
+A word sampled at the port at rising edge e with ``s_axis_tvalid`` high is
+captured into IN at edge e. Every later stage register is captured at a fixed
+edge after it, whatever else is in the pipeline, and a beat can enter every
+cycle. Full-load throughput is therefore 2 symbols per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 60 18
+
+   * - Stage
+     - Edge
+     - Work
+     - Loop cycle
+   * - IN
+     - e
+     - input register
+     -
+   * - P
+     - e+1
+     - parse, configuration decode, SRAM read address of a switch
+     -
+   * - B1 to B6
+     - e+2 to e+7
+     - basis generator
+     -
+   * - W
+     - e+8
+     - window registers, history write, index k, 12-bit copies load
+     - 1 (copy load)
+   * - C1
+     - e+9
+     - complex products of copies and basis in carry-save form
+     - 2
+   * - C2
+     - e+10
+     - carry-save sum of the 3M products of each lane
+     - 3
+   * - C3
+     - e+11
+     - carry-propagate add, round and saturate to ``y``
+     - 4
+   * - OUT
+     - e+12
+     - output register (``m_axis_*``)
+     -
+   * - S1
+     - e+12
+     - squared magnitude, octant fold
+     - 5
+   * - S2
+     - e+13
+     - ring and angle decision
+     - 6
+   * - S3
+     - e+14
+     - ideal point, pilot substitution, history read address
+     - 7
+   * - E
+     - e+15
+     - error, history data registered beside the macros
+     - 8
+   * - G1
+     - e+16
+     - error times conjugate regressor per lane, carry-save form
+     - 9
+   * - G2
+     - e+17
+     - lane sum, carry-propagate add
+     - 10
+   * - G3
+     - e+18
+     - step shift, rounding to 16 bits, early read of ``c_k``
+     - 11
+   * - U
+     - e+19
+     - saturating accumulate, coefficient k written
+     - 12
+
+The adaptation loop runs from a coefficient register through the 12-bit copy,
+the combiner, the slicer, the error and the gradient back to that register. It
+takes 12 cycles, within the bound of 14. An update written at edge e+19 is
+first used by the copy load of a data beat sampled at edge e+12, at edge e+20.
+The copies load at the edge a data beat is captured into W, so the copy stage
+shares its edge with W. The two cycles of reserve may be spent only on a path
+that cannot close otherwise, and this table keeps the final count.
+
+G3 reads ``c_k`` one cycle early (captured at edge e+18). This is safe because
+a coefficient is updated at most once in any 3M consecutive cycles, and every
+hazard on the coefficient registers cancels the update rather than forwarding
+into it (see Configuration in stream order).
+
+Update index and regressors
+---------------------------
+
+An adapting beat is a data beat that is not excluded (``s_axis_tuser[3]`` low)
+and that finds adaptation not frozen when it is captured into W. The update
+index k (3 bits) is reset to 0. Each adapting beat is given the current k as it
+is captured into W, and k then advances modulo 3M. Other beats leave k
+unchanged, and neither a context switch nor a load changes it. At full load
+this updates one coefficient per cycle and revisits each every 3M cycles. An
+index taken from the cycle count would never reach some coefficients at one
+beat in 2, 3, 4 or 6 (the design review, finding R1).
+
+Every data beat writes the 60-bit history word of lane L into history L at the
+write pointer ``wp`` (6 bits, reset to 0, one step per data beat) at the edge it
+is captured into W, and carries that address ``a`` with it. For the gradient,
+history 0 is read at ``a``, and history 1 is read at ``a`` for tap 0 or at
+``a - 1`` modulo 64 for tap 1. A read pointer of its own would be right at one
+load and wrong at another (the design review, finding R2).
+
+The previous-beat flag is cleared by reset and set by the first data beat
+captured into W. It travels with each beat, and when it is clear the gradient
+takes a zero ``r0`` for tap 1 instead of history entry ``a - 1``, which may
+never have been written or may hold data from before the reset (the design
+review, finding R4). The zero must be selected, not multiplied in, so that an
+unknown history word cannot reach a coefficient.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Instance
+     - Macro
+     - Use
+   * - context 0 to 2
+     - ``fakeram_256x64``
+     - one 192-bit context word per dwell context, 64 bits in each macro
+   * - history 0 and 1
+     - ``fakeregfile_64x64``
+     - the history words of the last 64 data beats of lane 0 and lane 1
+
+The kit's simulation models do not match the macros. The 64x64 model has the
+wrong ports, and the 256x64 model ORs each write into the old word and drives
+unknown data while idle, so a saved set could never be cleared (the design
+review, finding R3). The project has its own model of each macro with the
+pins of its LEF view. The 256x64 model writes with a plain overwrite and reads
+with a registered output that holds between reads. The 64x64 model writes the
+bits selected by its mask (the design drives all ones) and reads through a
+registered output that holds while its read enable is low. Both ports are on
+``clk``. In both models an unwritten word reads as unknown. SRAM contents are
+not reset, and no output may depend on a word that has not been written since
+power-up.
+
+Every SRAM output is registered beside its macro in a gated register that
+loads only in the cycle after a read, so it holds between reads. Each wrapper
+ANDs its chip, read and write enables with the inverse of ``scan_en``.
+
+Context bank
+~~~~~~~~~~~~
+
+A context holds the coefficient set only. Coefficient j occupies bits
+``32j+15:32j`` (I) and ``32j+31:32j+16`` (Q) of the 192-bit context word, and
+SRAM i holds bits ``64i+63:64i``. With ``WINDOW`` = 1 the unused bits are
+written 0. The bank keeps one written flag per context, cleared by reset and
+set by a save. A restore of a context whose flag is clear loads the identity
+set (the design review, finding R5).
+
+For a switch to context N sampled at edge e, the three SRAMs read word N at
+edge e+2 with the address from the P register, and the wrappers capture the
+data at edge e+3. At the switch's R-time edge (e+8) the SRAMs write the active
+set to the active context, its written flag is set, and the set is restored
+from the read data, or from the identity set when N was never saved. A switch
+to the active context keeps the set. Every pending update is cancelled at the
+same edge. A switch sampled fewer than 7 cycles after the last accepted switch
+is dropped, so two switches never share the single SRAM port and a read never
+precedes the save it depends on. The interface description gives the outcome
+of each case.
+
+Regressor history
+~~~~~~~~~~~~~~~~~
+
+The history is written at edge e+8 and read with the address sampled at edge
+e+14. The macro registers the data at that edge, the wrapper captures it at
+edge e+15, and G1 uses it at edge e+16. A read and a write never meet on one
+address, because at the read edge the write pointer is at most 6 entries ahead
+of ``a``.
+
+Configuration in stream order
+-----------------------------
+
+Configuration is in-band. Each packet is one word, and it takes the slot of a
+beat, which leaves a bubble in the output stream that only a readback response
+fills. Configuration takes effect in stream order: every data beat after a
+word sees its effect and no beat before it does. To achieve this each word
+travels down a gated configuration pipeline and acts at the edge it is
+captured into the stage that uses it, and each of those stages keeps its own
+copy of what it uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Stage
+     - Edge
+     - Kinds that act there
+   * - W (R time)
+     - e+8
+     - context switch, coefficient load, coefficient and status readback
+       (sampled), adaptation freeze
+   * - S2
+     - e+13
+     - modulation, thresholds ``T_r`` of a ring radii word
+   * - S3
+     - e+14
+     - radii ``R_r`` of a ring radii word, pilot point
+   * - G3
+     - e+18
+     - step size
+
+The edge at which a word is captured into W is its R-time edge. A load or a
+restore writes the 16-bit set there, and the copies take the new set with the
+next data beat. Updates of beats ahead of the word are then still in flight.
+A load cancels every pending update of the loaded coefficient, and a context
+switch cancels every pending update, so a loaded or restored value is never
+changed by an error made with the old coefficients (the design review, case
+S1). Nothing is forwarded into the early read of G3. The outcome of
+each meeting of requests is given in the interface description, section
+Requests that meet.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. The IN valid register takes ``rst_n``
+itself, so a word sampled while ``rst_n`` is low is dropped. Every other reset
+register takes ``rst_q``, a registered copy of ``rst_n``, so the whole pipeline
+is cleared at the edge after ``rst_n`` is sampled low. There are four copies
+of ``rst_q``, one per region of the floorplan, each sampling the port, and the
+flow keeps them apart. A reset delayed by each stage's depth would let beats
+in flight run ahead of it to the output and update the coefficients after the
+identity load (the design review, finding R7).
+
+``m_axis_tvalid`` and ``m_axis_tuser`` are cleared at every edge at which
+``rst_n`` or ``rst_q`` is low. With ``rst_q`` alone, a one-cycle reset would
+let an old beat leave at the edge the receiver first sees ``rst_n`` high (the
+design review, case S2). As a result no word sampled before a reset appears
+on the output after the first reset edge, whatever the length of the reset.
+
+Reset clears every valid bit, the history write pointer, the index k, the
+previous-beat flag and register, the written flags, the active context (to 0)
+and the sticky status bits. It loads the identity set into the coefficient
+registers and the copies, and the defaults below into the configuration
+registers. Other datapath registers are not reset, and the SRAMs keep their
+contents. A word sampled at the first edge with ``rst_n`` high after a reset is
+processed normally, data or configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Register
+     - Default (code)
+     - Value
+   * - modulation
+     - 0
+     - QPSK
+   * - step exponent s
+     - 8
+     - step 2^-8
+   * - adaptation frozen
+     - 0
+     - adapting
+   * - ring radii R0, R1, R2
+     - 256, 512, 768
+     - 0.25, 0.5, 0.75
+   * - thresholds T0, T1, T2
+     - 0, 576, 1600
+     - 0, 0.375², 0.625²
+   * - pilot point (PI, PQ)
+     - (181, 181)
+     - magnitude 0.25 at 45°
+
+A gated register loads only when its gate is open, so each gate's enable
+includes the reset of its bank (the design review, finding R6). The control
+outputs ``m_axis_tvalid`` and ``m_axis_tuser`` are known from the first edge
+at which ``rst_n`` is sampled low, and every reset register from the edge
+after it.
+
+Clocking and clock gating
+-------------------------
+
+``clk`` enters at the centre of the west edge. The clock tree uses M5 and M6
+for its trunk, keeps the skew at the port registers within 30 ps of their mean
+arrival, and hangs the SRAM clock pins on the register tree. There is one
+clock and one active edge.
+
+Every register bank is behind a clock gate (``nleq_clock_gate``, the kit's
+``ICGx1_ASAP7_75t_L`` with ``scan_en`` on its test enable). A gate's enable is
+the OR of everything that writes the bank, its reset included:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Bank
+     - Enable
+   * - pipeline data registers
+     - the stage's valid bit
+   * - 12-bit coefficient copies
+     - a data beat captured into W, or reset
+   * - coefficient registers
+     - update, load, restore or reset
+   * - configuration copies
+     - their word, or reset
+   * - SRAM output registers
+     - the cycle after a read
+
+Only the valid bits, the ``rst_q`` copies, the counters and a few control
+flops (``m_axis_tvalid`` and ``m_axis_tuser`` among them) stay ungated, and at
+least 92% of flops must be behind gates. The first stage's gates take
+``s_axis_tvalid`` straight from the port, so their enable paths start with 65%
+of the cycle gone. Those gates are placed beside the input pins with no buffer
+after the port's own.
+
+Operand isolation and power
+---------------------------
+
+The multiplier operands are held between beats, never forced to zero, because
+a zeroed operand switches twice per beat and doubles the array's power at
+quarter load (the design review, finding R9). The basis operands are held
+by their gated W registers. The coefficients reach each lane's array through
+its 12-bit copies, which load only as a data beat is captured into W, so
+updates and restores between beats do not switch the array. The gradient
+multipliers take the history data from the gated registers beside the macros.
+
+The power script measures standard-cell power at TT on the final netlist with
+extracted parasitics, with activity from three bench runs. It also counts the
+gated flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Target
+     - Limit
+     - Activity
+   * - idle power
+     - at most 15% of full load
+     - bench run test=idle (clock running, no beat)
+   * - quarter-load power
+     - at most 40% of full load
+     - bench run test=quarter (one beat in four)
+   * - full-load power
+     - reference
+     - bench run test=workload (a beat every cycle)
+   * - flops behind clock gates
+     - at least 92%
+     - final netlist
+
+Test
+----
+
+The block has full scan with eight chains on ``scan_in[7:0]`` and
+``scan_out[7:0]``. The flops are swapped for the kit's SDFH scan flops after
+the floorplan, and the chains are stitched by location after the first global
+placement and balanced by length. SDFH has a QN output, so the chains invert.
+In the RTL ``scan_in`` is unused and ``scan_out`` is tied low. Every clock
+gate's test enable is ``scan_en``, and the SRAM wrappers hold the chip enables
+low while ``scan_en`` is high, so the SRAMs are neither read nor written
+during shift. With one
+clock and one edge no lockup latches are needed. ``scan_en`` is set by case
+analysis, 0 in the func mode and 1 in the shift mode (100 MHz, 10 ns), and has
+its own buffer tree. A scan shift simulation through every chain checks the
+stitching.
+
+Timing budgets
+--------------
+
+The block closes setup at SS (0.63 V, 100 °C) and hold at SS and FF. The setup
+uncertainty is 25 ps and the hold uncertainty 8 ps. The derates are 5% early
+and late on cells and nets and 10% on the SRAMs. The SRAMs have a typical
+Liberty view only, so every figure that rests on their timing or power is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Path
+     - Derivation
+     - Budget
+   * - clock period
+     - 1 / 1.125 GHz = 888.9 ps, rounded down
+     - 888 ps
+   * - register to register
+     - 888 - 25 ps, less the 5% derate, SDFH clock to output (about 78 ps)
+       and setup
+     - about 719 ps of LVT logic
+   * - ``s_axis_*`` to register
+     - 888 - 578 - 25 ps
+     - 285 ps for the port buffer, wire and setup
+   * - register to ``m_axis_*``
+     - 888 - 400 - 25 ps
+     - 463 ps from clock to port
+   * - ``rst_n``, ``scan_*``
+     - 888 - 445 - 25 ps
+     - 418 ps
+
+A multiply, an add and a saturate take more than 719 ps, so each basis product
+takes two stages, C2 holds the carry-save tree alone and C3 the add and
+saturate, the gradient takes G1 to G3, and the copies are a stage of their own
+(the design review, finding R8). ``s_axis_*`` goes straight into registers at
+the west edge, and ``m_axis_*`` comes straight from registers at the east
+edge. The SRAM input pins need about 50 ps of hold at FF, so room is left for
+about one hold buffer per pin at each macro's pin edge.
+
+Floorplan
+---------
+
+The outline is a rectangle, 3:2 wide to tall, at 54% utilization, counted as
+standard cells, taps and macros over the core area of the routed design. It is
+sized from the first placement after the scan swap and timing repair, with an
+allowance for the clock tree and hold buffers, because a synthesized netlist
+lacks scan, taps and repair cells and would end near 60% (the design review,
+finding R11).
+
+Data flows west to east. Lane 0 runs in the northern half and lane 1 in the
+southern half, with the coefficient registers and the update engine on the
+horizontal centre line between the two combiners, so that each 16-bit
+coefficient reaches the copies of both lanes over the same short distance.
+
+::
+
+    north  HIST0                      CTX0    CTX1
+    west | IN P | BASIS0 | COMBINER 0 | SLICER 0, ERROR 0 | OUT | east
+    pins |      |        | COEFFICIENTS, UPDATE ENGINE    |     | pins
+         | IN P | BASIS1 | COMBINER 1 | SLICER 1, ERROR 1 | OUT |
+    south  HIST1                      CTX2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Object
+     - Place
+     - Rule
+   * - ``clk``
+     - west, centre
+     - trunk on M5 and M6
+   * - ``s_axis_*``, ``rst_n``, ``scan_en``, ``scan_in``
+     - west edge
+     - first-stage clock gates beside the input pins
+   * - ``m_axis_*``, ``scan_out``
+     - east edge
+     - driven straight from the OUT registers
+   * - history 0 and 1
+     - north and south edges, west
+     - beside the W stage of their lane
+   * - context 0 and 1, context 2
+     - north edge, south edge
+     - beside the coefficient registers
+   * - multiplier arrays
+     - combiners
+     - lower placement density
+
+The macros sit flush with the north and south core edges, because rows
+narrower than 14 um beside a macro get no taps. Their signal pins all lie on
+one side (42 um on the 256x64, 28 um on the 64x64) on M4, with M4 supply
+stripes running across the macro. A macro is never turned by 90 degrees,
+which would run those stripes parallel to the M5 straps and leave them
+unconnected (the design review, finding R12). Each macro is placed in R0 (pins
+facing west) or MY (pins facing east), with its pin side toward a channel to
+the logic it serves and a halo for hold buffers. The floorplan scripts find
+every object by query and derive every coordinate from the outline and the
+macro sizes.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - follow-pin rails of the standard-cell rows
+   * - M4
+     - supply stripes inside the SRAMs
+   * - M5, M6
+     - straps, with M5 straps crossing the SRAMs' M4 supply stripes
+   * - M7
+     - signals, and via stacks from M6 to M8
+   * - M8, M9
+     - power only, supply pins of the block on M9
+
+Signals are routed on M2 to M7. Static IR drop must stay within 2% per rail
+(14 mV of 0.7 V) at TT, taking each 256x64 macro at 4 mW and each 64x64 macro
+at 3 mW. The 64x64 macro's Liberty gives about 6 mW with both ports busy at
+full rate, and only one or two M5 straps cross its 8.36 um width, so the grid
+over it is given room. Both macro figures rest on the typical view, so the IR
+drop figure is an estimate.
+
+Threshold voltages
+------------------
+
+Cells are LVT by default. SLVT is used only where a path cannot close with
+LVT, for at most 28% of cells, to hold the product's leakage budget. The first
+synthesis excludes SLVT to find each stage's worst path, and each unit is then
+given a share of the SLVT budget. The SLVT share is counted after repair at
+placement.
+
+Outline and size
+----------------
+
+The outline, the core size and the cell counts are set from the first
+placement run after the scan swap and timing repair, as described under
+Floorplan, and are entered here from that run. The first synthesis counts the
+cells, and ``WINDOW`` is then set to the value whose count, with the placement
+allowance, comes nearer to 50,000 placed cells. The macros take 2,575 um² (three of 16.72 by 42 um and two of 8.36
+by 28 um).

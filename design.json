@@ -5,6 +5,9 @@
     "rtl/nleq_reset.v",
     "rtl/nleq_input_parser.v",
     "rtl/nleq_config_pipe.v",
+    "rtl/nleq_flag_pipe.v",
+    "rtl/nleq_partial_products.v",
+    "rtl/nleq_carry_save_tree.v",
     "rtl/nleq_basis.v",
     "rtl/nleq_window.v",
     "rtl/nleq_history_ram.v",

@@ -1,0 +1,64 @@
+# Outline
+
+source [file dirname [info script]]/dont_use.tcl
+set block [ord::get_db_block]
+
+# Find the row site
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $::env(PLACE_SITE)]
+  if {$found ne "NULL"} {
+    set site $found
+  }
+}
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+
+# Add up the SRAM macros
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set width [ord::dbu_to_microns [$master getWidth]]
+    set height [ord::dbu_to_microns [$master getHeight]]
+    set macro_area [expr {$macro_area + $width * $height}]
+  }
+}
+
+# Size the core for 54% use at a width of 3:2
+# FLOORPLAN_CELL_AREA is the placed standard-cell and tap area after the scan
+# swap and timing repair. The clock tree and the hold buffers come later, so 3%
+# of it is added for them: about 300 tree buffers, one hold buffer for each SRAM
+# input pin at the fast corner and a few at the input ports. The first estimate,
+# 50,000 cells of 0.12 um2 and the five macros (2,575 um2), gave a core of about
+# 156 by 104 um.
+set allowance 0.03
+set utilization 0.54
+set aspect 1.5
+set cell_area [expr {$::env(FLOORPLAN_CELL_AREA) * (1.0 + $allowance)}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_height [expr {sqrt($core_area / $aspect)}]
+
+# Snap the core to rows and sites, keeping the area
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+
+# Leave a margin for the pins
+# The SRAM pins sit on the M4 tracks (pitch 0.048 um) only where a macro's lower
+# edge lies on a multiple of 0.048 um. The margin of 2.16 um, the least common
+# multiple of the track pitch and the row height, puts the south core edge on
+# that grid. The northern macros drop by less than a track below their edge.
+set margin 2.16
+set core_llx $margin
+set core_lly $margin
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+set die_urx [expr {$core_urx + $margin}]
+set die_ury [expr {$core_ury + $margin}]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_llx $core_lly $core_urx $core_ury]
+set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 $die_urx $die_ury]
+
+# Report the outline
+set use [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Outline: macros %.1f um2, cells %.1f um2 with allowance" $macro_area $cell_area]
+puts [format "Outline: core %.3f x %.3f um, die %.3f x %.3f um, planned use %.1f%%" \
+  $core_width $core_height $die_urx $die_ury $use]

@@ -1,0 +1,58 @@
+# Power grid
+
+# Connect the supply pins
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDDPE$}
+add_global_connection -net VDD -pin_pattern {^VDDCE$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSSE$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid, with the block's supply pins on M9
+# M1 and M2 follow the rows and M5 and M6 keep the platform's straps. M8 and M9
+# carry power alone. M8 runs the same way as M6 at twice its pitch, each strap
+# centred over a pair of M6 straps, so that it reaches the M6 strap of its own
+# net by via stacks through M7, which stays free for signals. pdngen warns
+# (PDN-0178) of the M6 pairs that lie between M8 straps. They reach M8 through
+# the M5 straps and the neighbouring pairs.
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m8_width 1.6
+set m8_pitch [expr {2 * $m6_pitch}]
+set m8_offset [expr {$m6_offset + ($m6_width + $m6_spacing) / 2}]
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 1.08
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Space the cuts of the upper vias
+# The default via arrays of V6 and V7 break the cut spacing, and those of V8 the
+# spacing that the GDS check finds.
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Cross the SRAMs' M4 supply stripes with M5 straps
+# The 64x64 macro draws up to 6 mW with both ports busy and is only 8.4 um wide,
+# so its straps are twice as dense as those over the 256x64 macro. Each grid
+# spans the supply stripes alone, and its offset keeps the outer straps over
+# them.
+define_pdn_grid -name context_ram -voltage_domains CORE -macro -cells fakeram_256x64 \
+  -orient {R0 MY} -grid_over_pg_pins -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid context_ram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 0.3
+add_pdn_connect -grid context_ram -layers {M4 M5}
+add_pdn_connect -grid context_ram -layers {M5 M6}
+
+define_pdn_grid -name history_ram -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -orient {R0 MY} -grid_over_pg_pins -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid history_ram -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.5
+add_pdn_connect -grid history_ram -layers {M4 M5}
+add_pdn_connect -grid history_ram -layers {M5 M6}

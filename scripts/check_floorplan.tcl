@@ -1,0 +1,293 @@
+# Floorplan check of the placed design
+
+set failures 0
+proc check {ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS $text"
+  } else {
+    puts "FAIL $text"
+    incr failures
+  }
+}
+
+# Take the targets
+# Utilization counts standard cells, taps and macros over the core at the routed
+# design. The placed design lacks the clock tree and hold buffers (the
+# floorplan's allowance of 3% of the cell area) and, until the flow swaps the
+# flops, the scan flops' extra area, so both are added before the comparison.
+set target_use 54.0
+set use_band 2.0
+set allowance 0.03
+set target_aspect 1.5
+set aspect_band 0.03
+set top_signal_layer 7
+set supply_layer M9
+set west_ports {s_axis_tvalid s_axis_tdata* s_axis_tuser* rst_n scan_en scan_in*}
+set east_ports {m_axis_tvalid m_axis_tdata* m_axis_tuser* scan_out*}
+
+# Read the layout
+foreach name {DEF CONFIG FLOW_HOME} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL environment variable $name is not set"
+    exit 1
+  }
+}
+foreach file [list $::env(DEF) $::env(CONFIG)] {
+  if {![file readable $file]} {
+    puts "FAIL cannot read $file"
+    exit 1
+  }
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+if {[catch {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/fakeram_256x64.lef
+  read_lef $platform/lef/fakeregfile_64x64.lef
+  read_def $::env(DEF)
+} message]} {
+  puts "FAIL cannot read the layout: $message"
+  exit 1
+}
+puts "Checking $::env(DEF) against the floorplan targets"
+set block [ord::get_db_block]
+proc um {value} {
+  ord::dbu_to_microns $value
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_llx [um [$core xMin]]
+set core_lly [um [$core yMin]]
+set core_urx [um [$core xMax]]
+set core_ury [um [$core yMax]]
+set core_width [expr {$core_urx - $core_llx}]
+set core_height [expr {$core_ury - $core_lly}]
+
+# Sort the instances
+# A flop that still waits for the scan swap is a DFFHQNxN, which becomes SDFHxN.
+proc master_area {master} {
+  expr {[um [$master getWidth]] * [um [$master getHeight]]}
+}
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+set swap_area 0.0
+set unswapped 0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [master_area $master]
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {[regexp {^DFFHQN(x[0-9]+_.*)$} [$master getName] -> size]} {
+    set twin [[ord::get_db] findMaster SDFH$size]
+    if {$twin eq "NULL"} {
+      check 0 "[$master getName] has a scan twin SDFH$size"
+      continue
+    }
+    set swap_area [expr {$swap_area + [master_area $twin] - $area}]
+    incr unswapped
+  }
+}
+check [expr {$unplaced == 0}] "every instance is placed ($unplaced unplaced)"
+check [expr {[llength $macros] == 5}] "five SRAM macros ([llength $macros] found)"
+
+# Check the outline
+set core_area [expr {$core_width * $core_height}]
+set use [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set projected [expr {100.0 * (($cell_area + $swap_area) * (1.0 + $allowance) + $macro_area) / $core_area}]
+puts [format "Placed: cells and taps %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
+  $cell_area $macro_area $core_area $use]
+puts [format "Placed: %d flops to swap for scan (%.0f um2), clock tree and hold allowance %.0f%%" \
+  $unswapped $swap_area [expr {100 * $allowance}]]
+check [expr {abs($projected - $target_use) <= $use_band}] \
+  [format "projected utilization %.1f%% within %.0f +- %.0f%%" $projected $target_use $use_band]
+set aspect [expr {$core_width / $core_height}]
+check [expr {abs($aspect - $target_aspect) <= $aspect_band}] \
+  [format "core %.3f x %.3f um, width to height %.3f within %.2f +- %.2f" \
+    $core_width $core_height $aspect $target_aspect $aspect_band]
+
+# Check the macros
+# Flush means no row fits between the macro and the core edge.
+set row_height 0.27
+set blockages [$block getBlockages]
+foreach inst $macros {
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  check [expr {$orient in {R0 MY}}] "$name orientation $orient is R0 or MY"
+  set box [$inst getBBox]
+  set llx [um [$box xMin]]
+  set lly [um [$box yMin]]
+  set urx [um [$box xMax]]
+  set ury [um [$box yMax]]
+  set north_gap [expr {$core_ury - $ury}]
+  set south_gap [expr {$lly - $core_lly}]
+  check [expr {($north_gap >= 0 && $north_gap < $row_height) || ($south_gap >= 0 && $south_gap < $row_height)}] \
+    [format "%s flush with the north or south core edge (gaps %.3f and %.3f um)" $name $north_gap $south_gap]
+  set halo [$inst getHalo]
+  if {$halo eq "NULL"} {
+    check 0 "$name has a halo"
+    continue
+  }
+  set sides [lmap value [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] { um $value }]
+  check [expr {[tcl::mathfunc::min {*}$sides] > 0}] "$name has a halo on every side ($sides um)"
+
+  # Find the keep-out channel on the pin side
+  set pin_x [expr {$orient eq "MY" ? $urx : $llx}]
+  set found 0
+  foreach blockage $blockages {
+    set area [$blockage getBBox]
+    set near [expr {min(abs([um [$area xMin]] - $pin_x), abs([um [$area xMax]] - $pin_x))}]
+    if {$near <= [lindex $sides 0] + 0.01 && [um [$area yMin]] < $ury && [um [$area yMax]] > $lly} {
+      set found 1
+    }
+  }
+  check $found "$name has a placement keep-out channel on its pin side"
+}
+
+# Check that no standard cell overlaps a macro or its halo
+set overlaps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set halo [$macro getHalo]
+    set mbox [$macro getBBox]
+    set keep_llx [expr {[$mbox xMin] - ($halo eq "NULL" ? 0 : [$halo xMin])}]
+    set keep_lly [expr {[$mbox yMin] - ($halo eq "NULL" ? 0 : [$halo yMin])}]
+    set keep_urx [expr {[$mbox xMax] + ($halo eq "NULL" ? 0 : [$halo xMax])}]
+    set keep_ury [expr {[$mbox yMax] + ($halo eq "NULL" ? 0 : [$halo yMax])}]
+    if {[$box xMin] < $keep_urx && [$box xMax] > $keep_llx && [$box yMin] < $keep_ury && [$box yMax] > $keep_lly} {
+      incr overlaps
+    }
+  }
+}
+check [expr {$overlaps == 0}] "no standard cell inside a macro halo ($overlaps found)"
+
+# Check the pin sides
+proc pin_box {bterm} {
+  set pins [$bterm getBPins]
+  if {![llength $pins]} {
+    return {}
+  }
+  set box [[lindex $pins 0] getBBox]
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] \
+    [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getRoutingLevel]
+}
+set die_urx [um [$die xMax]]
+set die_ury [um [$die yMax]]
+set die_llx [um [$die xMin]]
+set side_faults {}
+set layer_faults {}
+set ports 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr ports
+  set box [pin_box $bterm]
+  if {![llength $box]} {
+    lappend side_faults "$name unplaced"
+    continue
+  }
+  lassign $box llx lly urx ury level
+  if {$level > $top_signal_layer} {
+    lappend layer_faults "$name on level $level"
+  }
+  set west [expr {abs($llx - $die_llx) < 0.001}]
+  set east [expr {abs($urx - $die_urx) < 0.001}]
+  set side ""
+  foreach pattern $west_ports {
+    if {[string match $pattern $name]} {
+      set side west
+    }
+  }
+  foreach pattern $east_ports {
+    if {[string match $pattern $name]} {
+      set side east
+    }
+  }
+  if {$name eq "clk"} {
+    set middle [expr {($lly + $ury) / 2.0}]
+    if {!$west || abs($middle - $die_ury / 2.0) > 2.0} {
+      lappend side_faults [format "clk at %.3f %.3f, not at the middle of the west edge" $llx $middle]
+    }
+  } elseif {$side eq "west" && !$west} {
+    lappend side_faults "$name not on the west edge"
+  } elseif {$side eq "east" && !$east} {
+    lappend side_faults "$name not on the east edge"
+  } elseif {$side eq ""} {
+    lappend side_faults "$name has no side in the plan"
+  }
+}
+check [expr {$ports > 0 && ![llength $side_faults]}] \
+  "all $ports signal pins on their planned edges [lrange $side_faults 0 4]"
+check [expr {![llength $layer_faults]}] "signal pins on M1 to M7 [lrange $layer_faults 0 4]"
+
+# Check the supply pins and straps
+foreach net {VDD VSS} {
+  set bterm [$block findBTerm $net]
+  if {$bterm eq "NULL"} {
+    check 0 "$net has a block pin"
+    continue
+  }
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend layers [[$box getTechLayer] getName]
+    }
+  }
+  set layers [lsort -unique $layers]
+  check [expr {$layers eq $supply_layer}] "$net pins on $supply_layer only (found $layers)"
+}
+set high_signal 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_signal_layer} {
+        incr high_signal
+      }
+    }
+  }
+}
+
+# Scan the routed signal wires of the DEF, which the placed design does not have yet
+set def_text [read [open $::env(DEF)]]
+set start [string first "\nNETS " $def_text]
+set end [string first "\nEND NETS" $def_text]
+if {$start >= 0 && $end > $start} {
+  incr high_signal [regexp -all {(?:ROUTED|NEW) (?:M8|M9|Pad) } [string range $def_text $start $end]]
+}
+check [expr {$high_signal == 0}] "no signal wire above M7 ($high_signal found)"
+
+# Check the flow's routing layers
+set text [read [open $::env(CONFIG)]]
+foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  if {![regexp -line "^export $name\\s*\\??=\\s*M(\\d+)\\s*$" $text -> level]} {
+    check 0 "$name set in $::env(CONFIG)"
+    continue
+  }
+  check [expr {$level >= 1 && $level <= $top_signal_layer}] "$name M$level within M1 to M7"
+}
+
+if {$failures} {
+  puts "Floorplan check: $failures failed"
+  exit 1
+}
+puts "Floorplan check: all passed"

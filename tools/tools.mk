@@ -1,0 +1,13 @@
+# Tools for each step
+
+# Synthesis: the program and the script it runs
+# It is called as: $(SYNTH_EXE) $(SYNTH_TCL) OUT_DIR SDC RTL_FILE...
+SYNTH_EXE ?= gatesyn
+SYNTH_TCL ?= tools/synth.tcl
+
+# Placement and routing, run by the layout flow and the layout scripts
+OPENROAD_EXE ?= $(shell command -v laypnr)
+
+# Simulation and equivalence
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck

@@ -55,8 +55,9 @@ every row is open.
        reset reads history entry 63. The first tap-1 update writes unknowns,
        or stale data after a mid-traffic reset.
      - high
-     - The register is reset to zero, and a previous-beat flag zeroes the
-       gradient's older tap until the first data beat.
+     - The register is reset to zero. The index k is reset to 0 and advances
+       only on adapting beats (R1), so the first adapting beat after reset
+       updates coefficient 0 and never reads the older history entry.
      - four-state reset check, bench run test=reset (two runs with different
        data before the reset match after it)
      - open

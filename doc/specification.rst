@@ -372,7 +372,7 @@ of the taps that coefficient k = 3m + o weights:
      - ``x0[n]``
      - ``x1[n]``
    * - 1
-     - ``x1[n-1]`` if the previous-beat flag is set, else 0
+     - ``x1[n-1]``
      - ``x0[n]``
 
 ::
@@ -498,12 +498,12 @@ history 0 is read at ``a``, and history 1 is read at ``a`` for tap 0 or at
 ``a - 1`` modulo 64 for tap 1. A read pointer of its own would be right at one
 load and wrong at another (the design review, finding R2).
 
-The previous-beat flag is cleared by reset and set by the first data beat
-captured into W. It travels with each beat, and when it is clear the gradient
-takes a zero ``r0`` for tap 1 instead of history entry ``a - 1``, which may
-never have been written or may hold data from before the reset (the design
-review, finding R4). The zero must be selected, not multiplied in, so that an
-unknown history word cannot reach a coefficient.
+The first adapting beat after a reset always updates coefficient 0, because k
+is reset to 0 and advances only on adapting beats. That beat therefore never
+takes the tap-1 regressor, and no gradient reads history entry ``a - 1`` before
+a data beat has written it since the reset (the design review, finding R4). The
+combiner's older tap of lane 0 comes from the previous-beat register, which is
+reset to zero.
 
 Memories
 --------

@@ -1,0 +1,41 @@
+include = "signoff/nleq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/1_synth.v"
+def = "build/flow/results/6_final.def"
+gds = "build/flow/results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/nleq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nleq_shift.sdc"]
+
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# SRAM macros with the project's own models
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after the first global placement, and scan_out is tied low until then"
+
+[power]
+workload = "test=workload"

@@ -34,6 +34,23 @@ CONSTELLATIONS = {
 
 IDENTITY_VALUE = (16384, 0)
 
+# samples at the ends of the 10-bit range and mixed, for the saturating stages
+EXTREME_SAMPLES = ((-512, -512), (511, 511), (-512, 511), (511, -512), (-512, 0), (0, 511), (511, 0),
+                   (0, -512), (-511, -512), (480, -450), (-300, 470), (362, 362))
+
+# a set that weights every basis term, and one with coefficients at and near +2 and -2
+WEIGHTED_SET = ((9000, -2500), (-4000, 3000), (2500, 1800), (-3000, -1200), (1500, -2200), (-1800, 900))
+NEAR_LIMIT_SET = ((32767, -32768), (-32768, 32760), (32760, 1000), (-500, 32759), (-32761, -32767), (0, 32767))
+
+# sector boundaries as (modulation, 4096*tan of the boundary, smallest and largest |x| of its ring),
+# for the default radii and thresholds
+SECTOR_BOUNDARIES = ((1, 1697, 150, 500), (2, 2365, 200, 500), (3, 2365, 200, 310), (3, 2737, 330, 500),
+                     (3, 815, 330, 500))
+BOUNDARY_GROUP = 12
+
+# pilot points at the corners of the 12-bit range
+CORNER_PILOTS = ((2047, 2047), (-2048, -2048), (2047, -2048), (-2048, 2047))
+
 
 def quantise(value):
     return max(-512, min(511, int(math.floor(value * 512 + 0.5))))
@@ -243,6 +260,11 @@ class Case:
                 raise AssertionError("%s: beat %d has k %s, predicted %s"
                                      % (self.name, edge, event["k"], self.predicted.get(edge)))
 
+    def beat_samples(self, edge):
+        data = self.cycles[edge][3]
+        return [(model.signed_field(data, 20 * lane, 10), model.signed_field(data, 20 * lane + 10, 10))
+                for lane in range(2)]
+
     def readback_set(self, edges):
         return [self.readbacks[edge] for edge in edges]
 
@@ -370,14 +392,70 @@ def build_modulation(window):
         case.traffic(channel, 600, pilot_every=40, exclude_every=53, exclude_first=8)
         case.notes[name] = case.readback_all()
         case.config(status_packet())
+
+    # samples on both sides of every sector boundary, each group of beats starting from the identity set
+    case.config(step_packet(5))
+    case.config(ring_packet(0, 256, 0))
+    case.config(ring_packet(1, 512, 576))
+    case.config(ring_packet(2, 768, 1600))
+    case.notes["boundary_beats"] = []
+    for modulation, tangent, low, high in SECTOR_BOUNDARIES:
+        case.config(modulation_packet(modulation))
+        samples = boundary_samples(tangent, low, high)
+        beats = [samples[index:index + 2] for index in range(0, len(samples), 2)]
+        for first in range(0, len(beats), BOUNDARY_GROUP):
+            case.load_set(identity(case.count))
+            for samples in beats[first:first + BOUNDARY_GROUP]:
+                case.notes["boundary_beats"].append((modulation, case.beat(samples)))
+            case.idle(model.STAGE_U - model.STAGE_W)
+            case.readback_all()
     case.idle(FLUSH_CYCLES)
     return case
 
 
+def boundary_samples(tangent, low, high, count=8):
+    """Samples on and either side of the boundary 4096*v = tangent*u, in every quadrant and both octants."""
+    angle = math.atan2(tangent, 4096)
+    samples = []
+    for number in range(count):
+        radius = low + (high - low) * number / (count - 1)
+        major = int(round(radius * math.cos(angle)))
+        for offset in (-1, 0, 1):
+            minor = tangent * major // 4096 + offset
+            for swap in (False, True):
+                quadrant = len(samples) % 4
+                i, q = (minor, major) if swap else (major, minor)
+                samples.append((-i if quadrant in (1, 2) else i, -q if quadrant >= 2 else q))
+    return samples
+
+
+def near_boundary(y, modulation, reach=4):
+    """Whether moving y by up to reach codes in either part changes its decision."""
+    decision = model.decide(y, modulation, model.DEFAULT_THRESHOLDS)
+    for di in range(-reach, reach + 1):
+        for dq in range(-reach, reach + 1):
+            if model.decide((y[0] + di, y[1] + dq), modulation, model.DEFAULT_THRESHOLDS) != decision:
+                return True
+    return False
+
+
 def check_modulation(case):
-    for name, edges in case.notes.items():
+    for name in ("QPSK", "8PSK", "16APSK", "32APSK"):
+        edges = case.notes[name]
         values = case.readback_set(edges)
         check(values != identity(case.count), "%s adapts away from the identity set" % name)
+
+    # sector boundaries
+    doubled = 0
+    near = 0
+    lanes = 0
+    for modulation, edge in case.notes["boundary_beats"]:
+        for sample, y in zip(case.beat_samples(edge), case.beats[edge]["y"]):
+            lanes += 1
+            doubled += y == (2 * sample[0], 2 * sample[1])
+            near += near_boundary(y, modulation)
+    check(doubled == lanes, "every boundary sample meets the identity set (y = 2x)")
+    check(near == lanes, "all %d boundary samples lie within 4 codes of a sector boundary" % lanes)
 
 
 def build_config(window):
@@ -477,8 +555,92 @@ def build_config(window):
     notes["reset_status"] = case.config(status_packet())
     case.traffic(channel, 60)
     case.readback_all()
+
+    # extreme inputs saturate the basis terms, seen through a set that weights every term
+    case.config(freeze_packet(1))
+    case.load_set(WEIGHTED_SET[:count])
+    notes["extreme_beats"] = []
+    for first in EXTREME_SAMPLES:
+        for second in EXTREME_SAMPLES:
+            notes["extreme_beats"].append(case.beat([first, second]))
+    case.readback_all()
+
+    # coefficients at and near +2 and -2, read back, then used by beats
+    case.load_set(NEAR_LIMIT_SET[:count])
+    notes["near_limit_first"] = case.readback_all()
+    case.traffic(channel, 40, pilot_every=7)
+    notes["near_limit_second"] = case.readback_all()
+
+    # a ring radius above 2.0 limits the ideal point
+    case.config(freeze_packet(0))
+    case.config(step_packet(9))
+    case.config(ring_packet(0, 4095, 0))
+    case.load_set(identity(count))
+    notes["wide_radius"] = [(0, 4095, case.traffic(channel, 60))]
+    case.config(modulation_packet(1))
+    case.config(ring_packet(0, 2600, 0))
+    notes["wide_radius"].append((1, 2600, case.traffic(channel, 60)))
+    notes["wide_radius_set"] = case.readback_all()
+
+    # large errors at step 0 saturate the error, the step and the accumulate
+    case.config(modulation_packet(0))
+    case.config(ring_packet(0, 724, 0))
+    case.config(step_packet(0))
+    case.load_set(identity(count))
+    notes["large_errors"] = []
+    for number, pilot_point in enumerate(CORNER_PILOTS):
+        case.config(pilot_packet(pilot_point))
+        for index, first in enumerate(EXTREME_SAMPLES):
+            second = EXTREME_SAMPLES[(index + 3 * number + 1) % len(EXTREME_SAMPLES)]
+            pilot1 = index % 4 != 3
+            notes["large_errors"].append((case.beat([first, second], True, pilot1), pilot_point, (True, pilot1)))
+        case.readback_all()
+    case.config(status_packet())
+    case.idle(FLUSH_CYCLES)
+
+    # each kind of bad packet alone after a reset
+    notes["lone_bad"] = []
+    lone_bad = [(kind, 0) for kind in [0] + list(range(10, 16))]
+    lone_bad += [load_packet(j, (100, 100)) for j in range(count, 8)]
+    lone_bad += [readback_packet(j) for j in range(count, 8)]
+    lone_bad.append(ring_packet(3, 1000, 2000))
+    for packet in lone_bad:
+        case.reset(2)
+        case.config(packet)
+        notes["lone_bad"].append((packet, case.config(status_packet())))
+        case.idle(model.STAGE_OUT)
+    case.reset(2)
+    notes["lone_clean"] = case.config(status_packet())
     case.idle(FLUSH_CYCLES)
     return case
+
+
+def basis_overflows(sample):
+    """Names of the basis terms of one sample that the generator must saturate."""
+    xi, xq = sample
+    e2 = model.rhu(xi * xi + xq * xq, 9)
+    names = set()
+    if e2 > 1023:
+        names.add("e2")
+    e2 = min(e2, 1023)
+    e4 = model.rhu(e2 * e2, 9)
+    if e4 > 1023:
+        names.add("e4")
+    e4 = min(e4, 1023)
+    for name, power in (("t3", e2), ("t5", e4)):
+        for part in (xi, xq):
+            if model.sat(model.rhu(part * power, 9), 10) != model.rhu(part * power, 9):
+                names.add(name)
+    return names
+
+
+def limited_parts(raw, width):
+    """Signs ('+' or '-') and parts ('I' or 'Q') of a complex value beyond a signed width."""
+    found = set()
+    for part, value in zip("IQ", raw):
+        if value != model.sat(value, width):
+            found.add(part + ("+" if value > 0 else "-"))
+    return found
 
 
 def output_at(case, edge):
@@ -538,6 +700,56 @@ def check_config(case):
     check(case.readbacks[notes["reset_readback"]] == IDENTITY_VALUE, "readback in the first cycle after reset")
     status = case.statuses[notes["reset_status"]]
     check(status["bad"] == 0 and status["k"] == 0 and status["active"] == 0, "reset clears the status")
+
+    # extreme inputs
+    overflows = set()
+    for edge in notes["extreme_beats"]:
+        for sample in case.beat_samples(edge):
+            overflows |= basis_overflows(sample)
+    check(overflows == {"e2", "e4", "t3", "t5"}, "extreme inputs saturate e2, e4, t3 and t5")
+
+    # coefficients near the limits
+    loaded = list(NEAR_LIMIT_SET[:count])
+    check(case.readback_set(notes["near_limit_first"]) == loaded, "coefficients at and near +2 and -2 read back")
+    check(case.readback_set(notes["near_limit_second"]) == loaded,
+          "frozen coefficients near the limits keep their value")
+    check(any(model.rhu(part, 4) > 2047 for value in loaded for part in value),
+          "a coefficient of 32760 or more saturates its 12-bit copy")
+
+    # ring radius above 2.0
+    limited = set()
+    for modulation, radius, edges in notes["wide_radius"]:
+        for edge in edges:
+            for y in case.beats[edge]["y"]:
+                _, theta, _, _ = model.decide(y, modulation, model.DEFAULT_THRESHOLDS)
+                if model.rhu(radius * model.COS[theta], 12) > 2047:
+                    limited.add("I")
+                if model.rhu(radius * model.COS[12 - theta], 12) > 2047:
+                    limited.add("Q")
+    check(limited == {"I", "Q"}, "a radius above 2.0 limits both parts of the ideal point to 2047")
+    check(case.readback_set(notes["wide_radius_set"]) != identity(count), "the set adapts with the wide radius")
+
+    # large errors at step 0
+    errors = set()
+    for edge, pilot_point, pilots in notes["large_errors"]:
+        for lane, y in enumerate(case.beats[edge]["y"]):
+            if pilots[lane]:
+                errors |= limited_parts((pilot_point[0] - y[0], pilot_point[1] - y[1]), 12)
+    check(errors == {"I+", "I-", "Q+", "Q-"}, "pilot errors saturate in both parts and both directions")
+    deltas = set()
+    sums = set()
+    for edge, _, _ in notes["large_errors"]:
+        update = case.updates[edge]
+        if update["applied"]:
+            deltas |= {part for part, value in zip("IQ", update["delta"]) if abs(value) >= 32767}
+            sums |= limited_parts([b + d for b, d in zip(update["before"], update["delta"])], 16)
+    check(deltas == {"I", "Q"}, "step 0 drives the step to its 16-bit limit in both parts")
+    check(sums == {"I+", "I-", "Q+", "Q-"}, "the accumulate saturates in both parts and both directions")
+
+    # bad packets alone after a reset
+    check(all(case.statuses[edge]["bad"] == 1 for _, edge in notes["lone_bad"]),
+          "each of %d bad packets, alone after a reset, sets the sticky bit" % len(notes["lone_bad"]))
+    check(case.statuses[notes["lone_clean"]]["bad"] == 0, "reset clears the sticky bit")
 
 
 def build_context(window):
@@ -625,8 +837,44 @@ def build_context(window):
     notes["spaced_over_drop"] = case.config(status_packet())
     case.traffic(channel, 40)
     case.readback_all()
+
+    # save a set of its own to every context, so that each SRAM word is stale after the reset
+    case.config(freeze_packet(1))
+    notes["fill"] = []
+    for context in list(range(model.CONTEXT_COUNT)) + [0]:
+        notes["fill"].append(case.config(switch_packet(context)))
+        case.config(load_packet(0, stale_value(context)))
+        case.idle(model.SWITCH_SPACING - 2)
+    case.idle(FLUSH_CYCLES)
+
+    # after a reset, a switch in its first cycle, then every context once, none of them saved since
+    case.reset(3)
+    notes["sweep"] = []
+    for context in range(1, model.CONTEXT_COUNT):
+        switch = case.config(switch_packet(context))
+        readback = case.config(readback_packet(0))
+        status = case.config(status_packet())
+        case.config(load_packet(0, fresh_value(context)))
+        case.idle(model.SWITCH_SPACING - 4)
+        notes["sweep"].append((context, switch, readback, status))
+
+    # every context again, now restoring the set saved after the reset
+    notes["revisit"] = []
+    for context in range(model.CONTEXT_COUNT - 1, 0, -1):
+        case.config(switch_packet(context))
+        notes["revisit"].append((context, case.config(readback_packet(0))))
+        case.idle(model.SWITCH_SPACING - 2)
+    notes["sweep_status"] = case.config(status_packet())
     case.idle(FLUSH_CYCLES)
     return case
+
+
+def stale_value(context):
+    return (20000 - 37 * context, 64 * context - 8192)
+
+
+def fresh_value(context):
+    return (53 * context - 12000, 5000 - 29 * context)
 
 
 def check_context(case):
@@ -660,6 +908,27 @@ def check_context(case):
     check(case.statuses[notes["spaced"]]["active"] == 81, "a switch 7 cycles after another is accepted")
     check(case.statuses[notes["spaced_over_drop"]]["active"] == 84,
           "a switch 7 cycles after the last accepted one is accepted after a drop")
+
+    # stale contents through a reset
+    stale = {}
+    for edge in notes["fill"]:
+        event = case.switches[edge]
+        stale[event["source"]] = event["saved"]
+    check(sorted(stale) == list(range(model.CONTEXT_COUNT))
+          and all(value[0] != IDENTITY_VALUE for value in stale.values()),
+          "every context holds a set other than the identity set before the reset")
+    context, switch, readback, status = notes["sweep"][0]
+    check(case.readbacks[readback] == IDENTITY_VALUE and case.statuses[status]["active"] == context,
+          "a switch in the first cycle after reset is accepted")
+    check(all(case.readbacks[readback] == IDENTITY_VALUE for _, _, readback, _ in notes["sweep"]),
+          "every context restores the identity set after the reset, not its stale SRAM word")
+    check(all(case.statuses[status]["active"] == context and case.statuses[status]["written"] == 0
+              for context, _, _, status in notes["sweep"]),
+          "status right after each switch shows the new context unwritten")
+    check(all(case.readbacks[readback] == fresh_value(context) for context, readback in notes["revisit"]),
+          "every context restores the set saved after the reset")
+    status = case.statuses[notes["sweep_status"]]
+    check(status["dropped"] == 0 and status["written"] == 1, "no switch of the sweeps is dropped")
 
 
 def build_reset(window):
@@ -723,6 +992,21 @@ def build_reset(window):
         case.config(status_packet())
         case.idle(FLUSH_CYCLES)
         notes["repeats"].append((start, case.now, restored))
+
+    # configuration words cut by a one-cycle reset anywhere in the pipeline never act
+    flush = Channel("32APSK", SEED + 7)
+    notes["cut_words"] = []
+    cut_words = ((step_packet(2), 17), (modulation_packet(3), 12), (ring_packet(0, 1500, 0), 13),
+                 (pilot_packet((-700, 900)), 13))
+    for packet, last_distance in cut_words:
+        for distance in range(1, last_distance + 1):
+            last_beat = case.traffic(flush, 10, pilot_every=5)[-1]
+            notes["cut_words"].append(case.config(packet))
+            case.traffic(flush, distance - 1, pilot_every=5)
+            case.reset(1, dropped_data=case.cycles[last_beat][3])
+            case.traffic(flush, 40, pilot_every=5)
+            case.readback_all()
+    case.idle(FLUSH_CYCLES)
     return case
 
 
@@ -747,6 +1031,14 @@ def check_reset(case):
     second = case.expect[second_start:second_end]
     check(len(first) == len(second) and first == second,
           "outputs after reset match for two different histories (%d cycles)" % len(first))
+
+    # words cut by a one-cycle reset
+    cycles = list(case.cycles)
+    for edge in notes["cut_words"]:
+        cycles[edge] = (1, 0, 0, 0)
+    expect, _ = model.simulate(cycles, case.window)
+    check(expect == case.expect, "%d configuration words cut by a one-cycle reset leave the outputs as without them"
+          % len(notes["cut_words"]))
 
 
 CASES = (

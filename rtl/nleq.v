@@ -207,7 +207,6 @@ module nleq #(
   wire [59:0] lane0_w;
   wire [59:0] lane1_w;
   wire [59:0] previous_w;
-  wire        present;
   wire [5:0]  write_pointer;
   wire        history_write;
   wire [59:0] history_write_data0;
@@ -236,7 +235,6 @@ module nleq #(
     .lane0_w(lane0_w),
     .lane1_w(lane1_w),
     .previous_w(previous_w),
-    .present(present),
     .write_pointer(write_pointer),
     .history_write(history_write),
     .history_data0(history_write_data0),
@@ -413,7 +411,6 @@ module nleq #(
     .data_valid_b6(basis0_valid),
     .exclude_b6(exclude_b6),
     .frozen(frozen),
-    .present(present),
     .write_pointer(write_pointer),
     .beats_w_to_s1(beats_w_to_s1),
     .switch_b6(switch_b6),

@@ -101,8 +101,8 @@ module nleq_basis (
     nleq_clock_gate u_gate_b6 (.clk(clk), .enable(b5_valid), .test_enable(scan_en), .gated_clk(b6_clock));
 
     // Add the squares of x in carry-save form (B1)
-    wire [99:0] square_i_rows;
-    wire [99:0] square_q_rows;
+    wire [99:0]  square_i_rows;
+    wire [99:0]  square_q_rows;
     wire         square_i_negative;
     wire         square_q_negative;
     wire [19:0]  envelope_sum;
@@ -154,8 +154,8 @@ module nleq_basis (
     end
 
     // Multiply x by e2 and square e2 in carry-save form (B3)
-    wire [99:0] t3_i_rows;
-    wire [99:0] t3_q_rows;
+    wire [99:0]  t3_i_rows;
+    wire [99:0]  t3_q_rows;
     wire [119:0] e4_rows;
     wire         t3_i_negative;
     wire         t3_q_negative;
@@ -245,8 +245,8 @@ module nleq_basis (
     end
 
     // Multiply x by e4 in carry-save form (B5)
-    wire [99:0] t5_i_rows;
-    wire [99:0] t5_q_rows;
+    wire [99:0]  t5_i_rows;
+    wire [99:0]  t5_q_rows;
     wire         t5_i_negative;
     wire         t5_q_negative;
     wire [19:0]  t5_i_sum;

@@ -15,9 +15,9 @@ module nleq_partial_products #(
     localparam DIGITS = MULTIPLIER_WIDTH / 2;
     localparam ROW_WIDTH = MULTIPLICAND_WIDTH + 1;
 
-    wire [MULTIPLIER_WIDTH:0]  window = {multiplier, 1'b0};
-    wire [ROW_WIDTH-1:0]       single = {multiplicand[MULTIPLICAND_WIDTH-1], multiplicand};
-    wire [ROW_WIDTH-1:0]       double = {multiplicand, 1'b0};
+    wire [MULTIPLIER_WIDTH:0]  multiplier_bits = {multiplier, 1'b0};
+    wire [ROW_WIDTH-1:0]       times_one = {multiplicand[MULTIPLICAND_WIDTH-1], multiplicand};
+    wire [ROW_WIDTH-1:0]       times_two = {multiplicand, 1'b0};
     wire [DIGITS-1:0]          negative;
 
     genvar digit;
@@ -30,10 +30,10 @@ module nleq_partial_products #(
     // 2*digit-2 of the next row, or out on last_negative for the last row.
     generate
         for (digit = 0; digit < DIGITS; digit = digit + 1) begin : digits
-            wire [2:0]           code = window[2*digit +: 3];
-            wire                 select_single = code[1] ^ code[0];
-            wire                 select_double = (code[2] & ~code[1] & ~code[0]) | (~code[2] & code[1] & code[0]);
-            wire [ROW_WIDTH-1:0] magnitude = ({ROW_WIDTH{select_single}} & single) | ({ROW_WIDTH{select_double}} & double);
+            wire [2:0]           code = multiplier_bits[2*digit +: 3];
+            wire                 select_one = code[1] ^ code[0];
+            wire                 select_two = (code[2] & ~code[1] & ~code[0]) | (~code[2] & code[1] & code[0]);
+            wire [ROW_WIDTH-1:0] magnitude = ({ROW_WIDTH{select_one}} & times_one) | ({ROW_WIDTH{select_two}} & times_two);
             wire [ROW_WIDTH-1:0] signed_row = magnitude ^ {ROW_WIDTH{negative[digit]}};
             wire [ROW_WIDTH-1:0] biased_row = {~signed_row[ROW_WIDTH-1], signed_row[ROW_WIDTH-2:0]};
 
@@ -42,7 +42,7 @@ module nleq_partial_products #(
             for (position = 0; position < WIDTH; position = position + 1) begin : bits
                 if (position >= 2 * digit && position < 2 * digit + ROW_WIDTH) begin : row_bit
                     assign rows[digit*WIDTH+position] = biased_row[position-2*digit];
-                end else if (digit > 0 && position == 2 * digit - 2) begin : carry_bit
+                end else if (digit > 0 && position == 2 * digit - 2) begin : negative_bit
                     assign rows[digit*WIDTH+position] = negative[digit-1];
                 end else begin : zero_bit
                     assign rows[digit*WIDTH+position] = 1'b0;

@@ -25,9 +25,10 @@ module nleq_slicer (
     // each) and add 128 to round half up at bit 8
     localparam [23:0] POWER_OFFSET = 24'd128 - 24'd11182080;
 
-    // Remove the Booth row bias of R*COS (8192 times 5461) and add 2048
-    // to round half up at bit 12
-    localparam [25:0] POINT_OFFSET = 26'd2048 - 26'd44736512;
+    // Remove the Booth row bias of R*COS (8192 times 5461, which is
+    // 11182080 modulo 2^24) and add 2048 to round half up at bit 12. The
+    // product is below 2^24, so its tree works modulo 2^24.
+    localparam [23:0] POINT_OFFSET = 24'd2048 - 24'd11182080;
 
     // Sector boundaries as 4096*tan(theta) for 11.25, 22.5, 30 and 33.75 degrees
     localparam [47:0] TANGENTS = {12'd2737, 12'd2365, 12'd1697, 12'd815};
@@ -49,28 +50,21 @@ module nleq_slicer (
     reg  [11:0] s1_major;
     reg  [11:0] s1_minor;
     reg         s1_swap;
-    reg         s1_sign_i;
-    reg         s1_sign_q;
     reg  [11:0] s1_y_i;
     reg  [11:0] s1_y_q;
 
     reg  [2:0]  s2_ring;
-    reg  [12:0] s2_cosine_i;
-    reg  [12:0] s2_cosine_q;
-    reg         s2_sign_i;
-    reg         s2_sign_q;
+    reg  [3:0]  s2_theta;
     reg  [11:0] s2_y_i;
     reg  [11:0] s2_y_q;
 
-    reg  [13:0] s3_point_i_sum;
-    reg  [13:0] s3_point_i_carry;
+    reg  [11:0] s3_point_i_sum;
+    reg  [11:0] s3_point_i_carry;
     reg         s3_point_i_round;
-    reg  [13:0] s3_point_q_sum;
-    reg  [13:0] s3_point_q_carry;
+    reg  [11:0] s3_point_q_sum;
+    reg  [11:0] s3_point_q_carry;
     reg         s3_point_q_round;
     reg         s3_pilot;
-    reg         s3_sign_i;
-    reg         s3_sign_q;
     reg  [11:0] s3_y_i;
     reg  [11:0] s3_y_q;
 
@@ -111,23 +105,19 @@ module nleq_slicer (
         end
     endfunction
 
-    // Look up round(4096*cos(7.5 degrees * index))
+    // Look up round(4096*cos(7.5 degrees * index)). The sectors give only the
+    // indices 0, 2, 3, 6, 9, 10 and 12, so the other entries are left out and
+    // index 12 takes the default.
     function [12:0] cosine;
         input [3:0] index;
         begin
             case (index)
                 4'd0: cosine = 13'd4096;
-                4'd1: cosine = 13'd4061;
                 4'd2: cosine = 13'd3959;
                 4'd3: cosine = 13'd3784;
-                4'd4: cosine = 13'd3547;
-                4'd5: cosine = 13'd3254;
                 4'd6: cosine = 13'd2896;
-                4'd7: cosine = 13'd2493;
-                4'd8: cosine = 13'd2048;
                 4'd9: cosine = 13'd1567;
                 4'd10: cosine = 13'd1060;
-                4'd11: cosine = 13'd534;
                 default: cosine = 13'd0;
             endcase
         end
@@ -195,8 +185,6 @@ module nleq_slicer (
         s1_major <= major;
         s1_minor <= minor;
         s1_swap <= swap;
-        s1_sign_i <= y_i[11];
-        s1_sign_q <= y_q[11];
         s1_y_i <= y_i;
         s1_y_q <= y_q;
     end
@@ -252,74 +240,67 @@ module nleq_slicer (
     wire [3:0] alpha = outer_ring ? alpha_outer : (middle_ring ? alpha_middle : alpha_inner);
     wire [3:0] theta = s1_swap ? (4'd12 - alpha) : alpha;
 
-    // Look up the cosines of the point's angle
-    wire [12:0] cosine_i = cosine(theta);
-    wire [12:0] cosine_q = cosine(4'd12 - theta);
-
     always @(posedge s2_clock) begin
         s2_ring <= {outer_ring, middle_ring, inner_ring};
-        s2_cosine_i <= cosine_i;
-        s2_cosine_q <= cosine_q;
-        s2_sign_i <= s1_sign_i;
-        s2_sign_q <= s1_sign_q;
+        s2_theta <= theta;
         s2_y_i <= s1_y_i;
         s2_y_q <= s1_y_q;
     end
 
-    // Multiply the ring radius by each cosine (S3)
+    // Multiply the ring radius by the cosines of the point's angle (S3)
+    wire [12:0]  cosine_i = cosine(s2_theta);
+    wire [12:0]  cosine_q = cosine(4'd12 - s2_theta);
     wire [11:0]  radius = ({12{s2_ring[2]}} & radius2) | ({12{s2_ring[1]}} & radius1) | ({12{s2_ring[0]}} & radius0);
-    wire [181:0] point_i_rows;
-    wire [181:0] point_q_rows;
+    wire [167:0] point_i_rows;
+    wire [167:0] point_q_rows;
     wire         point_i_negative;
     wire         point_q_negative;
-    wire [25:0]  point_i_sum;
-    wire [25:1]  point_i_carry;
-    wire [25:0]  point_q_sum;
-    wire [25:1]  point_q_carry;
+    wire [23:0]  point_i_sum;
+    wire [23:1]  point_i_carry;
+    wire [23:0]  point_q_sum;
+    wire [23:1]  point_q_carry;
 
-    nleq_partial_products #(.MULTIPLICAND_WIDTH(13), .MULTIPLIER_WIDTH(14), .WIDTH(26)) u_point_i (
+    nleq_partial_products #(.MULTIPLICAND_WIDTH(13), .MULTIPLIER_WIDTH(14), .WIDTH(24)) u_point_i (
         .multiplicand({1'b0, radius}),
-        .multiplier({1'b0, s2_cosine_i}),
+        .multiplier({1'b0, cosine_i}),
         .negate(1'b0),
         .rows(point_i_rows),
         .last_negative(point_i_negative)
     );
 
-    nleq_partial_products #(.MULTIPLICAND_WIDTH(13), .MULTIPLIER_WIDTH(14), .WIDTH(26)) u_point_q (
+    nleq_partial_products #(.MULTIPLICAND_WIDTH(13), .MULTIPLIER_WIDTH(14), .WIDTH(24)) u_point_q (
         .multiplicand({1'b0, radius}),
-        .multiplier({1'b0, s2_cosine_q}),
+        .multiplier({1'b0, cosine_q}),
         .negate(1'b0),
         .rows(point_q_rows),
         .last_negative(point_q_negative)
     );
 
-    nleq_carry_save_tree #(.ROWS(9), .WIDTH(26)) u_point_i_tree (
-        .rows({POINT_OFFSET, 13'd0, point_i_negative, 12'd0, point_i_rows}),
+    nleq_carry_save_tree #(.ROWS(9), .WIDTH(24)) u_point_i_tree (
+        .rows({POINT_OFFSET, 11'd0, point_i_negative, 12'd0, point_i_rows}),
         .sum(point_i_sum),
         .carry(point_i_carry)
     );
 
-    nleq_carry_save_tree #(.ROWS(9), .WIDTH(26)) u_point_q_tree (
-        .rows({POINT_OFFSET, 13'd0, point_q_negative, 12'd0, point_q_rows}),
+    nleq_carry_save_tree #(.ROWS(9), .WIDTH(24)) u_point_q_tree (
+        .rows({POINT_OFFSET, 11'd0, point_q_negative, 12'd0, point_q_rows}),
         .sum(point_q_sum),
         .carry(point_q_carry)
     );
 
-    // Keep bits 25:12 and the carry out of bits 11:0
+    // Keep bits 23:12 and the carry out of bits 11:0
     wire [12:0] point_i_low = {1'b0, point_i_sum[11:0]} + {1'b0, point_i_carry[11:1], 1'b0};
     wire [12:0] point_q_low = {1'b0, point_q_sum[11:0]} + {1'b0, point_q_carry[11:1], 1'b0};
 
     // Substitute the pilot point, leaving the add, limit and sign to E
     always @(posedge s3_clock) begin
-        s3_point_i_sum <= pilot ? {2'b00, pilot_i} : point_i_sum[25:12];
-        s3_point_i_carry <= pilot ? 14'd0 : point_i_carry[25:12];
+        s3_point_i_sum <= pilot ? pilot_i : point_i_sum[23:12];
+        s3_point_i_carry <= pilot ? 12'd0 : point_i_carry[23:12];
         s3_point_i_round <= ~pilot & point_i_low[12];
-        s3_point_q_sum <= pilot ? {2'b00, pilot_q} : point_q_sum[25:12];
-        s3_point_q_carry <= pilot ? 14'd0 : point_q_carry[25:12];
+        s3_point_q_sum <= pilot ? pilot_q : point_q_sum[23:12];
+        s3_point_q_carry <= pilot ? 12'd0 : point_q_carry[23:12];
         s3_point_q_round <= ~pilot & point_q_low[12];
         s3_pilot <= pilot;
-        s3_sign_i <= s2_sign_i;
-        s3_sign_q <= s2_sign_q;
         s3_y_i <= s2_y_i;
         s3_y_q <= s2_y_q;
     end
@@ -327,14 +308,14 @@ module nleq_slicer (
     // Add the point vectors, then limit the point to 2047 and give it the
     // sign of y (E). A negative point is taken as its complement, and the
     // subtraction below supplies the one.
-    wire [13:0] level_i = s3_point_i_sum + s3_point_i_carry + {13'd0, s3_point_i_round};
-    wire [13:0] level_q = s3_point_q_sum + s3_point_q_carry + {13'd0, s3_point_q_round};
-    wire [10:0] magnitude_point_i = (|level_i[13:11]) ? 11'h7ff : level_i[10:0];
-    wire [10:0] magnitude_point_q = (|level_q[13:11]) ? 11'h7ff : level_q[10:0];
-    wire        increment_i = ~s3_pilot & s3_sign_i;
-    wire        increment_q = ~s3_pilot & s3_sign_q;
-    wire [11:0] point_i = s3_pilot ? level_i[11:0] : ({12{s3_sign_i}} ^ {1'b0, magnitude_point_i});
-    wire [11:0] point_q = s3_pilot ? level_q[11:0] : ({12{s3_sign_q}} ^ {1'b0, magnitude_point_q});
+    wire [11:0] level_i = s3_point_i_sum + s3_point_i_carry + {11'd0, s3_point_i_round};
+    wire [11:0] level_q = s3_point_q_sum + s3_point_q_carry + {11'd0, s3_point_q_round};
+    wire [10:0] magnitude_point_i = level_i[11] ? 11'h7ff : level_i[10:0];
+    wire [10:0] magnitude_point_q = level_q[11] ? 11'h7ff : level_q[10:0];
+    wire        increment_i = ~s3_pilot & s3_y_i[11];
+    wire        increment_q = ~s3_pilot & s3_y_q[11];
+    wire [11:0] point_i = s3_pilot ? level_i : ({12{s3_y_i[11]}} ^ {1'b0, magnitude_point_i});
+    wire [11:0] point_q = s3_pilot ? level_q : ({12{s3_y_q[11]}} ^ {1'b0, magnitude_point_q});
 
     // Subtract y and saturate to 12 bits
     wire [12:0] difference_i = {point_i[11], point_i} + ~{s3_y_i[11], s3_y_i} + {11'd0, increment_i, ~increment_i};

@@ -12,7 +12,6 @@ module nleq_update #(
   input  wire                    data_valid_b6,
   input  wire                    exclude_b6,
   input  wire                    frozen,
-  input  wire                    present,
   input  wire [5:0]              write_pointer,
   input  wire [2:0]              beats_w_to_s1,
 
@@ -95,18 +94,18 @@ module nleq_update #(
     end
   end
 
-  // Carry index, history address and previous-beat flag from W to S2
-  wire [9:0] record [0:STAGE_S2];
+  // Carry index and history address from W to S2
+  wire [8:0] record [0:STAGE_S2];
 
   generate
     for (stage = 0; stage <= STAGE_S2; stage = stage + 1) begin : g_record
       wire stage_clk;
       wire stage_enable;
-      wire [9:0] stage_input;
+      wire [8:0] stage_input;
 
       if (stage == 0) begin : g_first
         assign stage_enable = adapt_b6;
-        assign stage_input = {present, write_pointer, k};
+        assign stage_input = {write_pointer, k};
       end
       else begin : g_next
         assign stage_enable = adapt[stage-1];
@@ -120,7 +119,7 @@ module nleq_update #(
         .gated_clk(stage_clk)
       );
 
-      reg [9:0] stage_record;
+      reg [8:0] stage_record;
 
       always @(posedge stage_clk) begin
         stage_record <= stage_input;
@@ -153,9 +152,9 @@ module nleq_update #(
     end
   end
 
-  // Carry index and previous-beat flag through S3 and E
-  reg  [3:0] record_s3;
-  reg  [3:0] record_e;
+  // Carry index through S3 and E
+  reg  [2:0] k_s3;
+  reg  [2:0] k_e;
   wire       s3_clk;
   wire       e_clk;
 
@@ -167,7 +166,7 @@ module nleq_update #(
   );
 
   always @(posedge s3_clk) begin
-    record_s3 <= {record[STAGE_S2][9], k_s2};
+    k_s3 <= k_s2;
   end
 
   nleq_clock_gate u_e_gate (
@@ -178,11 +177,11 @@ module nleq_update #(
   );
 
   always @(posedge e_clk) begin
-    record_e <= record_s3;
+    k_e <= k_s3;
   end
 
-  assign stage_index[STAGE_S2+1] = record_s3[2:0];
-  assign stage_index[STAGE_E] = record_e[2:0];
+  assign stage_index[STAGE_S2+1] = k_s3;
+  assign stage_index[STAGE_E] = k_e;
 
   always @(posedge clk) begin
     if (rst_n && rst_q && adapt[STAGE_E]) begin
@@ -190,9 +189,9 @@ module nleq_update #(
     end
   end
 
-  // Select the regressors
-  wire [2:0] k_e = record_e[2:0];
-  wire       present_e = record_e[3];
+  // Select the regressors. Only the first data beat after reset has no previous beat,
+  // and if it adapts it gets index 0, which takes no older tap. The older tap
+  // therefore needs no previous-beat gate.
   wire       older_e = (WINDOW == 2) && (k_e >= 3'd3);
   wire [2:0] order_e = older_e ? (k_e - 3'd3) : k_e;
 
@@ -215,7 +214,7 @@ module nleq_update #(
     endcase
   end
 
-  wire [19:0] regressor0 = older_e ? (present_e ? history_term1 : 20'd0) : history_term0;
+  wire [19:0] regressor0 = older_e ? history_term1 : history_term0;
   wire [19:0] regressor1 = older_e ? history_term0 : history_term1;
 
   wire signed [11:0] e0_i = error0_i;
@@ -400,11 +399,11 @@ module nleq_update #(
   endgenerate
 
   // Every index must be handed out within any 3M adapting beats. Each age counts the
-  // adapting beats since its index was last assigned.
-  reg [3*COEFS-1:0] index_age;
-  reg               index_ages_held;
-  integer           age_write;
-  integer           age_read;
+  // adapting beats since its index was last assigned, and an index other than k is
+  // overdue once its age reaches 3M-1.
+  reg  [3*COEFS-1:0] index_age;
+  wire [COEFS-1:0]   index_overdue;
+  integer            age_write;
 
   always @(posedge clk) begin
     if (!rst_q) begin
@@ -422,18 +421,15 @@ module nleq_update #(
     end
   end
 
-  always @(*) begin
-    index_ages_held = 1'b1;
-    for (age_read = 0; age_read < COEFS; age_read = age_read + 1) begin
-      if ((k != age_read[2:0]) && (index_age[3*age_read +: 3] >= LAST_INDEX)) begin
-        index_ages_held = 1'b0;
-      end
+  generate
+    for (index = 0; index < COEFS; index = index + 1) begin : g_age
+      assign index_overdue[index] = (k != index) & (index_age[3*index +: 3] >= LAST_INDEX);
     end
-  end
+  endgenerate
 
   always @(posedge clk) begin
     if (rst_n && rst_q && adapt_b6) begin
-      index_coverage_check: assert (index_ages_held);
+      index_coverage_check: assert (~|index_overdue);
     end
   end
 

@@ -29,7 +29,6 @@ module nleq_window (
   output reg  [59:0] previous_w,
 
   // beat record at W capture
-  output reg         present,
   output reg  [5:0]  write_pointer,
 
   // history write
@@ -44,6 +43,8 @@ module nleq_window (
   assign history_write = data_valid_b6;
 
   // Advance valid bit, previous-beat flag and write pointer
+  reg present;
+
   always @(posedge clk) begin
     if (!rst_q) begin
       data_valid_w <= 1'b0;

@@ -14,9 +14,13 @@ OPENROAD ?= openroad
 BUILD ?= build/flow
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/nleq_func.sdc
+SHIFT_SDC := constraints/nleq_shift.sdc
 SYNTH_DIR := $(BUILD)/synth
 RESULTS := $(BUILD)/results/asap7/nleq/base
+LOGS := $(BUILD)/logs/asap7/nleq/base
+REPORTS := $(BUILD)/reports/asap7/nleq/base
 STAMPS := $(BUILD)/stamps
+VIEWS := $(BUILD)/views
 
 # Layout flow, which runs each step it is given whatever the dates of its files
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -41,7 +45,23 @@ define stage
 	fi
 endef
 
-.PHONY: all synth floorplan place picture check-floorplan clean-flow
+# Write a stage's database as DEF and report its timing and area in both modes
+# $(1) database stem, $(2) stage name.
+define save_stage
+	ODB=$(RESULTS)/$(1).odb DEF=$(BUILD)/nleq_$(2).def \
+	  $(OPENROAD_EXE) -exit flow/scripts/write_def.tcl
+	for mode in func shift; do \
+	  ODB=$(RESULTS)/$(1).odb STAGE=$(2) MODE=$$mode SDC=constraints/nleq_$${mode}.sdc \
+	    REPORT=$(BUILD)/nleq_$(2)_$${mode}_paths.txt \
+	    $(OPENROAD_EXE) -exit flow/scripts/stage_report.tcl > $(BUILD)/nleq_$(2)_$${mode}.log \
+	    || { tail -5 $(BUILD)/nleq_$(2)_$${mode}.log; exit 1; }; \
+	done
+	grep -h '^FIGURE' $(BUILD)/nleq_$(2)_func.log $(BUILD)/nleq_$(2)_shift.log | sort -u -k2,2 \
+	  | tee $(BUILD)/nleq_$(2)_figures.txt
+endef
+
+.PHONY: all synth floorplan place cts grt route final gds views picture layout-image \
+  check-floorplan signoff clean-flow
 all: picture
 
 # Synthesis
@@ -58,11 +78,16 @@ do-synth:
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(SYNTH_DIR)/results.txt
 	@head -12 $(SYNTH_DIR)/stage_slack.txt
 
-# Floorplan: netlist, outline, macros, taps and power grid
-FLOORPLAN_INPUTS = $(SYNTH_DIR)/nleq.v $(FUNC_SDC) flow/config.mk tools/tools.mk \
-  flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/tapcell.tcl \
-  flow/scripts/pdn.tcl flow/scripts/layer_rc.tcl flow/scripts/dont_use.tcl flow/scripts/write_def.tcl
+# Settings and scripts that every layout stage reads
+LAYOUT_COMMON := flow/config.mk tools/tools.mk flow/scripts/layer_rc.tcl flow/scripts/write_def.tcl \
+  flow/scripts/stage_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
 LAYOUT_SETTINGS := $(shell $(OPENROAD_EXE) --version 2>/dev/null | head -1) $(NUM_CORES)
+
+# Floorplan: netlist, outline, scan flops, macros, taps and power grid
+FLOORPLAN_INPUTS = $(SYNTH_DIR)/nleq.v $(LAYOUT_COMMON) flow/floorplan.mk \
+  flow/scripts/floorplan.tcl flow/scripts/dont_use.tcl flow/scripts/scan_swap.tcl \
+  flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
+  flow/scripts/fastroute.tcl
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/2_floorplan.odb $(BUILD)/nleq_floorplan.def,do-floorplan)
 
@@ -72,27 +97,104 @@ do-floorplan:
 	ODB=$(RESULTS)/2_floorplan.odb DEF=$(BUILD)/nleq_floorplan.def \
 	  $(OPENROAD_EXE) -exit flow/scripts/write_def.tcl
 
-# Placement: pins, global placement, repair and timing at the slow corner
-PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(FUNC_SDC) \
-  flow/config.mk tools/tools.mk flow/scripts/pins.tcl flow/scripts/layer_rc.tcl flow/scripts/dont_use.tcl \
-  flow/scripts/repair_setup.tcl flow/scripts/write_def.tcl flow/scripts/report_timing.tcl \
-  flow/scripts/check_place.tcl constraints/nleq_shift.sdc
+# Placement: scan chains, pins, global placement and setup repair at the slow corner
+PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(LAYOUT_COMMON) \
+  flow/floorplan.mk flow/place.mk flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl \
+  flow/scripts/dont_use.tcl flow/scripts/place_repair.tcl flow/scripts/report_timing.tcl \
+  flow/scripts/check_place.tcl $(SHIFT_SDC)
 place: floorplan
-	$(call stage,place,$(PLACE_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/3_6_place_repair_setup.odb $(BUILD)/nleq_place.def,do-place)
+	$(call stage,place,$(PLACE_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/3_place.odb $(BUILD)/nleq_place.def $(BUILD)/scan_chains.txt,do-place)
 
 .PHONY: do-place
 do-place:
 	$(ORFS) do-place
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/repair_setup.tcl) RUN_LOG_NAME_STEM=3_6_place_repair_setup
-	ODB=$(RESULTS)/3_6_place_repair_setup.odb DEF=$(BUILD)/nleq_place.def \
-	  $(OPENROAD_EXE) -exit flow/scripts/write_def.tcl
-	ODB=$(RESULTS)/3_6_place_repair_setup.odb SDC=$(FUNC_SDC) REPORT=$(BUILD)/place_timing.txt \
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/place_repair.tcl) RUN_LOG_NAME_STEM=3_6_place_repair
+	cp $(RESULTS)/3_6_place_repair.odb $(RESULTS)/3_place.odb
+	cp $(RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt
+	$(call save_stage,3_place,place)
+	ODB=$(RESULTS)/3_place.odb SDC=$(FUNC_SDC) REPORT=$(BUILD)/place_timing.txt \
 	  $(OPENROAD_EXE) -exit flow/scripts/report_timing.tcl
 	@grep -E "^(wns|tns|cells|area)" $(BUILD)/place_timing.txt
 	for mode in func shift; do \
-	  ODB=$(RESULTS)/3_6_place_repair_setup.odb SDC=constraints/nleq_$$mode.sdc MODE=$$mode \
+	  ODB=$(RESULTS)/3_place.odb SDC=constraints/nleq_$$mode.sdc MODE=$$mode \
 	    $(OPENROAD_EXE) -exit flow/scripts/check_place.tcl; \
 	done
+
+# Clock tree, then setup and hold repair against the port budgets of the tree
+CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(LAYOUT_COMMON) \
+  flow/floorplan.mk flow/place.mk flow/cts.mk flow/scripts/cts_macros_off.tcl flow/scripts/cts_repair.tcl
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(BUILD)/nleq_cts.def,do-cts)
+
+.PHONY: do-cts
+do-cts:
+	$(ORFS) do-cts
+	$(call save_stage,4_cts,cts)
+
+# Global route, with repair on routed wires
+GRT_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(LAYOUT_COMMON) \
+  flow/floorplan.mk flow/place.mk flow/cts.mk flow/grt.mk
+grt: cts
+	$(call stage,grt,$(GRT_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/5_1_grt.odb $(BUILD)/nleq_grt.def,do-grt)
+
+.PHONY: do-grt
+do-grt:
+	$(ORFS) do-5_1_grt
+	$(call save_stage,5_1_grt,grt)
+
+# Detailed route, antennas and fill cells
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(LAYOUT_COMMON) \
+  flow/floorplan.mk flow/place.mk flow/cts.mk flow/grt.mk flow/route.mk
+route: grt
+	$(call stage,route,$(ROUTE_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/5_route.odb $(BUILD)/nleq_route.def,do-route)
+
+.PHONY: do-route
+do-route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_stage,5_route,route)
+
+# Final database, DEF, netlist and the merged GDS
+FINAL_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(LAYOUT_COMMON) \
+  flow/floorplan.mk flow/place.mk flow/cts.mk flow/grt.mk flow/route.mk flow/finish.mk
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds,do-final)
+gds: final
+
+.PHONY: do-final
+do-final:
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	$(call save_stage,6_final,final)
+
+# Hand-off views: GDS, LEF abstract, Liberty, netlist, SPEF and SDC
+# Each corner is written in a session of its own. The view constraints leave out
+# set_driving_cell, which the timing model would count into every arc.
+VIEW_CORNERS := ss tt ff
+VIEW_OUTPUTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/nleq_$(corner).lib $(VIEWS)/nleq_$(corner).spef) \
+  $(VIEWS)/nleq.gds $(VIEWS)/nleq.lef $(VIEWS)/nleq.v $(VIEWS)/nleq_func.sdc $(VIEWS)/nleq_shift.sdc
+VIEW_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(LAYOUT_COMMON) \
+  flow/scripts/views.tcl flow/scripts/views_sdc.tcl
+views: final
+	$(call stage,views,$(VIEW_INPUTS),$(LAYOUT_SETTINGS),$(VIEW_OUTPUTS),do-views)
+
+.PHONY: do-views
+do-views:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/nleq_func_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW_CORNER=$$corner \
+	    $(OPENROAD_EXE) -exit flow/scripts/views.tcl > $(VIEWS)/views_$$corner.log \
+	    || { tail -5 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW_MODE=$$mode SDC=constraints/nleq_$$mode.sdc \
+	    $(OPENROAD_EXE) -exit flow/scripts/views_sdc.tcl > $(VIEWS)/views_$$mode.log \
+	    || { tail -5 $(VIEWS)/views_$$mode.log; exit 1; }; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/nleq.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/nleq.v
+	grep -h '^Views:' $(VIEWS)/views_*.log
 
 # Picture of the placed design
 picture: place
@@ -103,9 +205,27 @@ do-picture:
 	DEF=$(BUILD)/nleq_place.def IMAGE=$(BUILD)/nleq_place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/scripts/picture.tcl
 
+# Picture of the routed design for the README
+layout-image: final
+	mkdir -p doc/images
+	DEF=$(RESULTS)/6_final.def IMAGE=doc/images/nleq_layout.png IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/scripts/picture.tcl
+
 # Floorplan targets of the placed design
 check-floorplan: place
 	DEF=$(BUILD)/nleq_place.def CONFIG=flow/config.mk $(OPENROAD) -exit scripts/check_floorplan.tcl
 
+# Sign-off: the whole layout and views from their sources, every check, then
+# the project's own measurements, which run even where sign-off fails
+signoff:
+	$(MAKE) --no-print-directory final views
+	status=0; \
+	signoff run signoff/nleq.toml -j $(NUM_CORES) || status=1; \
+	if grep -qs '^metrics:' mk/*.mk; then $(MAKE) --no-print-directory metrics || status=1; fi; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(BUILD)
+
+# Checks and measurements kept in their own files
+include $(sort $(wildcard mk/*.mk))

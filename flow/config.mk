@@ -10,15 +10,19 @@ export PROJECT_DIR := $(abspath $(LAYOUT_DIR)/..)
 # Netlist and constraints
 # Synthesis runs ahead of the flow and hands over its netlist. The flow times the
 # functional constraints with scan_en left free, so that shift paths also get hold
-# repair and scan_en gets a buffer tree.
+# repair and scan_en gets a buffer tree. FUNC_SDC_FILE names the same file for
+# the steps that read the constraints again once the clock tree stands.
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/nleq.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/nleq_func.sdc
+export FUNC_SDC_FILE = $(SDC_FILE)
 export SCAN_EN_FREE = 1
 
-# Cells: LVT only, flops that have a scan twin, no scan cells before the scan swap
+# Cells: LVT only, flops that have a scan twin
+# Synthesis bars the scan flops itself. Here they stay free, so that repair may
+# size the SDFH flops that the scan swap puts in.
 export ASAP7_USE_VT = LVT
 export CORNER = WC
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 
 # SRAM macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -31,28 +35,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 10
 
-# Floorplan
-# FLOORPLAN_CELL_AREA is the standard-cell and tap area of the first placement
-# after the scan swap and timing repair, in um2, from which
-# flow/scripts/floorplan.tcl sizes the core. Until the swap runs in the flow it
-# is the placed area with the swap added by hand: 5,399 um2 placed with
-# WINDOW = 2, and 4,865 flops that each grow by 0.073 um2 from DFFHQNx1 to
-# SDFHx1 (355 um2). The first estimate was 50,000 cells of 0.12 um2.
-export FLOORPLAN_CELL_AREA = 5754
-export PRE_FLOORPLAN_TCL = $(LAYOUT_DIR)/scripts/floorplan.tcl
-export MACRO_PLACEMENT_TCL = $(LAYOUT_DIR)/scripts/macros.tcl
-export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
-export TAPCELL_TCL = $(LAYOUT_DIR)/scripts/tapcell.tcl
-export PDN_TCL = $(LAYOUT_DIR)/scripts/pdn.tcl
+# Wire values for every step
 export LAYER_PARASITICS_FILE = $(LAYOUT_DIR)/scripts/layer_rc.tcl
-
-# Pins
-export PRE_IO_PLACEMENT_TCL = $(LAYOUT_DIR)/scripts/pins.tcl
-export IO_PLACER_H = M4
-export IO_PLACER_V = M5
 
 # Routing layers
 # Signals may use M1 to M7 and M8 and M9 carry power only. M1 holds the cells'
@@ -61,11 +46,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Scan
-# The flop swap from DFFHQN to SDFH belongs in POST_FLOORPLAN_TCL, and the chain
-# stitch by location in POST_GLOBAL_PLACE_TCL. Neither is set yet, so
-# FLOORPLAN_CELL_AREA adds the swap's area by hand.
-
-# Placement
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Settings of each stage
+include $(LAYOUT_DIR)/floorplan.mk
+include $(LAYOUT_DIR)/place.mk
+include $(LAYOUT_DIR)/cts.mk
+include $(LAYOUT_DIR)/grt.mk
+include $(LAYOUT_DIR)/route.mk
+include $(LAYOUT_DIR)/finish.mk

@@ -2,9 +2,9 @@ include = "signoff/nleq.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+synth = "build/flow/synth/nleq.v"
+def = "build/flow/results/asap7/nleq/base/6_final.def"
+gds = "build/flow/results/asap7/nleq/base/6_final.gds"
 
 # Modes
 [[mode]]

@@ -60,9 +60,12 @@ put [lindex $history 1] $core_llx $core_lly MY
 # Put contexts 0 and 1 back to back at the north centre, pins facing out
 # Context 2 sits below context 0 at the south edge. The coefficient registers
 # that they save and restore lie on the horizontal centre line between them.
+# Each macro's M4 obstruction fills it to the edge, and wide M4 needs 72 nm of
+# space, so the two backs stay at least that far apart.
 lassign [size_of [lindex $context 0]] context_width context_height
+set back_gap 0.072
 set centre [snap_down [expr {($core_llx + $core_urx) / 2.0}] $core_llx $site_width]
-set west_x [snap_down [expr {$centre - $context_width}] $core_llx $site_width]
+set west_x [snap_down [expr {$centre - $back_gap - $context_width}] $core_llx $site_width]
 put [lindex $context 0] $west_x [snap_down [expr {$core_ury - $context_height}] 0 $track_pitch] R0
 put [lindex $context 1] $centre [snap_down [expr {$core_ury - $context_height}] 0 $track_pitch] MY
 put [lindex $context 2] $west_x $core_lly R0

@@ -11,11 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the core grid, with the block's supply pins on M9
 # M1 and M2 follow the rows and M5 and M6 keep the platform's straps. M8 and M9
-# carry power alone. M8 runs the same way as M6 at twice its pitch, each strap
-# centred over a pair of M6 straps, so that it reaches the M6 strap of its own
-# net by via stacks through M7, which stays free for signals. pdngen warns
-# (PDN-0178) of the M6 pairs that lie between M8 straps. They reach M8 through
-# the M5 straps and the neighbouring pairs.
+# carry power alone. M8 runs the same way as M6, so a via stack along the two
+# would leave M7 shapes far wider than the 640 nm that the rules allow across
+# M7. Narrow M7 straps, one pair every 10.8 um, cross both M6 and M8 and join
+# them instead. They take about 15% of the M7 tracks, which signals used for
+# under 5% at global route.
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
@@ -28,6 +28,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 1.08
 add_pdn_connect -grid core -layers {M1 M2}
@@ -35,9 +36,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Space the cuts of the upper vias
-# The default via arrays of V6 and V7 break the cut spacing, and those of V8 the
-# spacing that the GDS check finds.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch 0.078
+# The default via arrays of V6 and V7 put their cuts 34 nm apart, under the
+# 45 nm that the rules ask, and those of V8 break the spacing that the GDS
+# check finds.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Cross the SRAMs' M4 supply stripes with M5 straps

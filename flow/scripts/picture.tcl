@@ -8,5 +8,9 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(DEF)
 
 # Show the cells, macros and pins without the power grid, which would cover them
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
 puts "Wrote $::env(IMAGE)"

@@ -1,7 +1,7 @@
 # Setup repair after placement
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design 3_5_place_dp.odb 3_place.sdc
 source [file dirname [info script]]/dont_use.tcl
 
 # Repair setup alone
@@ -14,4 +14,4 @@ check_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max
-write_db $::env(RESULTS_DIR)/3_6_place_repair_setup.odb
+write_db $::env(RESULTS_DIR)/3_6_place_repair.odb

@@ -1,0 +1,3 @@
+# Global route settings
+
+# Repair on routed wires keeps the flow's defaults

@@ -1,0 +1,10 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cells,note
+001,2026-12-20,bed0d6c-dirty,place,36.6,0.0,-9.1,,,53.02,39713,scan swap and stitch; ideal clocks; placed area 5776 um2 sizes the outline
+002,2026-12-20,bed0d6c-dirty,cts,22.5,0.0,10.0,,,53.90,41651,SRAM clocks on copies of the nearest leaf buffer; 41 ps early to 33 ps late
+003,2026-12-20,bed0d6c-dirty,cts,24.2,0.0,10.0,,,53.96,41766,SRAM clock taken from the tree net whose arrival fits; within 7 ps of the mean
+004,2026-12-20,bed0d6c-dirty,grt,19.5,0.0,10.0,0,,54.33,42424,old outline (FLOORPLAN_CELL_AREA 5754 with 3%); 2453 hold buffers
+005,2026-12-20,8431955-dirty,cts,,,,,,,,failed: no tree net within 40 um of the north-west history SRAM
+006,2026-12-20,8431955-dirty,grt,16.4,0.0,10.2,0,,54.21,42591,new outline (5776 um2 with 3.6%)
+007,2026-12-20,8431955-dirty,final,24.6,0.0,5.8,0,1,54.21,42591,routed; sign-off setup +29.4 ps hold +4.9 ps; layout and timing pass; rule deck fails M7.W.2 and V6.S in the grid; router leaves 1 M4 spacing between abutted SRAMs
+008,2026-12-20,8431955-dirty,final,30.9,0.0,8.0,0,1,53.95,42222,M7 strap pairs join M6 and M8; rule deck and all layout and timing groups pass; sign-off setup +35.9 ps hold +8.0 ps; router still leaves the M4 spacing
+009,2026-12-20,8431955-dirty,final,31.6,0.0,8.9,0,0,53.93,42299,context SRAMs 0 and 1 set 74 nm apart; router clean; sign-off setup +35.4 ps hold +8.7 ps; rule deck and all layout and timing groups pass

@@ -11,3 +11,7 @@ OPENROAD_EXE ?= $(shell command -v laypnr)
 # Simulation and equivalence
 SIM_EXE ?= poppy
 EQUIV_EXE ?= eqcheck
+
+# Equivalence of the placed netlist and the RTL, called as:
+# $(EQUIV_SCRIPT) --odb PLACED.odb --stages SYNTH_STAGES --out OUT_DIR
+EQUIV_SCRIPT ?= tools/equiv.sh

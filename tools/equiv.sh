@@ -1,0 +1,143 @@
+#!/bin/bash
+# Equivalence of the placed netlist and the RTL
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+odb=
+stages=
+out=build/equiv
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --odb) odb=${2:?--odb needs a file}; shift 2 ;;
+    --stages) stages=${2:?--stages needs a folder}; shift 2 ;;
+    --out) out=${2:?--out needs a folder}; shift 2 ;;
+    *) echo "usage: $0 --odb PLACED.odb --stages SYNTH_STAGES [--out FOLDER]" >&2; exit 2 ;;
+  esac
+done
+if [ -z "$odb" ] || [ -z "$stages" ]; then
+  echo "usage: $0 --odb PLACED.odb --stages SYNTH_STAGES [--out FOLDER]" >&2
+  exit 2
+fi
+
+# Check the tools and inputs
+for tool in gatesyn laypnr eqcheck python3 timeout realpath; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "FAIL: $tool not found" >&2
+    exit 1
+  fi
+done
+for file in "$odb" "$stages/hints.lec" "$stages/ladder.txt" tools/equiv_job.yaml tools/equiv_netlist.tcl design.json; do
+  if [ ! -s "$file" ]; then
+    echo "FAIL: missing input $file" >&2
+    exit 1
+  fi
+done
+
+# Work in the real folder
+# eqcheck refuses a path through a symbolic link, and build/ is often one. Its
+# inputs must lie one folder below the folder that it runs in.
+mkdir -p "$out"
+work=$(realpath "$out")
+rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log" "$work/eqcheck.out" "$work/job.yaml"
+mkdir -p "$work/in"
+echo "equiv: working in $work"
+
+# List the slow-corner libraries, LVT cells and the SRAM macros
+lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+libs=()
+for pattern in INVBUF_LVT_SS SIMPLE_LVT_SS AO_LVT_SS OA_LVT_SS SEQ_LVT_SS; do
+  found=("$lib_dir"/asap7sc7p5t_${pattern}_nldm_*.lib*)
+  if [ "${#found[@]}" -ne 1 ] || [ ! -f "${found[0]}" ]; then
+    echo "FAIL: expected one library asap7sc7p5t_${pattern}, found: ${found[*]}" >&2
+    exit 1
+  fi
+  libs+=("${found[0]}")
+done
+for macro in fakeram_256x64 fakeregfile_64x64; do
+  if [ ! -f "$lib_dir/$macro.lib" ]; then
+    echo "FAIL: missing library $lib_dir/$macro.lib" >&2
+    exit 1
+  fi
+  libs+=("$lib_dir/$macro.lib")
+done
+lib_args=()
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+
+# Write the reference from the RTL, without the scan outputs
+mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+echo "equiv: reference of $top from ${#rtl_files[@]} RTL files"
+if ! gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
+    --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl_files[@]}" > "$work/ref.log" 2>&1; then
+  cat "$work/ref.log"
+  echo "FAIL: the reference was not written (log $work/ref.log)"
+  exit 1
+fi
+if [ ! -s "$work/in/ref.v" ] || grep -q '^stop' "$work/in/findings.txt"; then
+  grep '^stop' "$work/in/findings.txt" || true
+  echo "FAIL: no reference written (findings $work/in/findings.txt)"
+  exit 1
+fi
+
+# Report the findings that bear on the claim
+# An x of the reference must be matched by the netlist whatever its value
+# (golden_x: free), so x findings make the check stricter, never looser.
+grep -E '^(x|z|undriven|latch|async|full_case|parallel_case|warning) ' "$work/in/findings.txt" \
+  | sed 's/^/equiv: reference finding: /' || true
+
+# Write the placed netlist, without the scan outputs and the taps
+echo "equiv: netlist of $odb"
+if ! ODB=$(realpath "$odb") NETLIST="$work/in/${top}_place.v" \
+    laypnr -exit tools/equiv_netlist.tcl > "$work/netlist.log" 2>&1; then
+  cat "$work/netlist.log"
+  echo "FAIL: the placed netlist was not written (log $work/netlist.log)"
+  exit 1
+fi
+grep '^equiv:' "$work/netlist.log"
+if [ ! -s "$work/in/${top}_place.v" ]; then
+  echo "FAIL: empty netlist $work/in/${top}_place.v"
+  exit 1
+fi
+
+# Copy the synthesis stages, which guide the search
+cp -r "$stages" "$work/in/stages"
+
+# Write the job with the libraries
+{
+  cat tools/equiv_job.yaml
+  echo ""
+  echo "# Libraries"
+  printf "liberty_files: ["
+  for index in "${!libs[@]}"; do
+    [ "$index" -gt 0 ] && printf ", "
+    printf "'%s'" "${libs[$index]}"
+  done
+  printf "]\n"
+} > "$work/job.yaml"
+
+# Run the check
+# The job's budget_wall_s ends the search first. The time-out only catches a hang.
+echo "equiv: running eqcheck"
+start=$(date +%s)
+status=0
+(cd "$work" && timeout 1200 eqcheck --config job.yaml > eqcheck.out 2>&1) || status=$?
+echo "equiv: eqcheck exited with status $status after $(( $(date +%s) - start )) s"
+grep -E 'Verdict|diagnosis|Found difference' "$work/eqcheck.out" | sed 's/^.*\] //' || true
+
+# Judge the run
+# Only exit 0 is a proof. Exit 1 is a difference, 2 no answer, 3 to 5 a refusal.
+if [ "$status" -ne 0 ]; then
+  tail -20 "$work/eqcheck.out"
+  echo "FAIL: the placed netlist is not proven equal to the RTL (log $work/eqcheck.out)"
+  exit 1
+fi
+if ! grep -q 'Verdict: EQUIVALENT' "$work/eqcheck.out"; then
+  tail -20 "$work/eqcheck.out"
+  echo "FAIL: no verdict of equivalence in $work/eqcheck.out"
+  exit 1
+fi
+echo "PASS: placed netlist equal to the RTL"

@@ -1,0 +1,49 @@
+# Checks of every landing
+
+PLACED_ODB ?= $(RESULTS)/3_place.odb
+PLACED_DEF ?= $(BUILD)/nleq_place.def
+EQUIV_DIR ?= build/equiv
+EARLY_DIR ?= build/signoff/early
+CI_DIR ?= build/ci
+
+.PHONY: equiv early ci ci-signoff model-test
+
+# Prove the placed netlist, with scan_en low, equal to the RTL
+equiv: place
+	$(EQUIV_SCRIPT) --odb $(PLACED_ODB) --stages $(SYNTH_DIR)/stages --out $(EQUIV_DIR)
+
+# Hold the placed design's constraints and taps to the limits
+early: place
+	signoff run signoff/nleq.toml --early $(PLACED_DEF) --out $(EARLY_DIR) -j 4
+
+# Run the testbench, mutants and coverage
+ci-signoff:
+	signoff run signoff/nleq.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 8
+
+# Check the reference model against its own cases
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Run every step, go on past a failure, and count the results
+# place fails on an unconstrained endpoint, a constraint that matches nothing,
+# an illegal macro or an unconnected supply (flow/scripts/check_place.tcl).
+CI_STEPS := ci-signoff model-test place check-floorplan equiv early
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/steps.txt $(CI_DIR)/summary.txt
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step started at $$(date +%T)"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    result=passed; passed=$$((passed + 1)); \
+	  else \
+	    result=FAILED; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "$$step $$result $$(( $$(date +%s) - start )) s" >> $(CI_DIR)/steps.txt; \
+	  echo "ci: $$step $$result after $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo ""; \
+	cat $(CI_DIR)/steps.txt; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
+	test $$failed -eq 0

@@ -48,6 +48,13 @@ SECTOR_BOUNDARIES = ((1, 1697, 150, 500), (2, 2365, 200, 500), (3, 2365, 200, 31
                      (3, 815, 330, 500))
 BOUNDARY_GROUP = 12
 
+# a set of half the identity gain, which passes x to y unchanged in codes
+HALF_GAIN_VALUE = (8192, 0)
+
+# thresholds whose rounding edges the power samples straddle, as (constellation, ring above the edge)
+THRESHOLD_EDGES = (("16APSK", 1), ("32APSK", 1), ("32APSK", 2))
+EDGE_REACH = 8
+
 # pilot points at the corners of the 12-bit range
 CORNER_PILOTS = ((2047, 2047), (-2048, -2048), (2047, -2048), (-2048, 2047))
 
@@ -409,8 +416,64 @@ def build_modulation(window):
                 case.notes["boundary_beats"].append((modulation, case.beat(samples)))
             case.idle(model.STAGE_U - model.STAGE_W)
             case.readback_all()
+
+    # Powers on both sides of the rounding edge of p16 at each programmed threshold. The identity set
+    # gives y = 2x, so p is a multiple of 4 and never lies within 8 below an edge. The set of half gain
+    # gives y = x, which reaches the odd powers there.
+    case.notes["edge_groups"] = []
+    for name, ring in THRESHOLD_EDGES:
+        channel = Channel(name, SEED)
+        case.program(channel, step=5)
+        threshold = channel.thresholds[ring]
+        loaded = half_gain_set(case.count)
+        case.load_set(loaded)
+        edges = [case.beat(samples) for samples in edge_beats(threshold)]
+        case.idle(model.STAGE_U - model.STAGE_W)
+        readbacks = case.readback_all()
+        case.notes["edge_groups"].append((name, channel.modulation, ring, channel.thresholds, edges, loaded,
+                                          readbacks))
     case.idle(FLUSH_CYCLES)
     return case
+
+
+def half_gain_set(count):
+    return [HALF_GAIN_VALUE] + [(0, 0)] * (count - 1)
+
+
+def edge_samples(threshold, below, count):
+    """First-quadrant samples whose power lies up to EDGE_REACH below, or less than EDGE_REACH above,
+    the smallest power that rounds to p16 = threshold, spread over the angle. Few powers there are
+    sums of two squares, so samples repeat where fewer than count exist."""
+    edge = 256 * threshold - 128
+    low, high = (edge - EDGE_REACH, edge - 1) if below else (edge, edge + EDGE_REACH - 1)
+    found = []
+    for xi in range(1, 512):
+        rest = high - xi * xi
+        if rest < 1:
+            break
+        xq = math.isqrt(rest)
+        while xq >= 1 and xi * xi + xq * xq >= low:
+            if xq <= 511:
+                found.append((xi, xq))
+            xq -= 1
+    if not found:
+        raise AssertionError("no sample near the edge of threshold %d" % threshold)
+    return [found[len(found) * number // count] for number in range(count)]
+
+
+def edge_beats(threshold, count=BOUNDARY_GROUP):
+    """Beats with one lane below the edge and the other above it, swapping lanes and turning quadrants."""
+    below = edge_samples(threshold, True, count)
+    above = edge_samples(threshold, False, count)
+    beats = []
+    for number in range(count):
+        pair = (below[number], above[number]) if number % 2 == 0 else (above[number], below[number])
+        samples = []
+        for lane, (i, q) in enumerate(pair):
+            quadrant = (number // 2 + lane) % 4
+            samples.append((-i if quadrant in (1, 2) else i, -q if quadrant >= 2 else q))
+        beats.append(samples)
+    return beats
 
 
 def boundary_samples(tangent, low, high, count=8):
@@ -456,6 +519,38 @@ def check_modulation(case):
             near += near_boundary(y, modulation)
     check(doubled == lanes, "every boundary sample meets the identity set (y = 2x)")
     check(near == lanes, "all %d boundary samples lie within 4 codes of a sector boundary" % lanes)
+
+    # rounding edges at the thresholds
+    for name, modulation, ring, thresholds, edges, loaded, readbacks in case.notes["edge_groups"]:
+        threshold = thresholds[ring]
+        edge = 256 * threshold - 128
+        passed = True
+        sides = set()
+        rings = set()
+        for beat in edges:
+            for lane, (sample, y) in enumerate(zip(case.beat_samples(beat), case.beats[beat]["y"])):
+                passed &= y == sample
+                power = y[0] * y[0] + y[1] * y[1]
+                level = model.usat(model.rhu(power, 8), 16)
+                decided = model.decide(y, modulation, thresholds)[0]
+                if level == threshold - 1 and edge - EDGE_REACH <= power < edge:
+                    sides.add((lane, "below"))
+                    rings.add((lane, "below", decided))
+                elif level == threshold and power < edge + EDGE_REACH:
+                    sides.add((lane, "above"))
+                    rings.add((lane, "above", decided))
+                else:
+                    sides.add((lane, "away"))
+        check(passed, "%s T%d: every sample meets the set of half gain (y = x)" % (name, ring))
+        check(sides == {(0, "below"), (0, "above"), (1, "below"), (1, "above")},
+              "%s T%d = %d: both lanes put p16 at %d within %d below the rounding edge and at %d above it"
+              % (name, ring, threshold, threshold - 1, EDGE_REACH, threshold))
+        check(rings == {(lane, side, ring - (side == "below")) for lane in (0, 1) for side in ("below", "above")},
+              "%s T%d: the samples below the edge decide ring %d and those above it ring %d"
+              % (name, ring, ring - 1, ring))
+        values = case.readback_set(readbacks)
+        check(all(value != start for value, start in zip(values, loaded)),
+              "%s T%d: every coefficient adapts away from the set of half gain" % (name, ring))
 
 
 def build_config(window):

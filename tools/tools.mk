@@ -15,3 +15,6 @@ EQUIV_EXE ?= eqcheck
 # Equivalence of the placed netlist and the RTL, called as:
 # $(EQUIV_SCRIPT) --odb PLACED.odb --stages SYNTH_STAGES --out OUT_DIR
 EQUIV_SCRIPT ?= tools/equiv.sh
+
+# Four-state reset simulation of the RTL
+FOUR_STATE_SCRIPT ?= tools/four_state_reset.sh

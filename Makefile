@@ -217,11 +217,14 @@ check-floorplan: place
 
 # Sign-off: the whole layout and views from their sources, every check, then
 # the project's own measurements, which run even where sign-off fails
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory final views
 	status=0; \
-	signoff run signoff/nleq.toml -j $(NUM_CORES) || status=1; \
-	if grep -qs '^metrics:' mk/*.mk; then $(MAKE) --no-print-directory metrics || status=1; fi; \
+	signoff run signoff/nleq.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory metrics || status=1; \
 	exit $$status
 
 clean-flow:

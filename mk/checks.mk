@@ -6,7 +6,7 @@ EQUIV_DIR ?= build/equiv
 EARLY_DIR ?= build/signoff/early
 CI_DIR ?= build/ci
 
-.PHONY: equiv early ci ci-signoff model-test
+.PHONY: equiv early ci ci-signoff model-test four-state
 
 # Prove the placed netlist, with scan_en low, equal to the RTL
 equiv: place
@@ -20,6 +20,10 @@ early: place
 ci-signoff:
 	signoff run signoff/nleq.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 8
 
+# Simulate the RTL in four states: no control output unknown after reset
+four-state:
+	$(FOUR_STATE_SCRIPT)
+
 # Check the reference model against its own cases
 model-test:
 	$(PYTHON) model/test_model.py
@@ -27,7 +31,7 @@ model-test:
 # Run every step, go on past a failure, and count the results
 # place fails on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply (flow/scripts/check_place.tcl).
-CI_STEPS := ci-signoff model-test place check-floorplan equiv early
+CI_STEPS := ci-signoff model-test four-state place check-floorplan equiv early
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/steps.txt $(CI_DIR)/summary.txt

@@ -51,8 +51,15 @@ set core_llx $margin
 set core_lly $margin
 set core_urx [expr {$core_llx + $core_width}]
 set core_ury [expr {$core_lly + $core_height}]
-set die_urx [expr {$core_urx + $margin}]
 set die_ury [expr {$core_ury + $margin}]
+
+# Widen the east and west margins so that the die, the block's outline, is 3:2 too
+# The side margin stays on the 0.432 um grid of tracks and sites.
+set grid 0.432
+set side_margin [expr {round(($aspect * $die_ury - $core_width) / 2.0 / $grid) * $grid}]
+set core_llx $side_margin
+set core_urx [expr {$core_llx + $core_width}]
+set die_urx [expr {$core_urx + $side_margin}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_llx $core_lly $core_urx $core_ury]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 $die_urx $die_ury]
 

@@ -276,6 +276,83 @@ if {$start >= 0 && $end > $start} {
 }
 check [expr {$high_signal == 0}] "no signal wire above M7 ($high_signal found)"
 
+# Check the outline itself, which the die gives
+set die_width [expr {[um [$die xMax]] - [um [$die xMin]]}]
+set die_height [expr {[um [$die yMax]] - [um [$die yMin]]}]
+set die_aspect [expr {$die_width / $die_height}]
+check [expr {abs($die_aspect - $target_aspect) <= $aspect_band}] \
+  [format "die %.3f x %.3f um, width to height %.3f within 1.50 +- %.2f" $die_width $die_height $die_aspect $aspect_band]
+
+# Trace the scan chains
+# Each chain runs from scan_in[i] to scan_out[i] through SDFH flops, from QN to
+# SI, with only buffers and inverters that repair may have put between them.
+proc chain_loads {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 8} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [concat $found [chain_loads [$output getNet] [expr {$depth + 1}]]]
+        }
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set chain_lengths {}
+set on_chain 0
+set chain_count 8
+for {set index 0} {$index < $chain_count} {incr index} {
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    check 0 "scan_in\[$index\] drives a chain"
+    continue
+  }
+  set loads [chain_loads [$bterm getNet] 0]
+  set length 0
+  set end ""
+  while {[llength $loads] == 1 && [lindex $loads 0 0] eq "flop" && $length <= $scan_flops} {
+    incr length
+    set flop [lindex $loads 0 1]
+    set output [$flop findITerm QN]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      break
+    }
+    set loads [chain_loads [$output getNet] 0]
+  }
+  if {[llength $loads] == 1 && [lindex $loads 0 0] eq "port"} {
+    set end [lindex $loads 0 1]
+  }
+  check [expr {$end eq "scan_out\[$index\]"}] "chain $index runs from scan_in\[$index\] to scan_out\[$index\] through $length flops"
+  lappend chain_lengths $length
+  incr on_chain $length
+}
+if {[llength $chain_lengths] > 0} {
+  set shortest [tcl::mathfunc::min {*}$chain_lengths]
+  set longest [tcl::mathfunc::max {*}$chain_lengths]
+  check [expr {$longest - $shortest <= 1}] "chains balanced ($shortest to $longest flops)"
+}
+check [expr {$scan_flops > 0 && $on_chain == $scan_flops}] "every scan flop on a chain ($on_chain of $scan_flops)"
+
 # Check the flow's routing layers
 set text [read [open $::env(CONFIG)]]
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {

@@ -8,3 +8,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 007,2026-12-20,8431955-dirty,final,24.6,0.0,5.8,0,1,54.21,42591,routed; sign-off setup +29.4 ps hold +4.9 ps; layout and timing pass; rule deck fails M7.W.2 and V6.S in the grid; router leaves 1 M4 spacing between abutted SRAMs
 008,2026-12-20,8431955-dirty,final,30.9,0.0,8.0,0,1,53.95,42222,M7 strap pairs join M6 and M8; rule deck and all layout and timing groups pass; sign-off setup +35.9 ps hold +8.0 ps; router still leaves the M4 spacing
 009,2026-12-20,8431955-dirty,final,31.6,0.0,8.9,0,0,53.93,42299,context SRAMs 0 and 1 set 74 nm apart; router clean; sign-off setup +35.4 ps hold +8.7 ps; rule deck and all layout and timing groups pass
+010,2026-12-20,89f1bd0,final,30.2,0.0,9.4,0,0,53.92,42150,die widened to 3:2 (161.028 x 107.190 um); sign-off setup +35.6 ps hold +9.0 ps
+011,2026-12-20,89f1bd0,signoff,35.6,0.0,9.0,0,0,53.92,42150,whole sign-off of run 010: SIGNOFF PASS; own measurements all met

@@ -20,26 +20,26 @@ wrote its main figures to ``runs/signoff.csv``.
    PASS: four-state reset
    PASS: every target measured and met
 
-================================== ================== =================
-Figure                             Result             Limit
-================================== ================== =================
-Setup WNS, SS, func                +35.6 ps           0
-Hold WNS, FF, func and shift       +9.0 ps            0
-Port registers from the mean       6.5 ps             30 ps
+================================== =================== =================
+Figure                             Result              Limit
+================================== =================== =================
+Setup WNS, SS, func                +35.6 ps            0
+Hold WNS, FF, func and shift       +9.0 ps             0
+Port registers from the mean       6.5 ps              30 ps
 Clock latency, SS                  203 ps
-Clock pin slew, TT                 44.1 ps            60 ps
-Static IR drop                     1.36% (9.5 mV)     2%
-Router and deck violations         0 and 0            0
-Lines and branches covered         100% and 100%      90%
-Mutants caught                     30 of 30, 20 of 20 26 and 14
-Utilization                        53.92%             54%
-SLVT share                         0%                 28%
-Flops behind clock gates           98.02%            92%
-Adaptation loop                    12 cycles          14
+Clock pin slew, TT                 44.1 ps             60 ps
+Static IR drop                     1.36% (9.5 mV)      2%
+Router and deck violations         0 and 0             0
+Lines and branches covered         100% and 100%       90%
+Mutants caught                     30/30 and 20/20     26/30 and 14/20
+Utilization                        53.92%              54%
+SLVT share                         0%                  28%
+Flops behind clock gates           98.02%              92%
+Adaptation loop                    12 cycles           14
 Power, full load (TT, cells)       27.98 mW
-Quarter load / full load           28.5%              40%
-Idle / full load                   3.3%               15%
-================================== ================== =================
+Quarter load / full load           28.5%               40%
+Idle / full load                   3.3%                15%
+================================== =================== =================
 
 What the run left out or estimated, as its notes say: the SRAMs have typical
 timing views only, so paths through them, their power and the IR drop are

@@ -843,7 +843,8 @@ coefficient reaches the copies of both lanes over the same short distance.
      - beside the coefficient registers
    * - multiplier arrays
      - combiners
-     - lower placement density
+     - the flow's uniform density, because global routing ends with no
+       overflow at this density (runs 006 and 009)
 
 The macros sit flush with the north and south core edges, because rows
 narrower than 14 um beside a macro get no taps. Their signal pins all lie on
@@ -872,9 +873,14 @@ Power grid
    * - M5, M6
      - straps, with M5 straps crossing the SRAMs' M4 supply stripes
    * - M7
-     - signals, and via stacks from M6 to M8
+     - signals, and pairs of 0.544 um power straps under the M8 straps
    * - M8, M9
      - power only, supply pins of the block on M9
+
+The M7 strap pairs join each M6 strap pair to the M8 strap above it. A bare via
+stack there leaves M7 landing bars wider than the rule deck allows and V6 cuts
+closer than 45 nm. The via arrays of V6 and V7 keep their cuts 78 nm apart. The
+straps take about 15% of the M7 tracks.
 
 Signals are routed on M2 to M7. Static IR drop must stay within 2% per rail
 (14 mV of 0.7 V) at TT, taking each 256x64 macro at 4 mW and each 64x64 macro
@@ -895,9 +901,39 @@ placement.
 Outline and size
 ----------------
 
-The outline, the core size and the cell counts are set from the first
-placement run after the scan swap and timing repair, as described under
-Floorplan, and are entered here from that run. The first synthesis counts the
-cells, and ``WINDOW`` is then set to the value whose count, with the placement
-allowance, comes nearer to 50,000 placed cells. The macros take 2,575 um² (three of 16.72 by 42 um and two of 8.36
-by 28 um).
+The first synthesis gave 35,756 cells at ``WINDOW`` = 2 and 27,053 at
+``WINDOW`` = 1. With scan, taps, the clock tree and repair, 2 places about
+42,000 cells and 1 about 33,000, so ``WINDOW`` stays at 2, the value nearer to
+50,000 placed cells.
+
+The outline follows from the first placement after the scan swap and setup
+repair (run 001 in ``runs/``), which held 5,776 um² of standard cells and taps.
+The clock tree adds about 0.7% to that and the hold buffers, mostly on scan
+paths and SRAM inputs, about 3.2 to 3.5%, so the floorplan script allows 3.6%.
+With the macros' 2,575 um² (three of 16.72 by 42 um and two of 8.36 by 28 um):
+
+::
+
+   core area   = (5,776 x 1.036 + 2,575) / 0.54  = 15,850 um²
+   core        = 154.116 x 102.870 um  (15,853.9 um², 1.498 : 1, rows and sites snapped)
+   die height  = core + 2.16 um north and south  = 107.190 um
+   die width   = 1.5 x die height, side margins snapped to 0.432 um
+               = core + 3.456 um east and west   = 161.028 um
+   die         = 161.028 x 107.190 um  (17,260.6 um², 1.502 : 1)
+
+The north and south margins put the SRAM pins on the M4 tracks, and the
+wider east and west margins keep the outline itself at 3:2. The routed design
+of run 010 holds 42,150 cells at 53.92% utilization (cells, taps and macros
+over the core).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0db7e21``, with ``WINDOW`` = 2. From then on an
+RTL change needs a reason from a report, a review finding or a failing test,
+and that reason goes into its commit message. A change asked for as an ECO
+leaves the frozen RTL and scripts as they are and comes as a patch in
+``eco/`` with its own sign-off configuration. The outline that 54% utilization
+gives on the routed design is 161.028 by 107.190 um (17,260.6 um²), derived
+under Outline and size, and is the figure for the specification's
+``die_area_um2`` goal.

@@ -7,8 +7,8 @@ through it cycle by cycle, recomputed its budgets, and reported only faults
 that they could show with a failing case (R1 to R13). A second review of the
 same kind found two more cases (S1 and S2). Every fix below is part of the
 specification, and no requirement was eased. The state column says whether
-the test or run that covers a row has passed. Nothing has been run yet, so
-every row is open.
+the test or run that covers a row has passed. Every covering test and run
+passed in run 011 (the whole sign-off with the project's own measurements).
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ every row is open.
        to 0.
      - bench runs test=partial and test=quarter, RTL assertion that every
        index is written within any 3M applied updates
-     - open
+     - passed, run 011
    * - R2
      - A history read pointer advanced at the update engine reads entry
        i-1 or i-2 for beat i at full load, so the gradient uses another
@@ -39,7 +39,7 @@ every row is open.
        History 1 is read at that address, or one below it for tap 1.
      - RTL assertion that a beat's read address is the one its W stage
        wrote, bench runs test=workload and test=quarter against the model
-     - open
+     - passed, run 011
    * - R3
      - The kit's 256x64 model ORs each write into the old word and drives
        unknowns while idle. A set saved over an unwritten word restores as
@@ -49,7 +49,7 @@ every row is open.
        registered read and unwritten words unknown.
      - bench run test=context (A to B to A with two sets saved to one
        context), on RTL and netlists
-     - open
+     - passed, run 011
    * - R4
      - The previous-beat register is not reset, and the first beat after
        reset reads history entry 63. The first tap-1 update writes unknowns,
@@ -60,7 +60,7 @@ every row is open.
        updates coefficient 0 and never reads the older history entry.
      - four-state reset check, bench run test=reset (two runs with different
        data before the reset match after it)
-     - open
+     - passed, run 011
    * - R5
      - A switch after reset to context 200, never saved, restores an
        unwritten word.
@@ -68,7 +68,7 @@ every row is open.
      - One written flag per context, cleared by reset and set by a save. A
        restore of an unwritten context loads the identity set.
      - bench run test=context, with the SRAM models starting unknown
-     - open
+     - passed, run 011
    * - R6
      - Coefficient and configuration registers gated only by their write
        strobes are never clocked by a reset without a beat, so the identity
@@ -78,7 +78,7 @@ every row is open.
        included.
      - four-state reset check on every coefficient and configuration
        register, bench run test=context
-     - open
+     - passed, run 011
    * - R7
      - With each stage's reset delayed by its depth, beats in flight run
        ahead of the reset to the output and update the coefficients after
@@ -88,7 +88,7 @@ every row is open.
        register takes one registered copy of it, placed per region (see S2
        for the output).
      - bench run test=reset (resets of 1 and 20 cycles in mid-traffic)
-     - open
+     - passed, run 011
    * - R8
      - At SS a stage has about 719 ps of LVT logic, and the basis, gradient
        and accumulate stages need 780 to 1,030 ps. Closing them with SLVT
@@ -99,7 +99,7 @@ every row is open.
        14 cycles.
      - flow runs: first synthesis with SLVT excluded (worst path per stage),
        SLVT share after repair at placement
-     - open
+     - passed, run 011
    * - R9
      - Multiplier operands forced to zero between beats switch the array
        twice per beat, which puts quarter-load power at 42 to 48% of full
@@ -108,7 +108,7 @@ every row is open.
      - Operands are held. The W registers hold the basis, and the 12-bit
        copies load only as a data beat is captured into W.
      - power script at full and quarter load
-     - open
+     - passed, run 011
    * - R10
      - The early read of coefficient k misses a load on the edge of that
        read, and the update writes the old value plus its step.
@@ -117,7 +117,7 @@ every row is open.
        forwarded into the early read (see S1).
      - bench run test=config (load-to-update offsets -3 to +3, checked by
        readback)
-     - open
+     - passed, run 011
    * - R11
      - An outline sized from the synthesized netlist leaves out the scan
        swap, taps and repair cells, and the routed design ends near 60%
@@ -126,7 +126,7 @@ every row is open.
      - The outline is sized from the first placement after the scan swap
        and repair, with an allowance for the clock tree and hold buffers.
      - flow runs: utilization after placement and on the routed design
-     - open
+     - passed, run 011
    * - R12
      - A context SRAM turned by 90 degrees runs its M4 supply stripes
        parallel to the M5 straps, and its supply pins stay unconnected.
@@ -134,14 +134,14 @@ every row is open.
      - Macros are placed in R0 or MY only, pin side toward a channel.
      - flow runs: placement run in CI (no unconnected supply), floorplan
        target check of macro orientation, sign-off grid checks
-     - open
+     - passed, run 011
    * - R13
      - ``m_axis_tuser`` is gated and not reset, so it is unknown after reset
        until the first output word.
      - low
      - ``m_axis_tvalid`` and ``m_axis_tuser`` are reset.
      - four-state reset check
-     - open
+     - passed, run 011
    * - S1
      - A beat due to update coefficient 3 is followed by a freeze and a load
        of coefficient 3. Its update, with a step from an error made with the
@@ -151,7 +151,7 @@ every row is open.
      - A load cancels every pending update of its coefficient from beats
        ahead of it, the one writing at the load's edge included.
      - bench run test=config (freeze then load, load and update collisions)
-     - open
+     - passed, run 011
    * - S2
      - ``rst_n`` is low at one edge in mid-traffic. The registered copy is
        still high there, so an old beat enters the output register and is
@@ -160,7 +160,7 @@ every row is open.
      - ``m_axis_tvalid`` and ``m_axis_tuser`` are cleared when ``rst_n`` or
        its registered copy is low.
      - bench run test=reset (one-cycle reset in mid-traffic)
-     - open
+     - passed, run 011
 
 The review also recomputed and found sound the port budgets (285, 463 and
 418 ps), the input path to the first-stage clock gates with the gates beside

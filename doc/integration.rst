@@ -110,7 +110,11 @@ of the limit.
 Hand-off views
 --------------
 
-The repository's Makefile builds these views from its own checkout.
+``make views`` builds these views from the repository's own checkout, into
+``build/flow/views/`` (``nleq.gds``, ``nleq.lef``, ``nleq_ss.lib``,
+``nleq_tt.lib``, ``nleq_ff.lib``, ``nleq.v``, ``nleq_ss.spef``,
+``nleq_tt.spef``, ``nleq_ff.spef``, ``nleq_func.sdc`` and ``nleq_shift.sdc``).
+Each Liberty view is written in a session with its corner alone.
 
 .. list-table::
    :header-rows: 1
@@ -134,5 +138,25 @@ The repository's Makefile builds these views from its own checkout.
 The SRAM macros have a typical Liberty view only, which the block's timing
 uses at SS and FF with a 10% derate. Every figure that rests on the SRAMs,
 including the SRAM paths in the Liberty views and the IR drop, is therefore an
-estimate. The measured idle, quarter-load and full-load power ratios are
-handed over with the views.
+estimate. The measured power goes with the views. It is standard-cell power at TT with
+extracted parasitics, from the testbench's runs simulated on the final netlist
+(run 011 in ``runs/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Load
+     - Power
+     - Share of full load
+   * - full load (a beat every cycle)
+     - 27.98 mW
+     - 100%
+   * - quarter load (a beat in four)
+     - 7.96 mW
+     - 28.5%
+   * - idle (clock running, no beat)
+     - 0.93 mW
+     - 3.3%
+
+The SRAMs add about 21.8 mW at TT, from their typical Liberty view.

@@ -230,7 +230,7 @@ foreach bterm [$block getBTerms] {
   } elseif {$side eq "east" && !$east} {
     lappend side_faults "$name not on the east edge"
   } elseif {$side eq ""} {
-    lappend side_faults "$name has no side in the plan"
+    lappend side_faults "$name has no planned side"
   }
 }
 check [expr {$ports > 0 && ![llength $side_faults]}] \

@@ -10,3 +10,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 009,2026-12-20,8431955-dirty,final,31.6,0.0,8.9,0,0,53.93,42299,context SRAMs 0 and 1 set 74 nm apart; router clean; sign-off setup +35.4 ps hold +8.7 ps; rule deck and all layout and timing groups pass
 010,2026-12-20,89f1bd0,final,30.2,0.0,9.4,0,0,53.92,42150,die widened to 3:2 (161.028 x 107.190 um); sign-off setup +35.6 ps hold +9.0 ps
 011,2026-12-20,89f1bd0,signoff,35.6,0.0,9.0,0,0,53.92,42150,whole sign-off of run 010: SIGNOFF PASS; own measurements all met
+012,2026-12-20,da7aba3,signoff,35.6,0.0,9.0,0,0,53.92,42150,make signoff from a clean checkout into an empty build folder: SIGNOFF PASS; record within 2%; own measurements all met

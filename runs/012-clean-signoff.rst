@@ -20,14 +20,16 @@ IR drop 1.36%, utilization 53.92%, 39,943 placed cells, quarter load 28.5% and
 idle 3.3% of full load), so the flow repeats exactly at 8 threads, and the
 record check holds the run to ``runs/signoff.csv``.
 
-The rule deck samples 38 of the die's 187 windows per run. A further draw on
-the same layout (``signoff run --only drc --seed 2``) passed too:
+The rule deck samples 38 of the die's 187 windows per run. Two further draws
+on the same layout (``signoff run --only drc --seed 2`` and ``--seed 3``)
+passed too:
 
 ::
 
    PASS  drc          3 of 3 items passed, 550 s
+   PASS  drc          3 of 3 items passed, 611 s
         note: the deck ran on 38 of the die's 187 windows; --seed draws others
 
-So 76 draws of windows, with repeats possible, have been checked. The rest of
-the die has been checked only by the router's own rule check, which found no
-violation.
+Windows may repeat between draws, so at most 114 of the 187 windows have been
+through the deck. The rest of the die has been checked only by the router's
+own rule check, which found no violation.

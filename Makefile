@@ -60,7 +60,7 @@ define save_stage
 	  | tee $(BUILD)/nleq_$(2)_figures.txt
 endef
 
-.PHONY: all synth floorplan place cts grt route final gds views picture layout-image \
+.PHONY: all synth floorplan place cts grt route eco final gds views picture layout-image \
   check-floorplan signoff clean-flow
 all: picture
 
@@ -153,16 +153,35 @@ do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call save_stage,5_route,route)
 
+# Timing ECO, which repairs setup, hold, slew and load on the extracted routes
+# Where nothing misses, 5_eco.odb is a copy of 5_route.odb.
+ECO_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(LAYOUT_COMMON) \
+  flow/floorplan.mk flow/place.mk flow/cts.mk flow/grt.mk flow/route.mk \
+  flow/scripts/dont_use.tcl flow/scripts/eco.tcl
+eco: route
+	$(call stage,eco,$(ECO_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/5_eco.odb,do-eco)
+
+.PHONY: do-eco
+do-eco:
+	rm -f $(RESULTS)/5_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	grep '^ECO' $(LOGS)/5_4_eco.log | tee $(BUILD)/nleq_eco_figures.txt
+	grep -q '^ECO result' $(LOGS)/5_4_eco.log
+	test -f $(RESULTS)/5_eco.odb
+
 # Final database, DEF, netlist and the merged GDS
-FINAL_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(LAYOUT_COMMON) \
+# The finish steps start from the ECO's database. Without metal fill the flow's
+# own first finish step only copies 5_route.odb, so that copy is made here.
+FINAL_INPUTS = $(RESULTS)/5_eco.odb $(RESULTS)/5_route.sdc $(LAYOUT_COMMON) \
   flow/floorplan.mk flow/place.mk flow/cts.mk flow/grt.mk flow/route.mk flow/finish.mk
-final: route
+final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds,do-final)
 gds: final
 
 .PHONY: do-final
 do-final:
-	$(ORFS) do-finish
+	cp $(RESULTS)/5_eco.odb $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 	$(ORFS) do-gds
 	$(call save_stage,6_final,final)
 

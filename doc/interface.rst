@@ -542,4 +542,5 @@ sampled low at edges t0 to t1.
 At power-up ``m_axis_tvalid`` and ``m_axis_tuser`` are unknown until the first
 edge with ``rst_n`` low,
 and ``clk`` must run during reset. For the first data word after a reset, lane
-0 takes a zero older tap, and the gradient takes a zero older regressor.
+0 takes a zero older tap. If that word adapts, it updates coefficient 0,
+because k restarts at 0, so its gradient never uses an older regressor.

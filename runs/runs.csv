@@ -12,3 +12,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 011,2026-12-20,89f1bd0,signoff,35.6,0.0,9.0,0,0,53.92,42150,whole sign-off of run 010: SIGNOFF PASS; own measurements all met
 012,2026-12-20,da7aba3,signoff,35.6,0.0,9.0,0,0,53.92,42150,make signoff from a clean checkout into an empty build folder: SIGNOFF PASS; record within 2%; own measurements all met
 013,2026-12-20,d9ca1b5-dirty,eco,30.2,0.0,9.4,0,0,53.92,42150,ECO stage between route and final: nothing to repair so the routed database went on unchanged and the final DEF is identical; damaged copies repaired and rerouted with 0 router violations (setup -115.4 to +2.8 ps and hold -2.6 to +10.1 ps)
+014,2026-12-20,9b4ddc2,signoff,35.6,0.0,9.0,0,0,53.92,42150,make signoff from a clean checkout with the ECO stage in the flow: ECO found nothing; SIGNOFF PASS; record within 2%; own measurements all met

@@ -54,3 +54,8 @@ output_ns = [0.0, 0.445]
 [[goal]]
 figure = "bench_symbols_per_cycle"
 min = 2.0
+
+# Outline at 54% utilization, 3:2 (161.028 x 107.190 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 17261

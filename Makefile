@@ -120,15 +120,23 @@ do-place:
 	    $(OPENROAD_EXE) -exit flow/scripts/check_place.tcl; \
 	done
 
-# Clock tree, then setup and hold repair against the port budgets of the tree
+# Clock tree, then setup and hold repair against the port budgets of the tree:
+# first in the functional mode, then, in a session of its own, in the shift
+# mode, where scan_en is timed as data
 CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(LAYOUT_COMMON) \
-  flow/floorplan.mk flow/place.mk flow/cts.mk flow/scripts/cts_macros_off.tcl flow/scripts/cts_repair.tcl
+  flow/floorplan.mk flow/place.mk flow/cts.mk flow/scripts/cts_macros_off.tcl flow/scripts/cts_repair.tcl \
+  flow/scripts/cts_shift_repair.tcl flow/scripts/dont_use.tcl
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(BUILD)/nleq_cts.def,do-cts)
 
 .PHONY: do-cts
 do-cts:
 	$(ORFS) do-cts
+	rm -f $(RESULTS)/4_2_cts_shift.odb
+	cp $(SHIFT_SDC) $(RESULTS)/4_shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/cts_shift_repair.tcl) RUN_LOG_NAME_STEM=4_2_cts_shift
+	grep '^SHIFT' $(LOGS)/4_2_cts_shift.log | tee $(BUILD)/nleq_cts_shift_figures.txt
+	cp $(RESULTS)/4_2_cts_shift.odb $(RESULTS)/4_cts.odb
 	$(call save_stage,4_cts,cts)
 
 # Global route, with repair on routed wires
@@ -153,8 +161,9 @@ do-route:
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call save_stage,5_route,route)
 
-# Timing ECO, which repairs setup, hold, slew and load on the extracted routes
-# Where nothing misses, 5_eco.odb is a copy of 5_route.odb.
+# Timing ECO, which repairs setup, hold, slew and load on the extracted routes,
+# first in the functional mode, then in the shift mode, each in a session of
+# its own. Where nothing misses, 5_eco.odb is a copy of 5_route.odb.
 ECO_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(LAYOUT_COMMON) \
   flow/floorplan.mk flow/place.mk flow/cts.mk flow/grt.mk flow/route.mk \
   flow/scripts/dont_use.tcl flow/scripts/eco.tcl
@@ -163,10 +172,17 @@ eco: route
 
 .PHONY: do-eco
 do-eco:
-	rm -f $(RESULTS)/5_eco.odb
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
-	grep '^ECO' $(LOGS)/5_4_eco.log | tee $(BUILD)/nleq_eco_figures.txt
-	grep -q '^ECO result' $(LOGS)/5_4_eco.log
+	rm -f $(RESULTS)/5_4_eco_func.odb $(RESULTS)/5_eco.odb $(BUILD)/nleq_eco_figures.txt
+	cp $(FUNC_SDC) $(RESULTS)/eco_func.sdc
+	cp $(SHIFT_SDC) $(RESULTS)/eco_shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_func \
+	  ECO_MODE=func ECO_IN=5_route.odb ECO_OUT=5_4_eco_func.odb
+	grep '^ECO' $(LOGS)/5_4_eco_func.log | tee -a $(BUILD)/nleq_eco_figures.txt
+	grep -q '^ECO func result' $(LOGS)/5_4_eco_func.log
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco_shift \
+	  ECO_MODE=shift ECO_IN=5_4_eco_func.odb ECO_OUT=5_eco.odb
+	grep '^ECO' $(LOGS)/5_5_eco_shift.log | tee -a $(BUILD)/nleq_eco_figures.txt
+	grep -q '^ECO shift result' $(LOGS)/5_5_eco_shift.log
 	test -f $(RESULTS)/5_eco.odb
 
 # Final database, DEF, netlist and the merged GDS

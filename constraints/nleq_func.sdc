@@ -16,13 +16,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 
 # Mode
-# Hold scan_en low, so that the clock gates follow their functional enables and
-# the SRAMs may be enabled. The layout flow sets SCAN_EN_FREE to leave it free,
-# so that shift paths also get hold repair and scan_en gets a buffer tree.
-if {![info exists ::env(SCAN_EN_FREE)]} {
-  # Scan shift is off in functional mode.
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Scan shift is off: scan_en is held low, so that the clock gates follow their
+# functional enables and the SRAMs may be enabled. The shift mode times scan_en.
+set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads at the block edge
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -16,8 +16,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 
 # Mode
-# Hold scan_en high: every clock gate is open and the chains shift at 100 MHz.
-set_case_analysis 1 [get_ports scan_en]
+# The chains shift at 100 MHz. No case analysis holds scan_en: it is timed as
+# data against its port budget below, so that both values of every scan mux and
+# of every clock gate's test enable are timed, and so are its buffer tree and
+# its edges against the first and the last shift edge.
 
 # Drivers and loads at the block edge
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

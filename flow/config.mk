@@ -8,14 +8,14 @@ export LAYOUT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export PROJECT_DIR := $(abspath $(LAYOUT_DIR)/..)
 
 # Netlist and constraints
-# Synthesis runs ahead of the flow and hands over its netlist. The flow times the
-# functional constraints with scan_en left free, so that shift paths also get hold
-# repair and scan_en gets a buffer tree. FUNC_SDC_FILE names the same file for
-# the steps that read the constraints again once the clock tree stands.
+# Synthesis runs ahead of the flow and hands over its netlist. The flow reads the
+# same constraint files as sign-off: the functional ones in every step, and the
+# shift-mode ones, where scan_en is timed as data, in the shift repair after the
+# tree and in the ECO. FUNC_SDC_FILE names the functional file for the steps
+# that read the constraints again once the clock tree stands.
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/nleq.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/nleq_func.sdc
 export FUNC_SDC_FILE = $(SDC_FILE)
-export SCAN_EN_FREE = 1
 
 # Cells: LVT only, flops that have a scan twin
 # Synthesis bars the scan flops itself. Here they stay free, so that repair may

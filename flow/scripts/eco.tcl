@@ -1,13 +1,16 @@
-# Timing ECO on the routed design
+# Timing ECO on the routed design, in one mode
+#
+# ECO_MODE names the mode, ECO_IN and ECO_OUT the databases in the results
+# folder. The mode's constraints were copied there as eco_MODE.sdc, and are
+# read alone, against the built tree, so that each mode is timed as sign-off
+# times it: func with scan_en low, shift with scan_en as data.
 
+set mode $::env(ECO_MODE)
+set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(ECO_IN) eco_$mode.sdc
 source [file dirname [info script]]/dont_use.tcl
 set block [ord::get_db_block]
-
-# Time the ports against the mean arrival of the tree
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Print a figure, slacks to a tenth of a ps
@@ -21,7 +24,7 @@ proc figure {key value} {
 # Extract the routes for both corners and sum up the misses
 # The rules hold one model, so one extraction is read for each corner in turn.
 proc time_routed_design {when} {
-  set spef $::env(RESULTS_DIR)/5_eco.spef
+  set spef $::env(RESULTS_DIR)/5_eco_$::env(ECO_MODE).spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
@@ -36,7 +39,7 @@ proc time_routed_design {when} {
     slew_violations [sta::max_slew_violation_count] \
     capacitance_violations [sta::max_capacitance_violation_count]]
   dict for {key value} $figures {
-    puts "ECO $when $key [figure $key $value]"
+    puts "ECO $::env(ECO_MODE) $when $key [figure $key $value]"
   }
   return $figures
 }
@@ -69,15 +72,21 @@ set capacitance_violations [dict get $before capacitance_violations]
 # Pass the routed database on as it is where nothing misses
 # The file is copied, not written again, so that the final stage starts from
 # exactly the routed layout.
-set eco_odb $::env(RESULTS_DIR)/5_eco.odb
+set eco_odb $::env(RESULTS_DIR)/$::env(ECO_OUT)
 if {$setup_wns >= 0 && $hold_wns >= 0 && $slew_violations == 0 && $capacitance_violations == 0} {
-  file copy -force $::env(RESULTS_DIR)/5_route.odb $eco_odb
-  puts "ECO result unchanged: no setup, hold, slew or capacitance violation"
+  file copy -force $::env(RESULTS_DIR)/$::env(ECO_IN) $eco_odb
+  puts "ECO $mode result unchanged: no setup, hold, slew or capacitance violation"
   exit
 }
 
 # Note the cells and nets as they stand
-remove_fillers
+# Fill cells come out so that new cells can be placed; decap cells stay where
+# they are, among the cells that the legalizer keeps locked.
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -119,8 +128,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "ECO cells added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]"
-puts "ECO cells legalized $changed"
+puts "ECO $mode cells added [expr {[llength [$block getInsts]] - [dict size $cells_before]}]"
+puts "ECO $mode cells legalized $changed"
 
 # Remove the wires of every net whose pins changed or moved
 set nets_after [net_pins $block]
@@ -134,19 +143,19 @@ dict for {name pins} $nets_after {
     incr touched
   }
 }
-puts "ECO nets rerouted $touched"
+puts "ECO $mode nets rerouted $touched"
 
 # Route the touched nets again
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_${mode}_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_${mode}_antennas.log
 
 # Count the violations that the router left
-set report [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+set report [open $::env(REPORTS_DIR)/5_eco_${mode}_drc.rpt]
 set router_violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
-puts "ECO router violations $router_violations"
+puts "ECO $mode router violations $router_violations"
 
 # Fill the rows and join the new cells to the supplies
 filler_placement $::env(FILL_CELLS)
@@ -156,12 +165,12 @@ check_placement
 # Report the figures after the repair
 set after [time_routed_design after]
 dict for {key value} $before {
-  puts [format "ECO %-24s %10s %10s" $key [figure $key $value] [figure $key [dict get $after $key]]]
+  puts [format "ECO %s %-24s %10s %10s" $mode $key [figure $key $value] [figure $key [dict get $after $key]]]
 }
 write_db $eco_odb
 if {[dict get $after setup_wns_ps] < 0 || [dict get $after hold_wns_ps] < 0 || $router_violations > 0
     || [dict get $after slew_violations] > 0 || [dict get $after capacitance_violations] > 0} {
-  puts "ECO result repaired in part: violations remain"
+  puts "ECO $mode result repaired in part: violations remain"
 } else {
-  puts "ECO result repaired"
+  puts "ECO $mode result repaired"
 }

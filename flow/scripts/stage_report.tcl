@@ -73,6 +73,18 @@ foreach {path_delay corner} {max slow min fast} {
   puts $report "Mode $mode, worst [expr {$path_delay eq "max" ? "setup" : "hold"}] paths at the $corner corner"
   puts $report $text
 }
+
+# In the shift mode scan_en is data: report its worst paths of each kind
+if {$mode eq "shift"} {
+  foreach {path_delay corner} {max slow min fast} {
+    with_output_to_variable text {
+      report_checks -path_delay $path_delay -corner $corner -through [get_ports scan_en] \
+        -fields {slew cap fanout}
+    }
+    puts $report "Mode $mode, worst scan_en [expr {$path_delay eq "max" ? "setup" : "hold"}] path at the $corner corner"
+    puts $report $text
+  }
+}
 close $report
 set figures [list stage $stage mode $mode]
 if {$mode eq "func"} {
@@ -80,6 +92,15 @@ if {$mode eq "func"} {
   lappend figures setup_tns_ps [format %.1f [total_negative_slack -max -corner slow]]
 }
 lappend figures ${mode}_hold_wns_ps [format %.1f [worst_slack -min -corner fast]]
+if {$mode eq "shift"} {
+  foreach {path_delay corner key} {max slow scan_en_setup_ps min fast scan_en_hold_ps} {
+    set path [lindex [find_timing_paths -path_delay $path_delay -corner $corner -through [get_ports scan_en]] 0]
+    if {$path eq ""} {
+      error "stage report: no scan_en path in the shift mode"
+    }
+    lappend figures $key [format %.1f [get_property $path slack]]
+  }
+}
 lappend figures ${mode}_hold_tns_ps [format %.1f [total_negative_slack -min -corner fast]]
 lappend figures cells $cells cell_area_um2 [format %.1f $cell_area] core_area_um2 [format %.1f $core_area]
 lappend figures utilization_pct [format %.2f $utilization]

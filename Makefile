@@ -60,7 +60,7 @@ define save_stage
 	  | tee $(BUILD)/nleq_$(2)_figures.txt
 endef
 
-.PHONY: all synth floorplan place cts grt route eco final gds views picture layout-image \
+.PHONY: all synth floorplan place cts grt route eco final gds views clock-report picture layout-image \
   check-floorplan signoff clean-flow
 all: picture
 
@@ -151,7 +151,7 @@ do-grt:
 	$(call save_stage,5_1_grt,grt)
 
 # Detailed route, antennas and fill cells
-ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(LAYOUT_COMMON) \
+ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(LAYOUT_COMMON) flow/scripts/decap.tcl \
   flow/floorplan.mk flow/place.mk flow/cts.mk flow/grt.mk flow/route.mk
 route: grt
 	$(call stage,route,$(ROUTE_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/5_route.odb $(BUILD)/nleq_route.def,do-route)
@@ -230,6 +230,16 @@ do-views:
 	cp $(RESULTS)/6_final.gds $(VIEWS)/nleq.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/nleq.v
 	grep -h '^Views:' $(VIEWS)/views_*.log
+
+# Clock tree figures of the final database, each corner in a session of its own
+CLOCK_CORNERS := SS TT FF
+clock-report: final
+	for corner in $(CLOCK_CORNERS); do \
+	  ODB=$(RESULTS)/6_final.odb CORNER=$$corner SDC=$(FUNC_SDC) REPORT=$(BUILD)/clock_$$corner.txt \
+	    $(OPENROAD_EXE) -exit flow/scripts/clock_report.tcl > $(BUILD)/clock_$$corner.log \
+	    || { tail -5 $(BUILD)/clock_$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/clock_$(corner).txt)
 
 # Picture of the placed design
 picture: place

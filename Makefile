@@ -140,7 +140,7 @@ do-cts:
 	$(call save_stage,4_cts,cts)
 
 # Global route, with repair on routed wires
-GRT_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(LAYOUT_COMMON) \
+GRT_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(LAYOUT_COMMON) flow/scripts/clock_ndr.tcl \
   flow/floorplan.mk flow/place.mk flow/cts.mk flow/grt.mk
 grt: cts
 	$(call stage,grt,$(GRT_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/5_1_grt.odb $(BUILD)/nleq_grt.def,do-grt)

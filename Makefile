@@ -208,7 +208,7 @@ VIEW_CORNERS := ss tt ff
 VIEW_OUTPUTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/nleq_$(corner).lib $(VIEWS)/nleq_$(corner).spef) \
   $(VIEWS)/nleq.gds $(VIEWS)/nleq.lef $(VIEWS)/nleq.v $(VIEWS)/nleq_func.sdc $(VIEWS)/nleq_shift.sdc
 VIEW_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(LAYOUT_COMMON) \
-  flow/scripts/views.tcl flow/scripts/views_sdc.tcl
+  flow/scripts/views.tcl flow/scripts/views_sdc.tcl scripts/view_header.py
 views: final
 	$(call stage,views,$(VIEW_INPUTS),$(LAYOUT_SETTINGS),$(VIEW_OUTPUTS),do-views)
 
@@ -229,7 +229,17 @@ do-views:
 	done
 	cp $(RESULTS)/6_final.gds $(VIEWS)/nleq.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/nleq.v
+	for view in $(COMMITTED_VIEWS); do \
+	  $(PYTHON) scripts/view_header.py $(VIEWS)/$$view || exit 1; \
+	done
 	grep -h '^Views:' $(VIEWS)/views_*.log
+
+# Views kept in the repository: views/ holds copies of these, and sign-off
+# checks that they equal the ones just built. views-update copies them there.
+COMMITTED_VIEWS := nleq.lef nleq_ss.lib nleq_tt.lib nleq_ff.lib nleq_func.sdc nleq_shift.sdc
+.PHONY: views-update
+views-update: views
+	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
 
 # Clock tree figures of the final database, each corner in a session of its own
 CLOCK_CORNERS := SS TT FF

@@ -39,3 +39,20 @@ reason = "the chains are stitched after the first global placement, and scan_out
 
 [power]
 workload = "test=workload"
+
+# Hand-off views kept in views/, equal to the ones that make views builds
+[[rebuilt]]
+committed = "views/nleq.lef"
+built = "build/flow/views/nleq.lef"
+
+[[rebuilt]]
+committed = "views/nleq_*.lib"
+built = "build/flow/views/nleq_*.lib"
+
+[[rebuilt]]
+committed = "views/nleq_func.sdc"
+built = "build/flow/views/nleq_func.sdc"
+
+[[rebuilt]]
+committed = "views/nleq_shift.sdc"
+built = "build/flow/views/nleq_shift.sdc"

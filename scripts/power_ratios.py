@@ -76,6 +76,7 @@ def main():
 
     # Read each run
     power = {}
+    macros = {}
     unknown = {}
     for role, name in (("full", arguments.full), ("quarter", arguments.quarter), ("idle", arguments.idle)):
         report = read_power(os.path.join(arguments.folder, f"{name}.json"))
@@ -87,6 +88,7 @@ def main():
                  f"{arguments.annotated:g}% needed")
         cells = sum(report[group]["total"] for group in CELL_GROUPS) * 1000.0
         power[role] = cells
+        macros[role] = report["Macro"]["total"] * 1000.0
         unknown[role] = read_unknown(os.path.join(arguments.folder, f"{name}.pins.txt"))
         parts = ", ".join(f"{group.lower()} {report[group]['total'] * 1000.0:.3f}" for group in CELL_GROUPS)
         print(f"{name}: standard cells {cells:.3f} mW ({parts}); macros {report['Macro']['total'] * 1000.0:.3f} mW "
@@ -103,6 +105,8 @@ def main():
     corner = ("TT estimate, macros left out, "
               + ("with extracted parasitics" if arguments.spef else "without parasitics"))
     source = arguments.netlist + (f" + {arguments.spef}" if arguments.spef else "")
+    sram_note = ("SRAM macros alone, TT, from their typical Liberty, which charges every clock edge "
+                 "whatever the enables; not in the ratios")
     rows = [
         {"metric": "power_full_mw", "figure": f"{power['full']:.3f}", "unit": "mW", "target": "",
          "status": "info", "input": source,
@@ -113,6 +117,12 @@ def main():
         {"metric": "power_idle_mw", "figure": f"{power['idle']:.3f}", "unit": "mW", "target": "",
          "status": "info", "input": source,
          "note": f"+test={arguments.idle}; {corner}; unknown for {unknown['idle']:.1f}% of pin time"},
+        {"metric": "power_sram_full_mw", "figure": f"{macros['full']:.3f}", "unit": "mW", "target": "",
+         "status": "info", "input": source, "note": f"+test={arguments.full}; {sram_note}"},
+        {"metric": "power_sram_quarter_mw", "figure": f"{macros['quarter']:.3f}", "unit": "mW", "target": "",
+         "status": "info", "input": source, "note": f"+test={arguments.quarter}; {sram_note}"},
+        {"metric": "power_sram_idle_mw", "figure": f"{macros['idle']:.3f}", "unit": "mW", "target": "",
+         "status": "info", "input": source, "note": f"+test={arguments.idle}; {sram_note}"},
         {"metric": "power_quarter_ratio_pct", "figure": f"{quarter_share:.1f}", "unit": "%",
          "target": f"<= {arguments.quarter_limit:g}% of full load", "status": "pass" if quarter_passed else "fail",
          "input": source, "note": corner},

@@ -235,11 +235,13 @@ do-views:
 	grep -h '^Views:' $(VIEWS)/views_*.log
 
 # Views kept in the repository: views/ holds copies of these, and sign-off
-# checks that they equal the ones just built. views-update copies them there.
+# checks that they equal the ones just built. views-update copies them there
+# and writes the integration notes' pin table from the abstract.
 COMMITTED_VIEWS := nleq.lef nleq_ss.lib nleq_tt.lib nleq_ff.lib nleq_func.sdc nleq_shift.sdc
 .PHONY: views-update
 views-update: views
 	cp $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS)) views/
+	$(PYTHON) scripts/lef_pin_table.py views/nleq.lef --out doc/pins.rst
 
 # Clock tree figures of the final database, each corner in a session of its own
 CLOCK_CORNERS := SS TT FF

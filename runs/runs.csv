@@ -13,3 +13,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 012,2026-12-20,da7aba3,signoff,35.6,0.0,9.0,0,0,53.92,42150,make signoff from a clean checkout into an empty build folder: SIGNOFF PASS; record within 2%; own measurements all met
 013,2026-12-20,d9ca1b5-dirty,eco,30.2,0.0,9.4,0,0,53.92,42150,ECO stage between route and final: nothing to repair so the routed database went on unchanged and the final DEF is identical; damaged copies repaired and rerouted with 0 router violations (setup -115.4 to +2.8 ps and hold -2.6 to +10.1 ps)
 014,2026-12-20,9b4ddc2,signoff,35.6,0.0,9.0,0,0,53.92,42150,make signoff from a clean checkout with the ECO stage in the flow: ECO found nothing; SIGNOFF PASS; record within 2%; own measurements all met
+015,2026-12-20,e6654ac,signoff,33.7,0.0,9.2,0,0,54.02,42519,scan_en timed as data in the shift mode; the flow repairs the shift mode after the tree (hold -43.9 to +10.0 ps); sign-off passes every group but the record (25435 timed endpoints against 20462)
+016,2026-12-20,d8d0fcb,route,25.0,0.0,9.1,0,0,54.02,42519,18703 decap cells (3359.5 um2; about 61.8 pF) beside the clock gates and the combiner and update registers before detailed routing; router clean; slack unchanged
+017,2026-12-20,d8d0fcb-dirty,final,29.2,0.0,8.8,1,0,54.01,42502,clock rule (double width M4-M7; double spacing) on all 176 nets that drive the tree: one overflowed M4 edge at global route; not kept
+018,2026-12-20,d8d0fcb-dirty,final,27.7,0.0,8.5,1,0,54.02,42519,same 176 nets with the default width on M4: the same M4 overflow; not kept
+019,2026-12-20,19b6b81,final,23.9,0.0,9.1,0,0,54.02,42510,clock rule on the 54 upper-level nets of the ungated tree: no overflow; skew at SS 26.3 to 24.2 ps; kept

@@ -5,10 +5,15 @@ The architecture was reviewed before any design work by readers who had only
 the requirements and the architecture description. They worked concrete cases
 through it cycle by cycle, recomputed its budgets, and reported only faults
 that they could show with a failing case (R1 to R13). A second review of the
-same kind found two more cases (S1 and S2). Every fix below is part of the
-specification, and no requirement was eased. The state column says whether
-the test or run that covers a row has passed. Every covering test and run
-passed in run 011 (the whole sign-off with the project's own measurements).
+same kind found two more cases (S1 and S2). A reading of the constraints,
+flow scripts, run records and layout picture as they stood after the first
+sign-off found three more (L1 to L3), in the layout rather than the
+architecture; no run was made for that reading, so each finding was shown with
+a run either way. Every fix below is part of the specification, and no
+requirement was eased. The state column says whether the test or run that
+covers a row has passed. Every covering test and run of R1 to S2 passed in run
+011 (the whole sign-off with the project's own measurements), and again in the
+closure run 020, which also covers L1 to L3.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +166,55 @@ passed in run 011 (the whole sign-off with the project's own measurements).
        its registered copy is low.
      - bench run test=reset (one-cycle reset in mid-traffic)
      - passed, run 011
+   * - L1
+     - The func constraints held ``scan_en`` at 0 and the shift constraints
+       at 1 by case analysis, so no sign-off mode timed the ``scan_en`` port,
+       its buffer tree, the SE pins of the 4,845 scan flops or the test
+       enables of the clock gates. ``scan_en`` falling after the last shift
+       edge could reach a nearby SE pin inside its hold window at FF and pass
+       sign-off. (The layout of run 014, timed again with ``scan_en`` as data,
+       met hold there by 24.5 ps, because the flow left ``scan_en`` free; the
+       flow without that had a -43.9 ps miss on a ``scan_en`` to SE path
+       after the tree, run 015.)
+     - high
+     - The shift mode times ``scan_en`` as data against its 445 ps budget,
+       with no case analysis, so both values of every scan mux and clock-gate
+       enable are timed at 10 ns. The func mode holds it at 0 with no
+       environment branch, so the flow and sign-off read the same files; the
+       flow repairs the shift mode in a session of its own after the tree and
+       again in the ECO.
+     - sign-off slack group in both modes (worst ``scan_en`` setup and hold
+       paths in runs 015 and 020)
+     - passed, run 020
+   * - L2
+     - The block had no decoupling capacitance: decap cells placed after
+       routing had broken M1 spacing, so only fill cells went in. The first
+       beat after idle opens the clock gates, and within a few cycles the
+       draw rises from 0.93 mW to 27.98 mW (run 011), a step that neither the
+       grid's resistance nor the SoC's decap answers inside an 888 ps cycle;
+       the static IR figure says nothing about it.
+     - medium
+     - Decap cells go into the free sites beside the clock gates and the
+       registers of the combiner arrays and the update engine after global
+       routing and before detailed routing, so that the router works around
+       them. The amount and the share of the step it covers are derived in
+       the specification (Decoupling capacitance).
+     - layout run with the decap total, utilization, overflow, slack and
+       router violations before and after (run 016); rule deck in the
+       sign-off of run 020
+     - passed, run 020
+   * - L3
+     - The clock tree's upper levels were routed at the default width; only
+       the tree builder's own rule (double spacing) protected 43 of its
+       nets.
+     - low
+     - The 54 upper-level nets of the ungated tree route at double width on
+       M4 to M7 and at double spacing. Global routing keeps no overflow with
+       it; the same rule on all 176 nets that drive the tree left one
+       overflowed edge on M4.
+     - layout runs with skew, latency, clock pin slew, slack and overflow
+       before and after (runs 017 to 019)
+     - passed, run 020
 
 The review also recomputed and found sound the port budgets (285, 463 and
 418 ps), the input path to the first-stage clock gates with the gates beside

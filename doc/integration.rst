@@ -4,8 +4,9 @@ SUMATRA-NLEQ integration notes
 SUMATRA-NLEQ is a flat hard block, one for each of the four demodulator
 channels. Each instance takes its input stream from the channel's carrier
 recovery on its west edge and drives the channel's soft demapper from its east
-edge. The ports and their behaviour are given in the interface
-description.
+edge. The ports and their behaviour are given in the interface description;
+these notes say how to place, connect, time and power the block in the SoC.
+Every figure below names the run in ``runs/`` that made it.
 
 Ports and budgets
 -----------------
@@ -50,7 +51,7 @@ block is what is left of the 888 ps period after the external delay and the
      - 418 ps from clock to port
    * - ``clk``
      - in
-     - west, centre
+     - west
      -
      -
 
@@ -65,17 +66,67 @@ threshold voltage (``BUFx4_ASAP7_75t_L`` for the LVT flops) and every output
 as driving 5 fF. Your drivers and loads must be no weaker and no heavier than
 these.
 
+Pins
+----
+
+Every signal pin is on M4, inputs on the west edge and outputs on the east
+edge, each placed by the flow beside the register it serves. The table is
+generated from the LEF abstract in ``views/nleq.lef``.
+
+.. include:: pins.rst
+
+The supply pins ``VDD`` and ``VSS`` are the M9 straps above. The block's grid
+runs on M1 and M2 (the rails of the standard-cell rows), M5 and M6 (straps,
+with M5 crossing the SRAMs' M4 supply stripes), M7 (strap pairs under the M8
+straps) and M8 and M9. Signals use M2 to M7, and M8 and M9 carry power only,
+so SoC signals may cross the block on M8 and M9 between its straps only where
+the SoC's own grid leaves room. Connect the SoC grid to every M9 strap: the
+block's IR figure is taken with each strap fed along its length.
+
 Clock
 -----
 
 The block has one clock, ``clk``, at 888 ps in the func mode and 10 ns in the
-shift mode, with one active edge. It enters at the centre of the west edge.
-The block's own tree is built to keep the skew at its port registers within
-30 ps of their mean arrival. The Liberty views time every port from the ``clk`` pin,
-with the block's own clock insertion delay included.
+shift mode, with one active edge. It enters on the west edge. The block's own
+tree keeps the registers within 30 ps of each other and the port registers
+within 30 ps of their mean arrival, which is what the port budgets count
+from. The SRAM clock pins hang on the register tree. The upper levels of the
+ungated tree (the 54 nets that drive buffers and clock gates) are routed at
+double width on M4 to M7 and at double spacing, against coupling from the
+SoC's and the block's own signals; the nets behind the clock gates keep the
+tree builder's double spacing where it gave it.
 
-Reset
------
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Clock tree at the registers (run 020)
+     - SS
+     - TT
+     - FF
+   * - mean insertion delay from ``clk``
+     - 201.1 ps
+     - 146.1 ps
+     - 115.4 ps
+   * - spread of arrivals (skew)
+     - 24.2 ps
+     - 17.2 ps
+     - 15.3 ps
+   * - slowest transition at a clock pin
+     - 62.2 ps
+     - 45.6 ps
+     - 37.4 ps
+
+The table comes from ``make clock-report`` on the final database, which takes
+the slowest transition at any register clock pin over both edges. Sign-off's
+clocks check, on the same layout, gave port registers within 13.6 ps of their
+mean arrival at SS (limit 30 ps; 6.5 ps in run 011), 24.4 ps of skew and a clock pin transition of
+43.8 ps at TT (limit 60 ps). The Liberty views time every port from the
+``clk`` pin with this insertion delay included, so the SoC balances its tree to the block's ``clk`` pin and
+not to the registers inside.
+
+Reset and modes
+---------------
 
 ``rst_n`` is a synchronous active-low reset, and it must come from a source
 synchronous to ``clk``. One edge with ``rst_n`` low resets the whole block.
@@ -83,38 +134,157 @@ Words sampled while ``rst_n`` is low are dropped, ``m_axis_tvalid`` is low from
 the first reset edge until new words come through, and the first word sampled
 with ``rst_n`` high is processed normally. You can reset one channel alone in
 mid-traffic without a handshake with its neighbours, and no word from before
-the reset reaches the demapper after it. The context SRAMs keep their contents
-over a reset, but every saved context reads as unsaved until it is saved
-again. ``clk`` must run while ``rst_n`` is low, and the outputs are unknown
-after power-up until the first reset edge.
+the reset reaches the demapper after it: ``m_axis_tvalid`` and
+``m_axis_tuser`` clear while ``rst_n`` or its registered copy is low. The
+context SRAMs keep their contents over a reset, but every saved context reads
+as unsaved until it is saved again. ``clk`` must run while ``rst_n`` is low,
+and the outputs are unknown after power-up until the first reset edge.
+
+The block has two modes, each with its own constraint file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Mode
+     - Clock
+     - Rules
+   * - func
+     - 888 ps
+     - ``scan_en`` held at 0 for as long as the mode lasts; ``scan_in`` may
+       toggle, it is ignored
+   * - shift
+     - 10 ns (100 MHz)
+     - ``scan_en`` high to shift, low for a capture edge; the SRAMs are
+       neither read nor written while ``scan_en`` is high
+
+Reset the block after a scan test before you use it.
 
 Scan
 ----
 
 The block has full scan with eight chains on ``scan_in[7:0]`` and
-``scan_out[7:0]``, shifted at 100 MHz with ``scan_en`` high. The chains
-invert, because the scan flops have a QN output. The SRAMs are not in the
-chains and are disabled while ``scan_en`` is high. In functional operation
-you must hold ``scan_en`` at 0, which is how the func mode constrains it by
-case analysis. Reset the block after a scan test before you use it.
+``scan_out[7:0]``, of 605 or 606 flops each (4,845 in all, run 020). The
+flops are the kit's SDFH scan flops, which have a QN output only, so every
+flop inverts: a bit shifted in at ``scan_in[c]`` leaves ``scan_out[c]``
+complemented once for each flop in the chain, that is unchanged after an even
+chain and complemented after an odd one. The chains are stitched by location
+after the first global placement and balanced by length; the order of each
+chain is written by the flow to ``build/flow/scan_chains.txt`` (chain,
+position, instance; position 0 is next to ``scan_in``). The SRAMs are not in
+the chains. Every clock gate's test enable is ``scan_en``, so all gates are
+open during shift. One clock and one edge need no lockup latch. A shift
+simulation of the final netlist checks every chain's length and order
+(``make metrics``).
+
+``scan_en`` is timed as data in the shift mode: no case analysis holds it, so
+sign-off times it against its 445 ps budget to the SE pin of every scan flop,
+the test enable of every clock gate and the SRAM enables, for setup at 10 ns
+and for hold, together with both values of every scan mux. The func mode
+holds it at 0. In run 020 the worst ``scan_en`` paths were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Check
+     - Slack
+     - Path
+   * - setup at SS
+     - +8.765 ns
+     - ``scan_en`` to the test enable of clock gate
+       ``u_combiner1.u_gate_c1.u_cell`` (sign-off)
+   * - hold at SS
+     - +20.0 ps
+     - ``scan_en`` to the SE pin of ``u_slicer1.s3_point_q_sum[5]`` (sign-off)
+   * - hold at FF
+     - +18.1 ps
+     - ``scan_en`` to the SE pin of ``u_window.write_pointer[4]`` beside the
+       port (the flow's stage report of the final database; sign-off's worst
+       shift hold at FF, +9.1 ps, is a scan path from flop to flop)
+
+The SoC must deliver ``scan_en`` and ``scan_in`` within 445 ps of the clock at
+the block's port registers, and no earlier than the same clock edge (0 ps
+hold budget), and take ``scan_out`` with a 445 ps budget, in both modes.
 
 Power
 -----
 
-The supply pins are on M9. M8 and M9 carry power only, and signals use M2 to
-M7. The specification's limit on static IR drop inside the block is 2% per
-rail at TT, taking each 256x64 SRAM at 4 mW and each 64x64 SRAM at 3 mW. The drop of the SoC grid
-down to the block's M9 pins adds to it, so the SoC must budget its own share
-of the limit.
+The supply pins and grid are described under Pins. The specification's limit
+on static IR drop inside the block is 2% per rail at TT, taking each 256x64
+SRAM at 4 mW and each 64x64 SRAM at 3 mW; run 020 gave 1.36% on VDD (9.5 mV) and 1.11% on VSS, fed at the
+block's M9 pins. The drop of the SoC grid down to those pins adds to it, so
+the SoC must budget its own share of the limit.
+
+Power at TT, from the testbench's runs simulated on the final netlist with the
+extracted parasitics (run 020):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Load
+     - Standard cells
+     - SRAMs (Liberty)
+     - Standard cells, share of full load
+   * - full load (a beat every cycle)
+     - 28.15 mW
+     - 21.85 mW
+     - 100%
+   * - quarter load (a beat in four)
+     - 8.02 mW
+     - 21.88 mW
+     - 28.5%
+   * - idle (clock running, no beat)
+     - 0.93 mW
+     - 21.85 mW
+     - 3.3%
+
+What the figures leave out, and what that means for the SoC's budget:
+
+- Glitches. The activity comes from a zero-delay simulation, so the
+  combinational glitches of the multiplier arrays are not counted. Their real
+  power is higher than the standard-cell figures by an amount that no run
+  here measures; budget a margin on top of them.
+- The SRAMs' own behaviour. The SRAM figures come from the macros' typical
+  Liberty view, which charges 1.345 pJ on every clock edge whatever the chip
+  enables, so it barely moves with load and does not show that idle SRAMs
+  draw little. Budget the SRAMs from the memory's own datasheet at each
+  corner; the specification's 4 mW (256x64) and 3 mW (64x64) are the figures
+  for the IR check only.
+- Unknown activity. In the idle run many registers are never written after
+  reset and hold unknown values for much of the run (the report gives the
+  share of pin time), which the analysis counts at a default activity.
+- Corners. Every figure is at TT. Leakage at SS is about seven times that at
+  TT.
+- The decap cells' gate leakage, since the kit gives them no Liberty view.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first beat after idle opens the clock gates, and within a few cycles the
+block's draw steps from the idle to the full-load figure above, a step that
+the grid's resistance and the SoC's decap do not answer inside an 888 ps
+cycle. The block therefore holds decap cells in the free sites beside the
+clock gates and the registers of the combiner arrays and the update engine:
+18,685 cells, 3,359.4 um² (21.2%) of the core, about 62 pF estimated at TT
+(run 020). The specification (Decoupling capacitance) derives this amount and
+the share of the step it covers: within a 5% droop it supplies about
+6% of one full-load cycle's charge, so the rest of the step must come
+through the SoC grid and its decap, and the SoC should keep its own decap close
+to the block's M9 pins. The decap cells are left out of the utilization
+figure, like fill.
 
 Hand-off views
 --------------
 
 ``make views`` builds these views from the repository's own checkout, into
-``build/flow/views/`` (``nleq.gds``, ``nleq.lef``, ``nleq_ss.lib``,
+``build/flow/views/``: ``nleq.gds``, ``nleq.lef``, ``nleq_ss.lib``,
 ``nleq_tt.lib``, ``nleq_ff.lib``, ``nleq.v``, ``nleq_ss.spef``,
-``nleq_tt.spef``, ``nleq_ff.spef``, ``nleq_func.sdc`` and ``nleq_shift.sdc``).
-Each Liberty view is written in a session with its corner alone.
+``nleq_tt.spef``, ``nleq_ff.spef``, ``nleq_func.sdc`` and ``nleq_shift.sdc``.
+The LEF, the Liberty views and the two SDC files are also kept in ``views/``,
+and sign-off checks that they equal the ones just built. The GDS, the netlist
+and the SPEF are built, not kept.
 
 .. list-table::
    :header-rows: 1
@@ -127,36 +297,49 @@ Each Liberty view is written in a session with its corner alone.
    * - LEF
      - abstract for SoC placement and routing
    * - Liberty at SS, TT and FF
-     - timing model of the block for SoC timing
+     - timing model of the block for SoC timing, func mode
    * - netlist
      - Verilog netlist with the scan chains stitched
-   * - SPEF
-     - extracted parasitics of the block
+   * - SPEF at SS, TT and FF
+     - extracted parasitics of the block's routes
    * - SDC per mode
-     - constraints of the func and shift modes
+     - the block's own constraints of the func and shift modes
 
-The SRAM macros have a typical Liberty view only, which the block's timing
-uses at SS and FF with a 10% derate. Every figure that rests on the SRAMs,
-including the SRAM paths in the Liberty views and the IR drop, is therefore an
-estimate. The measured power goes with the views. It is standard-cell power at TT with
-extracted parasitics, from the testbench's runs simulated on the final netlist
-(run 011 in ``runs/``):
+GDS and SRAMs
+~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
+The SRAM macros (``fakeram_256x64`` and ``fakeregfile_64x64``) have no layout
+in the block's GDS: the kit gives abstracts (LEF) only, and the GDS merge
+leaves their cells empty. At chip assembly, merge each memory's layout from
+the memory's own views into the five instances, at the places and
+orientations that the DEF and the GDS give. Until then the GDS is not a
+manufacturable layout of the block, and no rule deck has seen the inside of
+the macros.
 
-   * - Load
-     - Power
-     - Share of full load
-   * - full load (a beat every cycle)
-     - 27.98 mW
-     - 100%
-   * - quarter load (a beat in four)
-     - 7.96 mW
-     - 28.5%
-   * - idle (clock running, no beat)
-     - 0.93 mW
-     - 3.3%
+SPEF
+~~~~
 
-The SRAMs add about 21.8 mW at TT, from their typical Liberty view.
+The three SPEF files come from one extraction of the routed design with the
+kit's single set of RC rules (``rcx_patterns.rules``), which serves every
+corner: the kit gives no corner-specific RC model. The files differ only in
+their names; the corner enters through the Liberty views that are read with
+them. Resistance and capacitance are therefore typical at every corner, and
+the SS and FF timing that rests on them is as good as those rules.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each Liberty view is written in a session with its corner alone, so that one
+corner's delays cannot enter another's view. The views read the standard
+cells of every threshold voltage. They model the func mode: ``scan_en`` is
+held at 0, so the views give it a pin capacitance and no timing arc, and
+``scan_in`` carries hold and setup arcs only from the SI pins of the first
+flops. The SRAMs have a typical view only, which every corner reads with a
+10% derate, so every arc through an SRAM path is an estimate at SS and FF.
+The views count the block's clock insertion delay into every arc from
+``clk``.
+
+For the shift mode the SoC has no Liberty view: time it at the top with the
+block's netlist, the SPEF and ``nleq_shift.sdc`` (the block's own shift
+constraints), or hold ``scan_en`` and ``scan_in`` to the 445 ps budget above
+at 10 ns, which is what the block was signed off against.

@@ -674,7 +674,13 @@ Clocking and clock gating
 ``clk`` enters at the centre of the west edge. The clock tree uses M5 and M6
 for its trunk, keeps the skew at the port registers within 30 ps of their mean
 arrival, and hangs the SRAM clock pins on the register tree. There is one
-clock and one active edge.
+clock and one active edge. The upper levels of the ungated tree, the nets that
+drive buffers and clock gates (54 nets), route at double width on M4 to M7 and
+at double spacing on every layer, against coupling. The nets behind the clock
+gates and the leaves keep the rule that the tree builder gives them (double
+spacing on the roots of its subtrees): the same rule on all 176 nets that
+drive the tree left an overflowed edge on M4 at global routing (the design
+review, finding L3; runs 017 and 018).
 
 Every register bank is behind a clock gate (``nleq_clock_gate``, the kit's
 ``ICGx1_ASAP7_75t_L`` with ``scan_en`` on its test enable). A gate's enable is
@@ -750,10 +756,14 @@ In the RTL ``scan_in`` is unused and ``scan_out`` is tied low. Every clock
 gate's test enable is ``scan_en``, and the SRAM wrappers hold the chip enables
 low while ``scan_en`` is high, so the SRAMs are neither read nor written
 during shift. With one
-clock and one edge no lockup latches are needed. ``scan_en`` is set by case
-analysis, 0 in the func mode and 1 in the shift mode (100 MHz, 10 ns), and has
-its own buffer tree. A scan shift simulation through every chain checks the
-stitching.
+clock and one edge no lockup latches are needed. The func mode holds
+``scan_en`` at 0 by case analysis. The shift mode (100 MHz, 10 ns) times it as
+data against its 445 ps budget, with no case analysis, so that its buffer
+tree, the SE pin of every scan flop, the test enable of every clock gate and
+both values of every scan mux are timed (the design review, finding L1). The
+flow and sign-off read the same two constraint files; the flow repairs the
+shift mode in a session of its own after the clock tree and again in the ECO
+stage. A scan shift simulation through every chain checks the stitching.
 
 Timing budgets
 --------------
@@ -800,7 +810,8 @@ Floorplan
 ---------
 
 The outline is a rectangle, 3:2 wide to tall, at 54% utilization, counted as
-standard cells, taps and macros over the core area of the routed design. It is
+standard cells, taps and macros over the core area of the routed design, with
+decap and fill cells left out. It is
 sized from the first placement after the scan swap and timing repair, with an
 allowance for the clock tree and hold buffers, because a synthesized netlist
 lacks scan, taps and repair cells and would end near 60% (the design review,
@@ -889,6 +900,48 @@ full rate, and only one or two M5 straps cross its 8.36 um width, so the grid
 over it is given room. Both macro figures rest on the typical view, so the IR
 drop figure is an estimate.
 
+Decoupling capacitance
+----------------------
+
+The first beat after idle opens the clock gates, and within a few cycles the
+standard cells' draw steps from 0.93 mW to 28.15 mW at TT (run 020). The
+grid's resistance and the SoC's decap do not answer a step inside an 888 ps
+cycle, so the block holds its own decap cells beside the loads that switch
+(the design review, finding L2).
+
+The charge drawn from the supply in one cycle is the power over the supply
+voltage and the clock frequency:
+
+::
+
+   full load      28.15 mW / (0.7 V x 1.125 GHz)  = 35.7 pC a cycle (51.1 pF switched)
+   idle            0.93 mW / (0.7 V x 1.125 GHz)  =  1.2 pC a cycle
+   step                                           = 34.6 pC a cycle
+
+The requirements set no limit on dynamic drop; this reckoning takes 5% of the
+supply (35 mV) as the droop. To hold the whole step of one cycle within it
+from the block's own decap would take 34.6 pC / 35 mV = 990 pF. The free space
+near the loads holds far less, so the amount is set by that space: every free
+stretch of a row whose centre lies within two 2.7 um bins (ten rows) of a
+clock gate or of a register of the combiner arrays or the update engine takes
+the widest decap cells that fit, after global routing and before detailed
+routing, so that the router works around their M1 shapes. Stretches under the
+channels at the macros' pin sides (placement blockages) are left free for
+repair cells, and fill cells take the rest. Decap cells placed after routing
+had broken M1 spacing, which is why they go in before it.
+
+The kit gives its decap cells no capacitance. Each is counted at 0.64 fF for
+each gate finger (the x number of its name), the input capacitance of
+``INVx1_ASAP7_75t_L`` at TT, about 20 fF/um² for the widest cell. Run 020 put
+18,685 cells (3,359.4 um²) beside the loads, about 61.8 pF. Within a 5% droop
+they supply 61.8 pF x 35 mV = 2.16 pC, 6.3% of one cycle's step; the rest
+comes through the grid and from the capacitance of the nodes that do not
+switch, which is not counted here.
+
+Decap cells are left out of the utilization figure, as fill cells are: the
+54% target counts standard cells, taps and macros over the core. Counted in,
+the decap cells would add 21.2 points (3,359.4 of 15,853.9 um²).
+
 Threshold voltages
 ------------------
 
@@ -923,8 +976,8 @@ With the macros' 2,575 um² (three of 16.72 by 42 um and two of 8.36 by 28 um):
 
 The north and south margins put the SRAM pins on the M4 tracks, and the
 wider east and west margins keep the outline itself at 3:2. The routed design
-of run 010 holds 42,150 cells at 53.92% utilization (cells, taps and macros
-over the core).
+of run 020 holds 42,510 cells (40,303 without taps) at 54.02% utilization
+(cells, taps and macros over the core; decap and fill left out).
 
 RTL freeze
 ----------

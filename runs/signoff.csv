@@ -1,14 +1,14 @@
 name,figure,value
 nleq,bench_symbols_per_cycle,2
-nleq,cell_area_um2,5908.62
+nleq,cell_area_um2,5924.73
 nleq,core_area_um2,15853.9
 nleq,die_area_um2,17260.6
 nleq,excepted_endpoints,0
-nleq,exceptions,2
-nleq,hold_slack_ns,0.008952
+nleq,exceptions,1
+nleq,hold_slack_ns,0.009142
 nleq,period_ns,0.888
-nleq,power_mw,67.3774
-nleq,setup_slack_ns,0.035635
+nleq,power_mw,67.5267
+nleq,setup_slack_ns,0.033012
 nleq,synth_cells,35557
-nleq,timed_endpoints,20462
-nleq,wire_length_um,234667
+nleq,timed_endpoints,25435
+nleq,wire_length_um,240656

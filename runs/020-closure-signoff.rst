@@ -109,3 +109,14 @@ Before and after
 The clock report (``make clock-report``) of the same database: mean insertion
 delay 201.1 / 146.1 / 115.4 ps, register skew 24.2 / 17.2 / 15.3 ps and
 slowest clock pin transition 62.2 / 45.6 / 37.4 ps at SS / TT / FF.
+
+Two more draws of the rule deck ran on the same build
+(``signoff run signoff/nleq.toml --only drc --seed 2`` and ``--seed 3``, each
+with its own ``--out``), each on 38 of the 187 windows:
+
+::
+
+   --seed 2: PASS  drc          3 of 3 items passed, 473 s
+             note: 25385 markers lie in 13 rules that stock blocks break too, and are not judged
+   --seed 3: PASS  drc          3 of 3 items passed, 446 s
+             note: 25176 markers lie in 12 rules that stock blocks break too, and are not judged

@@ -19,3 +19,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 018,2026-12-20,d8d0fcb-dirty,final,27.7,0.0,8.5,1,0,54.02,42519,same 176 nets with the default width on M4: the same M4 overflow; not kept
 019,2026-12-20,19b6b81,final,23.9,0.0,9.1,0,0,54.02,42510,clock rule on the 54 upper-level nets of the ungated tree: no overflow; skew at SS 26.3 to 24.2 ps; kept
 020,2026-12-20,f705d99,signoff,33.0,0.0,9.1,0,0,54.02,40303,closure: make signoff from a clean checkout with scan_en timed in shift; decap and the clock rule; SIGNOFF PASS with the die area goal and the rebuilt views; record renewed; own measurements all met
+021,2026-12-20,b082202,release,33.0,0.0,9.1,0,0,54.02,40303,release 1.0: make signoff from a clean clone gives SIGNOFF PASS (29 checks; record within 2%) and own measurements all met; signoff --release passes with nothing open; CI 7 passed in 192 s

@@ -117,13 +117,14 @@ tree builder's double spacing where it gave it.
      - 45.6 ps
      - 37.4 ps
 
-The table comes from ``make clock-report`` on the final database, which takes
-the slowest transition at any register clock pin over both edges. Sign-off's
-clocks check, on the same layout, gave port registers within 13.6 ps of their
-mean arrival at SS (limit 30 ps; 6.5 ps in run 011), 24.4 ps of skew and a clock pin transition of
-43.8 ps at TT (limit 60 ps). The Liberty views time every port from the
-``clk`` pin with this insertion delay included, so the SoC balances its tree to the block's ``clk`` pin and
-not to the registers inside.
+The table comes from ``make clock-report`` on the final database, with the
+slowest rising transition at any register clock pin. Sign-off's clocks check,
+on the same layout, gave port registers within 13.6 ps of their mean arrival
+at SS (limit 30 ps), 24.4 ps of skew and a clock pin transition of 43.8 ps at
+TT (limit 60 ps); the two transition figures differ by 1.8 ps, and the cause
+was not traced. The Liberty views time every port from the ``clk`` pin with this
+insertion delay included, so the SoC balances its tree to the block's ``clk``
+pin and not to the registers inside.
 
 Reset and modes
 ---------------

@@ -33,3 +33,12 @@ points rest on 20,000 random cycles.
 
 CI on a fresh clone of the same commit (``.ci/run`` with an empty ``HOME``
 and no other environment) printed ``7 passed, 0 failed`` after 192 s.
+
+The checks that the new scripts make were each seen to fail once on a bad
+input: the views' script, with the SEQ libraries left out, stopped with
+``views: cells without a Liberty view at tt: ICGx1_ASAP7_75t_L 116
+SDFHx1_ASAP7_75t_L 4512 ...``; the decap script stopped with ``decap: no load
+cell matches DECAP_LOADS`` and ``decap: no master DECAPx99_ASAP7_75t_L`` on
+bad settings; ``scripts/view_header.py`` refused a view that no longer started
+with the writer's header, and ``scripts/lef_pin_table.py`` a LEF without a
+size.

@@ -7,17 +7,19 @@ cd "$root"
 
 odb=
 stages=
+design=design.json
 out=build/equiv
 while [ $# -gt 0 ]; do
   case "$1" in
     --odb) odb=${2:?--odb needs a file}; shift 2 ;;
     --stages) stages=${2:?--stages needs a folder}; shift 2 ;;
+    --design) design=${2:?--design needs a file}; shift 2 ;;
     --out) out=${2:?--out needs a folder}; shift 2 ;;
-    *) echo "usage: $0 --odb PLACED.odb --stages SYNTH_STAGES [--out FOLDER]" >&2; exit 2 ;;
+    *) echo "usage: $0 --odb PLACED.odb --stages SYNTH_STAGES [--design DESIGN.json] [--out FOLDER]" >&2; exit 2 ;;
   esac
 done
 if [ -z "$odb" ] || [ -z "$stages" ]; then
-  echo "usage: $0 --odb PLACED.odb --stages SYNTH_STAGES [--out FOLDER]" >&2
+  echo "usage: $0 --odb PLACED.odb --stages SYNTH_STAGES [--design DESIGN.json] [--out FOLDER]" >&2
   exit 2
 fi
 
@@ -28,7 +30,7 @@ for tool in gatesyn laypnr eqcheck python3 timeout realpath; do
     exit 1
   fi
 done
-for file in "$odb" "$stages/hints.lec" "$stages/ladder.txt" tools/equiv_job.yaml tools/equiv_netlist.tcl design.json; do
+for file in "$odb" "$stages/hints.lec" "$stages/ladder.txt" tools/equiv_job.yaml tools/equiv_netlist.tcl "$design"; do
   if [ ! -s "$file" ]; then
     echo "FAIL: missing input $file" >&2
     exit 1
@@ -68,8 +70,8 @@ for lib in "${libs[@]}"; do
 done
 
 # Write the reference from the RTL, without the scan outputs
-mapfile -t rtl_files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
 echo "equiv: reference of $top from ${#rtl_files[@]} RTL files"
 if ! gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl_files[@]}" > "$work/ref.log" 2>&1; then

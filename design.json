@@ -34,6 +34,7 @@
       "+test=workload",
       "+test=quarter",
       "+test=idle",
+      "+test=traffic_idle",
       "+test=partial",
       "+test=modulation",
       "+test=config",

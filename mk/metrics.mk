@@ -39,14 +39,22 @@ GATED_MINIMUM := 92
 LOOP_MAXIMUM := 14
 IDLE_LIMIT := 15
 QUARTER_LIMIT := 40
+SRAM_IDLE_LIMIT := 1
+UNKNOWN_LIMIT := 1
 
 # Adaptation loop: from the coefficient registers through the combiner output,
 # the ideal point, the error and the gradient back to the same register
 LOOP_START := u_update.g_coef*.value*
 LOOP_THROUGH := u_combiner*.c3_y_* u_slicer*.s3_point_* u_slicer*.e_error_* u_update.gradient_*
 
-# Power runs: full load, quarter load and idle
-POWER_TESTS := workload quarter idle
+# Power runs: full load, quarter load, idle after reset and idle after traffic
+# The last is measured over its idle stretch alone, from a state that traffic has written.
+POWER_TESTS := workload quarter idle traffic_idle
+KNOWN_IDLE_TEST := traffic_idle
+
+# Power targets: cells judges the standard cells' ratios with the idle run after reset,
+# block judges the block's ratios, SRAMs included, with the idle stretch after traffic
+POWER_TARGETS ?= cells
 
 .PHONY: metrics $(addprefix metric-,$(METRIC_CHECKS))
 
@@ -118,7 +126,7 @@ $(CELL_MODELS): scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --kit $(ASAP7)/verilog/stdcell \
 	  --skip ICGx1_ASAP7_75t_L --out $@
 
-# Power of the three runs at the typical corner
+# Power of the bench runs at the typical corner
 # Each run is simulated on the netlist, its net activity is copied to the pins,
 # and the static timer reports power with the parasitics where they exist.
 STA ?= sta
@@ -126,7 +134,9 @@ metric-power: $(CELL_MODELS)
 	@mkdir -p $(METRICS)/power
 	@rm -f $(METRICS)/power.csv
 	@{ for test in $(POWER_TESTS); do \
-	    $(PYTHON) scripts/activity_window.py tests/cases/$$test.stim --period-ns $(PERIOD_NS) \
+	    rm -f $(METRICS)/power/$$test.*; \
+	    stretch=$$([ $$test = $(KNOWN_IDLE_TEST) ] && echo --idle-stretch || true); \
+	    $(PYTHON) scripts/activity_window.py tests/cases/$$test.stim --period-ns $(PERIOD_NS) $$stretch \
 	      --out $(METRICS)/power/$$test.window || exit 1; \
 	    tools/netlist_activity.sh --netlist $(POWER_NETLIST) --test $$test \
 	      --window $(METRICS)/power/$$test.window --models $(CELL_MODELS) \
@@ -140,8 +150,9 @@ metric-power: $(CELL_MODELS)
 	      || { echo "FAIL: power analysis of $$test failed or timed out"; exit 1; }; \
 	  done; \
 	  $(PYTHON) scripts/power_ratios.py --folder $(METRICS)/power --netlist $(POWER_NETLIST) \
-	    --spef "$(POWER_SPEF)" --idle-limit $(IDLE_LIMIT) --quarter-limit $(QUARTER_LIMIT) \
-	    --out $(METRICS)/power.csv; \
+	    --spef "$(POWER_SPEF)" --known-idle $(KNOWN_IDLE_TEST) --targets $(POWER_TARGETS) \
+	    --idle-limit $(IDLE_LIMIT) --quarter-limit $(QUARTER_LIMIT) --sram-idle-limit $(SRAM_IDLE_LIMIT) \
+	    --unknown-limit $(UNKNOWN_LIMIT) --out $(METRICS)/power.csv; \
 	} 2>&1 | tee $(METRICS)/power.log
 
 # Scan shift through every chain of the stitched netlist

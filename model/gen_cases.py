@@ -55,6 +55,10 @@ HALF_GAIN_VALUE = (8192, 0)
 THRESHOLD_EDGES = (("16APSK", 1), ("32APSK", 1), ("32APSK", 2))
 EDGE_REACH = 8
 
+# context saved and restored before the known-state idle stretch, and that stretch's length
+KNOWN_IDLE_CONTEXT = 37
+KNOWN_IDLE_CYCLES = 1000
+
 # pilot points at the corners of the 12-bit range
 CORNER_PILOTS = ((2047, 2047), (-2048, -2048), (2047, -2048), (-2048, 2047))
 
@@ -366,6 +370,48 @@ def check_idle(case):
     valid = [(value >> 52) & 1 for value in case.expect]
     last = max(index for index, bit in enumerate(valid) if bit)
     check(case.now - last > 2000, "no output word in the last %d cycles" % (case.now - last - 1))
+
+
+def build_traffic_idle(window):
+    case = Case("traffic_idle", window)
+    channel = Channel("32APSK", SEED + 8)
+    notes = case.notes
+    case.reset(2)
+    case.program(channel, step=8)
+    case.config(freeze_packet(0))
+    case.traffic(channel, 100, pilot_every=41)
+
+    # save to context 0 and restore it, so that every context macro last reads a written word
+    notes["away"] = case.config(switch_packet(KNOWN_IDLE_CONTEXT))
+    case.traffic(channel, 100, pilot_every=41, exclude_every=29)
+    notes["back"] = case.config(switch_packet(0))
+
+    # write every history entry several times, then read back the set and the status
+    case.traffic(channel, 4 * model.HISTORY_DEPTH, pilot_every=41, exclude_every=29)
+    case.readback_all()
+    case.config(status_packet())
+
+    # park the channel with the clock running
+    notes["idle_start"] = case.now
+    case.idle(KNOWN_IDLE_CYCLES)
+    return case
+
+
+def check_traffic_idle(case):
+    notes = case.notes
+    away = case.switches[notes["away"]]
+    back = case.switches[notes["back"]]
+    check(away["source"] == 0 and not away["restored_written"], "the first switch saves context 0")
+    check(back["target"] == 0 and back["restored_written"] and back["restored"] == away["saved"],
+          "the switch back restores the set saved to context 0")
+    beats = [edge for edge in case.beats if edge > notes["back"]]
+    check(len(beats) >= 2 * model.HISTORY_DEPTH,
+          "%d data beats after the last switch write each history entry at least twice" % len(beats))
+    valid = [(value >> 52) & 1 for value in case.expect]
+    last = max(index for index, bit in enumerate(valid) if bit)
+    quiet = case.now - last - 1
+    check(last < notes["idle_start"] + model.STAGE_OUT and quiet >= KNOWN_IDLE_CYCLES - model.STAGE_OUT,
+          "no output word in the last %d cycles of the idle stretch" % quiet)
 
 
 def build_partial(window):
@@ -1140,6 +1186,7 @@ CASES = (
     ("workload", build_workload, check_workload),
     ("quarter", build_quarter, check_quarter),
     ("idle", build_idle, check_idle),
+    ("traffic_idle", build_traffic_idle, check_traffic_idle),
     ("partial", build_partial, check_partial),
     ("modulation", build_modulation, check_modulation),
     ("config", build_config, check_config),

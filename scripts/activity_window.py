@@ -39,6 +39,10 @@ def main():
     parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--settle", type=int, default=20,
                         help="cycles after set-up until the pipeline is full or drained")
+    parser.add_argument("--idle-stretch", action="store_true",
+                        help="measure only the idle stretch after the case's last word")
+    parser.add_argument("--drain", type=int, default=32,
+                        help="cycles after the last word until the idle stretch is measured")
     parser.add_argument("--out", required=True, help="window file to write")
     arguments = parser.parse_args()
 
@@ -51,8 +55,22 @@ def main():
               if word & RESET_HIGH and word & VALID and word & CONFIG]
     resets = [cycle for cycle, word in enumerate(lines) if not word & RESET_HIGH]
 
+    # Start once the last word has left the pipeline, end with the case
+    # A word's last stage, the update, acts 19 edges after the word is sampled, so the
+    # default drain of 32 cycles starts the window with every stage empty.
+    if arguments.idle_stretch:
+        if not data:
+            fail(f"{arguments.stimulus}: no data beat before the idle stretch")
+        last = max(data + config)
+        late = [cycle for cycle in resets if cycle > last]
+        if late:
+            fail(f"{arguments.stimulus}: reset at cycle {late[0]} after the last word")
+        start = last + arguments.drain
+        end = len(lines) - 1
+        kind = f"{len(data)} data beats, last word at cycle {last}, then idle"
+
     # Start after the set-up words and the last reset, end at the last data beat
-    if data:
+    elif data:
         setup = [cycle for cycle in config if cycle < data[0]]
         start = max([data[0]] + setup + [cycle + 1 for cycle in resets if cycle < data[0]])
         end = data[-1]
@@ -61,7 +79,8 @@ def main():
         start = max(config + resets) + 1
         end = len(lines) - 1
         kind = "no data beat"
-    start += arguments.settle
+    if not arguments.idle_stretch:
+        start += arguments.settle
     if end - start < 100:
         fail(f"{arguments.stimulus}: window of {end - start} cycles is too short")
     inside = [cycle for cycle in resets if start <= cycle <= end]

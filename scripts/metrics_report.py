@@ -24,6 +24,18 @@ def failure_reason(log):
     return f"failed without a reason line; last line: {tail[0]}"
 
 
+def row_fault(row):
+    # Say what is wrong with a result row, or nothing
+    for field in ("metric", "figure", "status"):
+        if not row.get(field):
+            return f"{row.get('metric') or 'a row'} has no {field}"
+    if row["status"] not in ("pass", "fail", "info"):
+        return f"{row['metric']}: unknown status {row['status']!r}"
+    if row["status"] in ("pass", "fail") and not row.get("target"):
+        return f"{row['metric']}: judged without a target"
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="collect the checks' results into one table")
     parser.add_argument("--folder", required=True)
@@ -45,7 +57,10 @@ def main():
             except ValueError as error:
                 found = []
                 reason = str(error)
-            if found:
+            faults = [fault for fault in map(row_fault, found) if fault]
+            if faults:
+                reason = f"unreadable rows in {result}: {'; '.join(faults)}"
+            elif found:
                 for row in found:
                     row["check"] = check
                 rows.extend(found)
@@ -59,14 +74,23 @@ def main():
         writer.writeheader()
         for row in rows:
             writer.writerow({field: row.get(field, "") for field in ["check"] + FIELDS})
-    widths = [26, 20, 22, 12]
-    lines = ["Measured targets", "",
-             f"{'Figure':{widths[0]}} {'Value':{widths[1]}} {'Target':{widths[2]}} {'Status':{widths[3]}} Input",
-             " ".join("-" * width for width in widths) + " " + "-" * 30]
+
+    # Size the columns to their contents, and give each check's input once
+    table = []
+    previous = None
     for row in rows:
         value = f"{row.get('figure', '')} {row.get('unit', '')}".strip()
-        lines.append(f"{row['metric']:{widths[0]}} {value:{widths[1]}} {row.get('target', ''):{widths[2]}} "
-                     f"{row['status']:{widths[3]}} {row.get('input', '')}")
+        source = row.get("input", "")
+        shown = source if (row["check"], source) != previous else ""
+        previous = (row["check"], source)
+        table.append([row["metric"], value, row.get("target", ""), row["status"], shown])
+    headings = ["Figure", "Value", "Target", "Status", "Input"]
+    widths = [max(len(line[column]) for line in table + [headings]) for column in range(4)]
+    lines = ["Measured targets", "",
+             " ".join(f"{heading:{width}}" for heading, width in zip(headings, widths)) + " Input",
+             " ".join("-" * width for width in widths) + " " + "-" * 30]
+    for line in table:
+        lines.append((" ".join(f"{cell:{width}}" for cell, width in zip(line, widths)) + " " + line[4]).rstrip())
     notes = [f"{row['metric']}: {row['note']}" for row in rows if row.get("note")]
     if notes:
         lines += ["", "Notes"] + [f"- {note}" for note in notes]

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Power of the full-load, quarter-load and idle runs and their ratios
+# Power of the bench runs and their ratios
 
 import argparse
 import json
@@ -14,6 +14,16 @@ from metric_file import write_metrics  # noqa: E402
 CELL_GROUPS = ["Sequential", "Combinational", "Clock"]
 ALL_GROUPS = CELL_GROUPS + ["Macro", "Pad", "Total"]
 
+# Loads as (role, part of the metric name, name in the notes)
+LOADS = [("full", "full", "full load"), ("quarter", "quarter", "quarter load"),
+         ("idle", "idle", "idle after reset"), ("known", "idle_known", "idle from a known state")]
+
+# Target sets: the standard cells alone, or the block with its SRAMs
+TARGET_SETS = {"cells": "standard-cell set", "block": "block set"}
+
+# Ratios that each set judges; the cells set keeps the idle run after reset, as first measured
+JUDGED_RATIOS = {"cells": ("quarter", "idle"), "block": ("quarter", "known")}
+
 
 def read_power(path):
     if not os.path.isfile(path):
@@ -24,8 +34,13 @@ def read_power(path):
     except json.JSONDecodeError as error:
         fail(f"{path}: not JSON ({error})")
     for group in ALL_GROUPS:
-        if group not in report or "total" not in report[group]:
+        if group not in report or not isinstance(report[group].get("total"), (int, float)):
             fail(f"{path}: no {group} group with a total")
+
+    # Check that the groups add up to the total, so that no group is left out
+    parts = sum(report[group]["total"] for group in ALL_GROUPS if group != "Total")
+    if abs(parts - report["Total"]["total"]) > 1e-3 * max(abs(report["Total"]["total"]), 1e-9):
+        fail(f"{path}: the groups add up to {parts:.6e} W, the total is {report['Total']['total']:.6e} W")
     return report
 
 
@@ -47,26 +62,42 @@ def read_annotation(path):
     return counts
 
 
-def read_unknown(path):
-    # Share of pin time that the four-state simulation left unknown
+def read_fields(path, names):
+    # Lines of a name and a number
     if not os.path.isfile(path):
         fail(f"missing file {path}")
+    values = {}
     with open(path) as handle:
-        match = re.search(r"^unknown_pct ([0-9.]+)$", handle.read(), re.M)
-    if not match:
-        fail(f"{path}: no unknown_pct line")
-    return float(match.group(1))
+        for line in handle:
+            match = re.fullmatch(r"(\w+) (-?[0-9.]+)", line.strip())
+            if match:
+                values[match.group(1)] = float(match.group(2))
+    missing = [name for name in names if name not in values]
+    if missing:
+        fail(f"{path}: no {', '.join(missing)} line")
+    return values
+
+
+def judged(value, limit, strict):
+    return value < limit if strict else value <= limit
 
 
 def main():
-    parser = argparse.ArgumentParser(description="power ratios of the three bench runs")
+    parser = argparse.ArgumentParser(description="power and ratios of the bench runs")
     parser.add_argument("--folder", required=True, help="folder of the runs' reports")
     parser.add_argument("--full", default="workload")
     parser.add_argument("--quarter", default="quarter")
     parser.add_argument("--idle", default="idle")
+    parser.add_argument("--known-idle", default="traffic_idle", help="run whose idle stretch follows traffic")
+    parser.add_argument("--targets", choices=sorted(TARGET_SETS), default="cells",
+                        help="judge the standard cells' ratios or the block's")
     parser.add_argument("--idle-limit", type=float, default=15.0, help="idle share of full load in percent")
     parser.add_argument("--quarter-limit", type=float, default=40.0,
                         help="quarter-load share of full load in percent")
+    parser.add_argument("--sram-idle-limit", type=float, default=1.0,
+                        help="SRAM power at idle from a known state, mW, to stay below")
+    parser.add_argument("--unknown-limit", type=float, default=1.0,
+                        help="unknown share of pin time at idle from a known state, percent, to stay below")
     parser.add_argument("--annotated", type=float, default=99.0,
                         help="smallest share of pins with simulated activity in percent")
     parser.add_argument("--netlist", required=True, help="netlist, for the record")
@@ -75,10 +106,14 @@ def main():
     arguments = parser.parse_args()
 
     # Read each run
-    power = {}
-    macros = {}
+    names = {"full": arguments.full, "quarter": arguments.quarter, "idle": arguments.idle,
+             "known": arguments.known_idle}
+    cells = {}
+    srams = {}
     unknown = {}
-    for role, name in (("full", arguments.full), ("quarter", arguments.quarter), ("idle", arguments.idle)):
+    windows = {}
+    for role, _, _ in LOADS:
+        name = names[role]
         report = read_power(os.path.join(arguments.folder, f"{name}.json"))
         counts = read_annotation(os.path.join(arguments.folder, f"{name}.annotation"))
         total_pins = sum(counts.values())
@@ -86,56 +121,80 @@ def main():
         if share < arguments.annotated:
             fail(f"{name}: only {share:.1f}% of pins have simulated activity, "
                  f"{arguments.annotated:g}% needed")
-        cells = sum(report[group]["total"] for group in CELL_GROUPS) * 1000.0
-        power[role] = cells
-        macros[role] = report["Macro"]["total"] * 1000.0
-        unknown[role] = read_unknown(os.path.join(arguments.folder, f"{name}.pins.txt"))
+        cells[role] = sum(report[group]["total"] for group in CELL_GROUPS) * 1000.0
+        srams[role] = report["Macro"]["total"] * 1000.0
+        pins = read_fields(os.path.join(arguments.folder, f"{name}.pins.txt"), ["annotated_pct", "unknown_pct"])
+        if pins["annotated_pct"] < arguments.annotated:
+            fail(f"{name}: only {pins['annotated_pct']:g}% of netlist pins are on simulated nets, "
+                 f"{arguments.annotated:g}% needed")
+        unknown[role] = pins["unknown_pct"]
+        windows[role] = read_fields(os.path.join(arguments.folder, f"{name}.window"),
+                                    ["start_cycle", "end_cycle", "beats"])
         parts = ", ".join(f"{group.lower()} {report[group]['total'] * 1000.0:.3f}" for group in CELL_GROUPS)
-        print(f"{name}: standard cells {cells:.3f} mW ({parts}); macros {report['Macro']['total'] * 1000.0:.3f} mW "
-              f"left out; {share:.1f}% of pins annotated, unknown (X) for {unknown[role]:.1f}% of "
-              f"their time", flush=True)
-    if power["full"] <= 0:
-        fail("full-load power is not positive")
+        print(f"{name}: standard cells {cells[role]:.3f} mW ({parts}); SRAMs {srams[role]:.3f} mW; "
+              f"{share:.1f}% of pins annotated, unknown (X) for {unknown[role]:.2f}% of their time", flush=True)
+    if cells["full"] <= 0:
+        fail("full-load power of the standard cells is not positive")
+    if windows["known"]["beats"] != 0:
+        fail(f"{arguments.known_idle}: {windows['known']['beats']:g} data beats in the idle window")
+    block = {role: cells[role] + srams[role] for role in cells}
 
     # Compare with full load
-    idle_share = 100.0 * power["idle"] / power["full"]
-    quarter_share = 100.0 * power["quarter"] / power["full"]
-    idle_passed = idle_share <= arguments.idle_limit
-    quarter_passed = quarter_share <= arguments.quarter_limit
-    corner = ("TT estimate, macros left out, "
-              + ("with extracted parasitics" if arguments.spef else "without parasitics"))
+    corner = "TT, " + ("with extracted parasitics" if arguments.spef else "without parasitics")
     source = arguments.netlist + (f" + {arguments.spef}" if arguments.spef else "")
-    sram_note = ("SRAM macros alone, TT, from their typical Liberty, which charges every clock edge "
-                 "whatever the enables; not in the ratios")
-    rows = [
-        {"metric": "power_full_mw", "figure": f"{power['full']:.3f}", "unit": "mW", "target": "",
-         "status": "info", "input": source,
-         "note": f"+test={arguments.full}; {corner}; unknown for {unknown['full']:.1f}% of pin time"},
-        {"metric": "power_quarter_mw", "figure": f"{power['quarter']:.3f}", "unit": "mW", "target": "",
-         "status": "info", "input": source,
-         "note": f"+test={arguments.quarter}; {corner}; unknown for {unknown['quarter']:.1f}% of pin time"},
-        {"metric": "power_idle_mw", "figure": f"{power['idle']:.3f}", "unit": "mW", "target": "",
-         "status": "info", "input": source,
-         "note": f"+test={arguments.idle}; {corner}; unknown for {unknown['idle']:.1f}% of pin time"},
-        {"metric": "power_sram_full_mw", "figure": f"{macros['full']:.3f}", "unit": "mW", "target": "",
-         "status": "info", "input": source, "note": f"+test={arguments.full}; {sram_note}"},
-        {"metric": "power_sram_quarter_mw", "figure": f"{macros['quarter']:.3f}", "unit": "mW", "target": "",
-         "status": "info", "input": source, "note": f"+test={arguments.quarter}; {sram_note}"},
-        {"metric": "power_sram_idle_mw", "figure": f"{macros['idle']:.3f}", "unit": "mW", "target": "",
-         "status": "info", "input": source, "note": f"+test={arguments.idle}; {sram_note}"},
-        {"metric": "power_quarter_ratio_pct", "figure": f"{quarter_share:.1f}", "unit": "%",
-         "target": f"<= {arguments.quarter_limit:g}% of full load", "status": "pass" if quarter_passed else "fail",
-         "input": source, "note": corner},
-        {"metric": "power_idle_ratio_pct", "figure": f"{idle_share:.1f}", "unit": "%",
-         "target": f"<= {arguments.idle_limit:g}% of full load", "status": "pass" if idle_passed else "fail",
-         "input": source, "note": corner},
-    ]
-    for passed, name, share, limit in ((quarter_passed, "quarter load", quarter_share, arguments.quarter_limit),
-                                       (idle_passed, "idle", idle_share, arguments.idle_limit)):
-        print(f"{'PASS' if passed else 'FAIL'}: {name} {share:.1f}% of full load, limit {limit:g}%")
+    other = {"cells": "block", "block": "cells"}[arguments.targets]
+    rows = []
+
+    def add(metric, figure, unit, note, limit=None, strict=False, target_set=None, decimals=3):
+        row = {"metric": metric, "figure": f"{figure:.{decimals}f}", "unit": unit, "target": "",
+               "status": "info", "input": source, "note": note}
+        if limit is not None and target_set in (None, arguments.targets):
+            passed = judged(figure, limit, strict)
+            row["target"] = f"{'<' if strict else '<='} {limit:g}{' ' if unit == 'mW' else ''}{unit}"
+            row["status"] = "pass" if passed else "fail"
+            print(f"{'PASS' if passed else 'FAIL'}: {metric} {figure:.{decimals}f} {unit}, "
+                  f"limit {row['target']}", flush=True)
+        elif limit is not None:
+            row["note"] += f"; judged with POWER_TARGETS={other}"
+        rows.append(row)
+
+    # Power at each load
+    for role, part, title in LOADS:
+        window = windows[role]
+        cycles = int(window["end_cycle"] - window["start_cycle"])
+        add(f"power_{part}_mw", cells[role], "mW",
+            f"standard cells, +test={names[role]}, {cycles} cycles from cycle {window['start_cycle']:g}, "
+            f"{corner}; unknown for {unknown[role]:.2f}% of pin time")
+    for role, part, title in LOADS:
+        add(f"power_sram_{part}_mw", srams[role], "mW",
+            f"SRAMs at {title}, from their typical Liberty",
+            limit=arguments.sram_idle_limit if role == "known" else None, strict=True, target_set="block")
+    for role, part, title in LOADS:
+        add(f"power_block_{part}_mw", block[role], "mW", f"standard cells and SRAMs at {title}")
+
+    # Ratios to full load
+    for label, power in (("", cells), ("block_", block)):
+        what = "standard cells" if not label else "standard cells and SRAMs"
+        target_set = "cells" if not label else "block"
+        for role, part, title in LOADS[1:]:
+            limit = arguments.quarter_limit if role == "quarter" else arguments.idle_limit
+            if role not in JUDGED_RATIOS[target_set]:
+                limit = None
+            add(f"power_{label}{part}_ratio_pct", 100.0 * power[role] / power["full"], "%",
+                f"{what}, {title} against full load", limit=limit, target_set=target_set, decimals=1)
+
+    # Unknown share of the known-state idle window
+    add("power_idle_known_unknown_pct", unknown["known"], "%",
+        f"share of pin time left unknown (X) in the idle stretch of +test={names['known']}",
+        limit=arguments.unknown_limit, strict=True, decimals=3)
+
     write_metrics(arguments.out, rows)
-    if not (idle_passed and quarter_passed):
+    failed = [row["metric"] for row in rows if row["status"] == "fail"]
+    if failed:
+        print(f"FAIL: {len(failed)} power targets of the {TARGET_SETS[arguments.targets]} missed: "
+              f"{', '.join(failed)}", flush=True)
         sys.exit(1)
+    print(f"PASS: every power target of the {TARGET_SETS[arguments.targets]} met", flush=True)
 
 
 if __name__ == "__main__":

@@ -83,6 +83,14 @@ def main():
         values = {item[0]: item[1] for item in entry[1:] if isinstance(item, list) and len(item) == 2}
         if not {"T0", "T1", "TC"} <= set(values):
             fail(f"{arguments.saif}: net {name} lacks T0, T1 or TC")
+
+        # Check that the states fill the run, since time not accounted for would hide unknowns
+        try:
+            covered = sum(int(values.get(key, "0")) for key in ("T0", "T1", "TX"))
+        except ValueError:
+            fail(f"{arguments.saif}: cannot parse the durations of net {name}")
+        if covered != int(duration[1]):
+            fail(f"{arguments.saif}: net {name} has T0, T1 and TX adding to {covered}, not {duration[1]}")
         activity[name] = values
     print(f"read {len(activity)} nets over {duration[1]} {' '.join(timescale[1:])} from {arguments.saif}",
           flush=True)
@@ -92,6 +100,7 @@ def main():
     pins = 0
     annotated = 0
     unknown_time = 0
+    unknown_nets = {}
     for instance in netlist.instances:
         entries = []
         for pin, bits in instance.pins.items():
@@ -105,6 +114,8 @@ def main():
                     continue
                 annotated += 1
                 unknown_time += int(values.get("TX", "0"))
+                if int(values.get("TX", "0")):
+                    unknown_nets[bit] = unknown_nets.get(bit, 0) + 1
                 durations = " ".join(f"({key} {values[key]})" for key in ("T0", "T1", "TX", "TC")
                                      if key in values)
                 entries.append(f"({name} {durations})")
@@ -120,6 +131,8 @@ def main():
                 ports.append(f"({bit} {durations})")
     if pins == 0:
         fail(f"{arguments.netlist} has no connected pin")
+    if annotated == 0:
+        fail(f"no pin of {arguments.netlist} is on a net of {arguments.saif}")
 
     # Write the pin activity under the same scope
     scope_names = arguments.scope.split("/")
@@ -132,12 +145,19 @@ def main():
         handle.write("\n".join(lines) + "\n")
         handle.write(")\n" * len(scope_names) + ")\n")
     share = 100.0 * annotated / pins
-    unknown = 100.0 * unknown_time / (annotated * int(duration[1])) if annotated else 0.0
+    unknown = 100.0 * unknown_time / (annotated * int(duration[1]))
     print(f"{annotated} of {pins} connected pins take a net's activity ({share:.1f}%), "
-          f"unknown for {unknown:.1f}% of their time; wrote {arguments.out}", flush=True)
+          f"unknown for {unknown:.2f}% of their time; wrote {arguments.out}", flush=True)
+
+    # Name the nets that leave the most pin time unknown
+    worst = sorted(unknown_nets, key=lambda net: -unknown_nets[net] * int(activity[net]["TX"]))[:5]
+    for net in worst:
+        print(f"  unknown: net {net} on {unknown_nets[net]} pins for "
+              f"{100.0 * int(activity[net]['TX']) / int(duration[1]):.1f}% of the window", flush=True)
     if arguments.summary:
         with open(arguments.summary, "w") as handle:
-            handle.write(f"annotated_pct {share:.2f}\nunknown_pct {unknown:.2f}\n")
+            handle.write(f"annotated_pct {share:.2f}\nunknown_pct {unknown:.3f}\n"
+                         f"annotated_pins {annotated}\nunknown_nets {len(unknown_nets)}\n")
 
 
 if __name__ == "__main__":

@@ -273,8 +273,9 @@ check-floorplan: place
 	DEF=$(BUILD)/nleq_place.def CONFIG=flow/config.mk $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 # Sign-off: the whole layout and views from their sources, every check, then
-# the project's own measurements, which run even where sign-off fails
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# the project's own measurements, which run even where sign-off fails. Release
+# 1.0 comes first, then the ECO of release 1.1 on its database (mk/eco.mk).
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
 	$(MAKE) --no-print-directory final views
@@ -282,6 +283,7 @@ signoff:
 	signoff run signoff/nleq.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory metrics || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 clean-flow:

@@ -31,7 +31,7 @@ model-test:
 # Run every step, go on past a failure, and count the results
 # place fails on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply (flow/scripts/check_place.tcl).
-CI_STEPS := ci-signoff model-test four-state place check-floorplan equiv early
+CI_STEPS := ci-signoff ci-eco model-test four-state place check-floorplan equiv early
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/steps.txt $(CI_DIR)/summary.txt

@@ -1,0 +1,41 @@
+#!/usr/bin/env python3
+# Design description of the patched RTL
+
+import argparse
+import json
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gate_netlist import fail, main_guard  # noqa: E402
+
+
+def main():
+    parser = argparse.ArgumentParser(description="design description that reads the patched RTL copy")
+    parser.add_argument("design", help="design description of the frozen RTL")
+    parser.add_argument("--rtl", required=True, help="folder of the patched copy of rtl/")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    with open(arguments.design) as handle:
+        design = json.load(handle)
+
+    # Point every RTL file at its patched copy
+    files = []
+    for name in design["files"]:
+        if not name.startswith("rtl/"):
+            fail(f"{name} is not under rtl/")
+        copy = os.path.join(arguments.rtl, name[len("rtl/"):])
+        if not os.path.isfile(copy):
+            fail(f"missing patched file {copy}")
+        files.append(copy)
+    design["files"] = files
+    print(f"eco_design: {len(files)} files read from {arguments.rtl}")
+
+    with open(arguments.out, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+
+
+if __name__ == "__main__":
+    main_guard(main)

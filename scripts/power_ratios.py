@@ -24,6 +24,9 @@ TARGET_SETS = {"cells": "standard-cell set", "block": "block set"}
 # Ratios that each set judges; the cells set keeps the idle run after reset, as first measured
 JUDGED_RATIOS = {"cells": ("quarter", "idle"), "block": ("quarter", "known")}
 
+# Sets whose targets each set judges as well; the block set keeps every target of the cells set
+INCLUDED_SETS = {"cells": ("cells",), "block": ("block", "cells")}
+
 
 def read_power(path):
     if not os.path.isfile(path):
@@ -148,7 +151,7 @@ def main():
     def add(metric, figure, unit, note, limit=None, strict=False, target_set=None, decimals=3):
         row = {"metric": metric, "figure": f"{figure:.{decimals}f}", "unit": unit, "target": "",
                "status": "info", "input": source, "note": note}
-        if limit is not None and target_set in (None, arguments.targets):
+        if limit is not None and (target_set is None or target_set in INCLUDED_SETS[arguments.targets]):
             passed = judged(figure, limit, strict)
             row["target"] = f"{'<' if strict else '<='} {limit:g}{' ' if unit == 'mW' else ''}{unit}"
             row["status"] = "pass" if passed else "fail"

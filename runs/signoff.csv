@@ -12,3 +12,17 @@ nleq,setup_slack_ns,0.033012
 nleq,synth_cells,35557
 nleq,timed_endpoints,25435
 nleq,wire_length_um,240656
+nleq-eco,bench_symbols_per_cycle,2
+nleq-eco,cell_area_um2,5926.92
+nleq-eco,core_area_um2,15853.9
+nleq-eco,die_area_um2,17260.6
+nleq-eco,excepted_endpoints,0
+nleq-eco,exceptions,1
+nleq-eco,hold_slack_ns,0.006077
+nleq-eco,macro_power_share,0.526709
+nleq-eco,period_ns,0.888
+nleq-eco,power_mw,58.3304
+nleq-eco,setup_slack_ns,0.033012
+nleq-eco,synth_cells,35460
+nleq-eco,timed_endpoints,25456
+nleq-eco,wire_length_um,240861

@@ -9,11 +9,15 @@ same kind found two more cases (S1 and S2). A reading of the constraints,
 flow scripts, run records and layout picture as they stood after the first
 sign-off found three more (L1 to L3), in the layout rather than the
 architecture; no run was made for that reading, so each finding was shown with
-a run either way. Every fix below is part of the specification, and no
+a run either way. The change of release 1.1, a clock gate on each SRAM clock
+pin made as an ECO on the 1.0 layout, was reviewed in the same way from the
+requirements and its description in the architecture alone, and gave one more
+finding (E1). Every fix below is part of the specification, and no
 requirement was eased. The state column says whether the test or run that
 covers a row has passed. Every covering test and run of R1 to S2 passed in run
 011 (the whole sign-off with the project's own measurements), and again in the
-closure run 020, which also covers L1 to L3.
+closure run 020, which also covers L1 to L3. E1 is covered by the ECO run 022
+and the release run 023.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +219,27 @@ closure run 020, which also covers L1 to L3.
      - layout runs with skew, latency, clock pin slew, slack and overflow
        before and after (runs 017 to 019)
      - passed, run 020
+   * - E1
+     - As first planned, each SRAM clock gate drove its macro clock pin. An
+       ICGx1 into the pin's 25 fF gives about 144 ps of delay and a 296 ps
+       transition at SS (191 ps at TT, 136 ps at FF), beyond the macro's
+       limit of 227 ps, and repair cannot size it, because ICG cells are on
+       its don't-use list. The pin would also arrive about 60 ps late at FF.
+       At the 4.8 hold buffers per macro and picosecond of lateness seen in
+       run 003, that is some 1,400 buffers in the 2.16 um pin channels, and
+       utilization beyond 54.5%.
+     - high
+     - Each pin has a BUFx8 of its own after its gate (tree net, gate,
+       BUFx8, pin). The context macros keep their 1.0 pin buffers, and each
+       history macro gets a second one, so that ``wclk`` and ``rclk`` each
+       have their own. The ECO repeats the nearest-net search of the clock
+       repair with the gates in place, to bring each pin's arrival back to
+       the registers' mean.
+     - ECO run 022 (clock pin transition at SS, each pin's arrival against
+       the mean, hold buffers, worst SRAM input hold at FF and read path at
+       SS, before and after), sign-off slew and slack on the ECO layout,
+       release run 023
+     - passed, run 022
 
 The review also recomputed and found sound the port budgets (285, 463 and
 418 ps), the input path to the first-stage clock gates with the gates beside
@@ -222,3 +247,15 @@ the pins, the macro area (2,575 um²), the pin counts on each edge, the share of
 gated flops and hold into the SRAMs. It noted that the 64x64 macro's Liberty
 gives about 6 mW with both ports busy, twice the 3 mW taken for the IR check,
 so the grid over those macros is given room.
+
+The review of release 1.1 found these sound. Every gate enable is a registered
+signal (the switch pipeline for the context macros, and the beat's valid bit
+at the history write and read stages), so every access and every hold of the
+read data stays as it was cycle by cycle, through a reset in mid-traffic,
+scan shift and the change between the modes. The SRAM read paths keep about
+400 ps of slack at SS with the extra gate delay. The frozen table keeps only
+what a functional ECO can keep, and the seven gates add a negligible area. At
+1.345 pJ on each of two clock edges per access, about 3.03 mW for a pin that
+is clocked every cycle, the whole block is expected to draw about 40.9 mW at
+full load, 28.6% of that at quarter load and 3.9% at idle, with 0.64 mW of
+macro leakage at idle.

@@ -344,3 +344,109 @@ For the shift mode the SoC has no Liberty view: time it at the top with the
 block's netlist, the SPEF and ``nleq_shift.sdc`` (the block's own shift
 constraints), or hold ``scan_en`` and ``scan_in`` to the 445 ps budget above
 at 10 ns, which is what the block was signed off against.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with a clock gate on each of the seven SRAM clock
+pins, each followed by a BUFx8 of its own, made as an ECO on the routed 1.0
+layout (specification, SRAM clock gating). Each macro is then clocked only
+when it is accessed. What the block does at its ports is unchanged cycle by
+cycle (interface description, SRAM clocks in release 1.1), so you place,
+connect and time it as release 1.0. ``make eco-views`` builds its views into
+``build/eco/views/``. Every figure of release 1.1 in this section comes from
+run 022.
+
+These stay as in release 1.0:
+
+- the pins, their order and layers, the outline and the supply pins, so the
+  LEF abstract is the same file, which sign-off checks
+- the port budgets, the modes, the constraint files of both modes and the
+  drivers and loads that they assume
+- the scan chains, their order and length (the new cells are not scan cells,
+  and each gate's test enable is ``scan_en``, as on every other gate)
+- every placed cell of release 1.0, which the ECO neither moves, resizes nor
+  removes
+- the clock tree at the registers, whose mean arrival moves by 0.2 ps at SS
+  and 0.1 ps at FF, with the port registers within 11.1 ps of their mean at
+  SS (13.6 ps in release 1.0, run 020)
+- the static IR drop (1.35%, against 1.36% in release 1.0, run 020), because
+  the check takes each macro at its fixed figure
+
+These change:
+
+- The netlist holds nine more cells: the seven gates
+  (``ICGx1_ASAP7_75t_L``, named as in the specification's gate table) and two
+  pin buffers (``BUFx8_ASAP7_75t_L``, ``sram_clock_buffer_gated_4`` and
+  ``sram_clock_buffer_gated_6``). The GDS and the SPEF change with them, with
+  33 nets routed again.
+- The Liberty views at SS, TT and FF are built from the ECO layout, and their
+  arcs differ slightly from 1.0's. Use the views of release 1.1, kept in
+  ``views/1.1/``.
+- The SDC views, also kept in ``views/1.1/``, hold the same delays as 1.0's.
+  Only the register that the port delays refer to has changed, because the
+  gates moved the tree's mean arrival.
+- The power of the SRAMs, and with it the block's, now follows the load.
+
+Power of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Power at TT, from the testbench's runs simulated on the final netlist of each
+release with its extracted parasitics, all in mW. Idle is measured over the
+968-cycle idle stretch of test=traffic_idle, after traffic has written the
+datapath, where no pin is unknown (specification, Idle from a known state).
+Run 022 measured release 1.0 by the same method, and its standard-cell figures
+agree with run 020's above to their last digit. The SRAM figures come from
+the macros' typical Liberty view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Load
+     - Cells 1.0
+     - SRAMs 1.0
+     - Block 1.0
+     - Cells 1.1
+     - SRAMs 1.1
+     - Block 1.1
+   * - full load
+     - 28.147
+     - 21.849
+     - 49.997
+     - 28.111
+     - 12.762
+     - 40.873
+   * - quarter load
+     - 8.016
+     - 21.879
+     - 29.894
+     - 7.930
+     - 3.703
+     - 11.633
+   * - idle from a known state
+     - 0.955
+     - 21.849
+     - 22.804
+     - 0.850
+     - 0.644
+     - 1.495
+   * - idle after reset
+     - 0.934
+     - 21.849
+     - 22.784
+     - 0.830
+     - 0.644
+     - 1.474
+
+The block of release 1.1 draws 28.5% of its full-load power at quarter load
+and 3.7% at idle (release 1.0: 59.8% and 45.6%), and its SRAMs draw only
+their leakage at idle. What the figures of release 1.0 leave out (glitches,
+corners, the decap cells' leakage) is left out here too. The SRAM figure now
+moves with load, but it still rests on the typical view alone, so budget the
+SRAMs from the memory's own datasheet at each corner, as for release 1.0.
+
+The step from idle to full load that the grid must carry grows from about
+27.2 mW in release 1.0 to about 39.4 mW, because the history macros' clocks now
+start with the first beat. The block's decap covers a correspondingly smaller
+share of it, so keep the SoC's own decap close to the block's M9 pins.

@@ -544,3 +544,32 @@ edge with ``rst_n`` low,
 and ``clk`` must run during reset. For the first data word after a reset, lane
 0 takes a zero older tap. If that word adapts, it updates coefficient 0,
 because k restarts at 0, so its gradient never uses an older regressor.
+
+SRAM clocks in release 1.1
+--------------------------
+
+In release 1.1 each SRAM clock pin is gated by the enable of its own port, so
+each macro sees only the clock edges at which it is accessed: a context macro
+at the read (edge e+2) and the write (edge e+8) of an accepted switch, a
+history write port at edge e+8 of every data beat, and a history read port at
+edge e+14 of every adapting beat. Everything that you see at the ports and in
+the registers is the same as in release 1.0, cycle by cycle, for these
+reasons:
+
+* The gate and the macro take the same enable, a registered signal, so the
+  gate passes an edge exactly when the macro acts at it. A macro acts only at
+  an edge with its enable high, so each edge that the gate removes is one at
+  which the macro did nothing.
+* The read data of a macro holds between its accesses in both releases. The
+  wrapper's ``read_done`` flag, and its output register behind a gate of its
+  own, stay on the ungated clock, and the output register loads the read data
+  in the cycle after a read, as before.
+* Reset leaves the SRAM contents as they are in both releases. While
+  ``scan_en`` is high every gate is open and the wrappers hold the port
+  enables low, so the macros are neither read nor written during shift.
+
+The outcomes under Requests that meet, the context SRAM's single port
+included, therefore hold for release 1.1 as they are. The testbench passes
+unchanged on the patched RTL and on the netlist of release 1.1, and
+that netlist is proved equal to the patched RTL with ``scan_en`` held at 0
+(run 022).

@@ -990,3 +990,255 @@ leaves the frozen RTL and scripts as they are and comes as a patch in
 gives on the routed design is 161.028 by 107.190 um (17,260.6 um²), derived
 under Outline and size, and is the figure for the specification's
 ``die_area_um2`` goal.
+
+SRAM clock gating (release 1.1)
+-------------------------------
+
+In release 1.0 every SRAM clock pin is clocked every cycle. The macros'
+typical Liberty charges 1.345 pJ on each rising and each falling clock edge
+whatever the enables. The seven clock pins (``clk`` on each 256x64 macro,
+``wclk`` and ``rclk`` on each 64x64 macro) therefore draw the same power at
+every load, and a parked channel spends most of its power in memories that it
+does not touch. Release 1.1 gates each SRAM clock pin by the accesses of its
+own port. The change is an ECO on the routed 1.0 layout (see RTL freeze).
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+Each gate is a ``nleq_clock_gate`` in the SRAM wrapper. Its enable is the
+enable of the macro port that it clocks, which already holds the inverse of
+``scan_en``, and its test enable is ``scan_en``, as on every other gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Gate
+     - Macro pin
+     - Enable
+     - Pin buffer
+   * - ``u_context_bank.g_ram[0].u_ram.u_macro_gate``
+     - context 0 ``clk``
+     - ``ce_in``
+     - ``sram_clock_buffer_4``
+   * - ``u_context_bank.g_ram[1].u_ram.u_macro_gate``
+     - context 1 ``clk``
+     - ``ce_in``
+     - ``sram_clock_buffer_3``
+   * - ``u_context_bank.g_ram[2].u_ram.u_macro_gate``
+     - context 2 ``clk``
+     - ``ce_in``
+     - ``sram_clock_buffer_2``
+   * - ``u_history.u_lane0.u_write_gate``
+     - history 0 ``wclk``
+     - ``wen_in``
+     - ``sram_clock_buffer_1``
+   * - ``u_history.u_lane0.u_read_gate``
+     - history 0 ``rclk``
+     - ``ren_in``
+     - ``sram_clock_buffer_gated_4``
+   * - ``u_history.u_lane1.u_write_gate``
+     - history 1 ``wclk``
+     - ``wen_in``
+     - ``sram_clock_buffer_0``
+   * - ``u_history.u_lane1.u_read_gate``
+     - history 1 ``rclk``
+     - ``ren_in``
+     - ``sram_clock_buffer_gated_6``
+
+Every enable is a registered signal: the switch pipeline for the context
+macros, and the beat's valid bit at the write stage and its adapting bit at
+the read stage for the history macros. None of them depends on
+``s_axis_tvalid`` at the port. A macro is therefore clocked exactly at the
+edges at which it is accessed: a context macro at the read (edge e+2) and the
+write (edge e+8) of an accepted switch, a history write port at the W edge of
+every data beat, and a history read port at edge e+14 of every adapting beat.
+The wrappers' ``read_done`` flags and output registers stay on the ungated
+clock as before. The interface description (SRAM clocks in release 1.1) gives
+the reasons why nothing changes at the ports. In the shift mode ``scan_en``
+opens every gate while the wrappers hold the port enables low, so the macros
+are clocked but neither read nor written, as in release 1.0.
+
+Gate and pin buffer
+~~~~~~~~~~~~~~~~~~~
+
+A gate never drives a macro clock pin. An ICGx1 into the 25 fF of the pin
+would give about 144 ps of delay and a 296 ps transition at SS, beyond the
+macro's 227 ps limit, and repair cannot size an ICG, because ICG cells are on
+its don't-use list (the design review, finding E1). These two figures are the
+review's estimates, since that layout was never built. Each pin therefore has
+a BUFx8 of its own after its gate, in the order tree net, gate, BUFx8, pin.
+The gate then drives about 1 fF and adds about 28 ps at SS and 15 ps at FF.
+The context macros keep their 1.0 pin buffers. Release 1.0 drives both clock
+pins of a history macro from one buffer, so each history macro gets a second
+buffer for ``rclk``, and ``wclk`` and ``rclk`` each have their own.
+
+Arrival at the macro clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro clock pin should arrive near the mean arrival at the registers, as
+in release 1.0. A pin that arrives later needs hold buffers on the SRAM inputs
+at FF, about 4.8 per macro for each picosecond (run 003 moved two history
+clocks 38 ps later and added 364 hold buffers), and the 2.16 um pin channels
+hold few of them. A frozen placement cannot take them either. The gate adds
+its delay to the path of release 1.0, so the ECO searches again for the tree
+net that feeds each gate, as the clock repair of release 1.0 did for the pin
+buffers. Of the twelve leaf nets of the ungated tree that lie nearest the pin,
+it keeps the one that brings the pin's arrival nearest to the registers' mean
+on estimated wires. These rules bound the search:
+
+* Only leaf nets are tried, because a load on a net that drives tree buffers
+  delays every register below it and moves the registers' mean.
+* A leaf net feeds one gate at most, and a net is passed over where it lowers
+  the worst hold slack by more than 1 ps against the 1.0 net of that pin. A
+  gate delays the other loads of its net, among them clock gates whose
+  registers end scan paths with little hold slack.
+
+No leaf net near the two context macros on the north edge arrives early
+enough to cover the gate's delay, so their pins keep their 1.0 nets and arrive
+11.3 and 16.1 ps after the mean at SS, against at most 8.2 ps for any pin in
+release 1.0. No hold buffer was needed. The results on the extracted layout
+(run 022) are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - clock pin transition at SS, context macros
+     - 36.1 to 36.6 ps
+     - 36.0 to 36.3 ps
+   * - clock pin transition at SS, history macros
+     - 66.8 to 67.1 ps
+     - 36.2 to 36.4 ps
+   * - clock pins against the registers' mean, SS
+     - -3.6 to +8.2 ps
+     - +1.5 to +16.1 ps
+   * - clock pins against the registers' mean, FF
+     - -2.7 to +2.8 ps
+     - -0.7 to +8.6 ps
+   * - hold buffers
+     - 2,369
+     - 2,369
+   * - worst hold slack at an SRAM input, FF
+     - +16.0 ps
+     - +6.5 ps
+   * - worst setup slack of an SRAM read path, SS
+     - +569.9 ps
+     - +552.8 ps
+
+The history pins' transition halves because each of their buffers now drives
+one pin instead of two.
+
+ECO method
+~~~~~~~~~~
+
+The 1.0 RTL, scripts and layout stay as they are, and ``make signoff`` still
+rebuilds and signs off release 1.0 before the ECO. The ECO is made in these
+steps, each on the database of the one before:
+
+#. The patch in ``eco/`` is applied to a copy of the RTL, which the testbench
+   reads and which synthesis turns into the reference of the equivalence
+   check.
+#. On the final database of release 1.0 the seven gates and the two new
+   buffers are placed beside their macro clock pins, and decap and fill cells
+   are taken out of the sites that they need. The new cells are legalized
+   with every other cell locked, the nets whose pins changed are routed
+   again incrementally, and the rows are filled again.
+#. The timing repair of release 1.0 runs in the func mode and then in the
+   shift mode, each in a session of its own.
+#. The final database, DEF, netlist, parasitics and GDS are written, and the
+   hand-off views are built from them by the recipe of release 1.0.
+
+The ECO has its own sign-off configuration with the specification's limits.
+Its frozen table holds the ports, pins, pin order, outline and placement of
+the 1.0 final DEF, and its goals are that no 1.0 cell moves and that the SRAMs
+draw less than in release 1.0 at the full-load workload. The testbench must
+pass unchanged on the patched RTL and on the ECO netlist, and the ECO
+netlist must be proved equal to the patched RTL. In run 022 the gates and
+buffers went into fill beside the 1.0 pin buffers, so no decap cell was
+removed, and the repair found nothing to mend in either mode. The ECO added
+nine cells and moved, resized or removed none.
+
+Power of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is judged on the power of the whole block, standard cells and
+SRAMs, at TT, beside the standard-cell targets of release 1.0, which still
+hold. The SRAM figures come from the macros' typical Liberty view, so every
+figure that includes them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 12 12 14
+
+   * - Target
+     - Limit
+     - Expected
+     - 1.0
+     - 1.1
+   * - block power at idle, from a known state
+     - at most 15% of full load
+     - 3.9%
+     - 45.6%
+     - 3.7%
+   * - block power at quarter load
+     - at most 40% of full load
+     - 28.6%
+     - 59.8%
+     - 28.5%
+   * - SRAM power at idle, from a known state
+     - below 1 mW
+     - 0.64 mW
+     - 21.849 mW
+     - 0.644 mW
+   * - unknown share of pin time in the known-state idle window
+     - below 1%
+     -
+     -
+     - 0.000%
+   * - standard-cell power at idle (after reset), as in release 1.0
+     - at most 15% of full load
+     -
+     - 3.3%
+     - 3.0%
+   * - standard-cell power at quarter load, as in release 1.0
+     - at most 40% of full load
+     -
+     - 28.5%
+     - 28.2%
+
+Both columns of measured figures come from run 022, which measured the routed
+netlists of both releases by the method below. The expected figures take
+release 1.0's standard-cell power by the same method, the history ports
+clocked on every beat at full load and on one cycle in four at quarter load,
+no context access in either run, and 0.64 mW of macro leakage at every load:
+
+::
+
+   pin clocked every cycle   1.345 pJ x 2 edges x 1.125 GHz   =  3.03 mW
+   full load                 28.15 + 4 x 3.03 + 0.64 mW       = 40.9 mW
+   quarter load               8.02 + 3.03 + 0.64 mW           = 11.7 mW (28.6%)
+   idle                       0.955 + 0.64 mW                 =  1.6 mW (3.9%)
+
+The measured block draws 40.873 mW at full load, 11.633 mW at quarter load
+and 1.495 mW at idle from a known state (run 022). The SRAMs at idle draw only
+their leakage. The standard cells draw about 0.1 mW less at idle than in
+release 1.0, because the pin buffers now switch only when their gates open.
+
+Idle from a known state
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The idle run of release 1.0 (test=idle) starts after reset, and the datapath
+registers that no beat has written stay unknown: 60.6% of pin time in its
+window is unknown, and the power analysis counts those pins at a default
+activity. The block targets are therefore measured from a known state. The
+bench case test=traffic_idle runs traffic that writes the datapath and every
+history entry, switches to another context and back, reads back every
+coefficient and the status, and then leaves the clock running for 1,000
+cycles with no word. Only that idle stretch is measured, from 32 cycles after
+the last word, when every stage has emptied, to the end of the case (968
+cycles). Less than 1% of its pin time may be unknown, and no data beat may
+fall inside it.

@@ -239,7 +239,7 @@ and the release run 023.
        the mean, hold buffers, worst SRAM input hold at FF and read path at
        SS, before and after), sign-off slew and slack on the ECO layout,
        release run 023
-     - passed, run 022
+     - passed, run 022 (and 023)
 
 The review also recomputed and found sound the port budgets (285, 463 and
 418 ps), the input path to the first-stage clock gates with the gates beside

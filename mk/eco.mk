@@ -16,7 +16,7 @@ ECO_VIEWS := $(ECO_BUILD)/views
 ECO_ORFS := $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 RTL_SOURCES := $(sort $(wildcard rtl/*.v rtl/models/*.v))
 
-.PHONY: eco-rtl eco-synth eco-gates eco-repair eco-final eco-views eco-views-update eco-sram-report \
+.PHONY: eco-rtl eco-synth eco-gates eco-repair eco-final eco-views eco-views-update eco-sram-report eco-congestion \
   eco-metrics eco-signoff
 
 # Patched RTL
@@ -157,3 +157,20 @@ eco-signoff:
 .PHONY: ci-eco
 ci-eco: eco-rtl
 	signoff run signoff/nleq_eco.toml --only lock,design,bench --out build/signoff/ci-eco -j 8
+
+# Global-route congestion of 1.0's and the ECO's final placement
+# The incremental router of the ECO gives no overflow figure, so each final
+# placement is routed globally afresh, in a session that writes nothing back,
+# on the signal layers of flow/config.mk.
+eco-congestion: eco-final
+	mkdir -p $(ECO_BUILD)/congestion
+	for design in base $(ECO_VARIANT); do \
+	  ODB=$(BUILD)/results/asap7/nleq/$$design/6_final.odb REPORT=$(ECO_BUILD)/congestion/$$design.rpt \
+	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	    $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/scripts/congestion_report.tcl \
+	    > $(ECO_BUILD)/congestion/$$design.log \
+	    || { tail -5 $(ECO_BUILD)/congestion/$$design.log; exit 1; }; \
+	  total=$$(grep -E '^Total ' $(ECO_BUILD)/congestion/$$design.log) \
+	    || { echo "FAIL: no congestion total in $(ECO_BUILD)/congestion/$$design.log"; exit 1; }; \
+	  echo "$$design: $$total"; \
+	done

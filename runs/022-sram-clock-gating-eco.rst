@@ -164,6 +164,9 @@ Sign-off figures come from run 020 (1.0) and this run's sign-off (1.1).
    * - Port registers from the mean clock arrival
      - 13.6 ps
      - 11.1 ps
+   * - Overflowed global-route edges (fresh global route, see below)
+     - 1
+     - 0
    * - Router and rule-deck violations
      - 0, 0
      - 0, 0
@@ -181,7 +184,12 @@ The sign-off's worst hold in 1.1 is the SRAM input hold with its 5% OCV, so
 it reads 6.1 ps where the flow's stage report gives 9.1 ps for the registers.
 The sign-off command charges the SRAMs more than the project's own power
 measurement does, and both fall with the gates. The incremental global
-router reports no overflow figure; 1.0's global route had none, the detailed
+router reports no overflow figure, so after the release ``make
+eco-congestion`` routed each final placement globally afresh, with the flow's
+layers and adjustments, in a session that writes nothing back. 1.0 gave one
+horizontal edge one track over (capacity 19, usage 20, at 63.3, 62.1 um)
+and 1.1 none, at 19.49% and 19.52% usage; the
+flow's own global route of 1.0 in run 020 ended with none. The detailed
 router left no violation and the rule deck found none in its 38 sampled
 windows.
 
@@ -243,7 +251,7 @@ The layout picture of the ECO was drawn at the README's size and shows no
 difference from 1.0's: nine cells and 31 nets do not show at that scale, so
 the README keeps 1.0's picture.
 
-Not checked: the ECO's overflow (see above); a gate wired straight onto a
+Not checked: a gate wired straight onto a
 macro pin, the failing case of E1, was never built, so its 296 ps transition
 is the review's figure, not a measured one; the rule deck sampled 38 of 187
 windows; glitch power is left out.

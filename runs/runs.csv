@@ -20,5 +20,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 019,2026-12-20,19b6b81,final,23.9,0.0,9.1,0,0,54.02,42510,clock rule on the 54 upper-level nets of the ungated tree: no overflow; skew at SS 26.3 to 24.2 ps; kept
 020,2026-12-20,f705d99,signoff,33.0,0.0,9.1,0,0,54.02,40303,closure: make signoff from a clean checkout with scan_en timed in shift; decap and the clock rule; SIGNOFF PASS with the die area goal and the rebuilt views; record renewed; own measurements all met
 021,2026-12-20,b082202,release,33.0,0.0,9.1,0,0,54.02,40303,release 1.0: make signoff from a clean clone gives SIGNOFF PASS (29 checks; record within 2%) and own measurements all met; signoff --release passes with nothing open; CI 7 passed in 192 s
-022,2026-12-20,bdcde85,signoff,33.0,0.0,6.1,,0,54.03,40312,release 1.1 ECO: seven SRAM clock gates on the 1.0 database; six ways of choosing their tree nets tried (record); no repair; SIGNOFF PASS for nleq-eco (30 checks; record written); block power 28.5% quarter and 3.7% known-state idle; incremental route gives no overflow figure
+022,2026-12-20,bdcde85,signoff,33.0,0.0,6.1,0,0,54.03,40312,release 1.1 ECO: seven SRAM clock gates on the 1.0 database; six ways of choosing their tree nets tried (record); no repair; SIGNOFF PASS for nleq-eco (30 checks; record written); block power 28.5% quarter and 3.7% known-state idle; overflow 0 from a fresh global route of the final placement (1.0: 1 edge)
 023,2026-12-20,e01d857,release,33.0,0.0,6.1,,0,54.03,40312,release 1.1: make signoff from a clean clone gives SIGNOFF PASS for 1.0 (29 checks) and for the ECO (30 checks; record within 2%) with own measurements all met; signoff --release of the ECO passes with nothing open; ECO DEF equal to run 022

@@ -46,17 +46,22 @@ rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log" "$work/eqcheck.out" "$
 mkdir -p "$work/in"
 echo "equiv: working in $work"
 
-# List the slow-corner libraries, LVT cells and the SRAM macros
+# List the slow-corner libraries, LVT and SLVT cells and the SRAM macros
+# A speed grade swaps LVT cells to their SLVT twins, so both sets are read.
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 libs=()
-for pattern in INVBUF_LVT_SS SIMPLE_LVT_SS AO_LVT_SS OA_LVT_SS SEQ_LVT_SS; do
-  found=("$lib_dir"/asap7sc7p5t_${pattern}_nldm_*.lib*)
-  if [ "${#found[@]}" -ne 1 ] || [ ! -f "${found[0]}" ]; then
-    echo "FAIL: expected one library asap7sc7p5t_${pattern}, found: ${found[*]}" >&2
-    exit 1
-  fi
-  libs+=("${found[0]}")
+for vt in LVT SLVT; do
+  for group in INVBUF SIMPLE AO OA SEQ; do
+    pattern=${group}_${vt}_SS
+    found=("$lib_dir"/asap7sc7p5t_${pattern}_nldm_*.lib*)
+    if [ "${#found[@]}" -ne 1 ] || [ ! -f "${found[0]}" ]; then
+      echo "FAIL: expected one library asap7sc7p5t_${pattern}, found: ${found[*]}" >&2
+      exit 1
+    fi
+    libs+=("${found[0]}")
+  done
 done
+echo "equiv: ${#libs[@]} slow-corner libraries, LVT and SLVT"
 for macro in fakeram_256x64 fakeregfile_64x64; do
   if [ ! -f "$lib_dir/$macro.lib" ]; then
     echo "FAIL: missing library $lib_dir/$macro.lib" >&2

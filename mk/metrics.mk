@@ -2,7 +2,7 @@
 
 METRICS := build/metrics
 METRIC_CHECKS := utilization slvt gating loop power scan
-PERIOD_NS := 0.888
+PERIOD_NS ?= 0.888
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
 # Designs to measure, the routed database and its netlist by default
@@ -99,11 +99,12 @@ metric-utilization:
 	  || { status=$$?; [ $$status -ne 124 ] || echo "FAIL: utilization timed out"; exit $$status; }; \
 	} 2>&1 | tee $(METRICS)/utilization.log
 
-# SLVT share
+# SLVT share, of the whole design and of each unit
 metric-slvt:
 	@mkdir -p $(METRICS)
-	@rm -f $(METRICS)/slvt.csv
+	@rm -f $(METRICS)/slvt.csv $(METRICS)/slvt_units.csv
 	@$(PYTHON) scripts/vt_share.py $(SLVT_DESIGN) --limit $(SLVT_LIMIT) \
+	  --liberty $(TYPICAL_LIBS) --units-out $(METRICS)/slvt_units.csv \
 	  --out $(METRICS)/slvt.csv 2>&1 | tee $(METRICS)/slvt.log
 
 # Flip-flops behind clock gates

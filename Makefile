@@ -12,19 +12,30 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 
 BUILD ?= build/flow
-RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/nleq_func.sdc
+
+# Design, constraints, layout settings and build folders of release 1.0
+# A speed grade runs the same targets with these set on make's command line.
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FUNC_SDC ?= constraints/nleq_func.sdc
 SHIFT_SDC := constraints/nleq_shift.sdc
-SYNTH_DIR := $(BUILD)/synth
-RESULTS := $(BUILD)/results/asap7/nleq/base
-LOGS := $(BUILD)/logs/asap7/nleq/base
-REPORTS := $(BUILD)/reports/asap7/nleq/base
-STAMPS := $(BUILD)/stamps
-VIEWS := $(BUILD)/views
+LAYOUT_CONFIG ?= flow/config.mk
+LAYOUT_FILES ?= flow/config.mk
+FLOW_VARIANT ?= base
+SYNTH_DIR ?= $(BUILD)/synth
+RESULTS := $(BUILD)/results/asap7/nleq/$(FLOW_VARIANT)
+LOGS := $(BUILD)/logs/asap7/nleq/$(FLOW_VARIANT)
+REPORTS := $(BUILD)/reports/asap7/nleq/$(FLOW_VARIANT)
+STAMPS ?= $(BUILD)/stamps
+VIEWS ?= $(BUILD)/views
+STAGE_OUT ?= $(BUILD)
+PLACE_REPAIR_TCL ?= flow/scripts/place_repair.tcl
+mode_sdc = $$([ $(1) = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC))
 
 # Layout flow, which runs each step it is given whatever the dates of its files
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
   WORK_HOME=$(abspath $(BUILD)) \
   NUM_CORES=$(NUM_CORES) \
   OPENROAD_EXE=$(OPENROAD_EXE) \
@@ -48,16 +59,16 @@ endef
 # Write a stage's database as DEF and report its timing and area in both modes
 # $(1) database stem, $(2) stage name.
 define save_stage
-	ODB=$(RESULTS)/$(1).odb DEF=$(BUILD)/nleq_$(2).def \
+	ODB=$(RESULTS)/$(1).odb DEF=$(STAGE_OUT)/nleq_$(2).def \
 	  $(OPENROAD_EXE) -exit flow/scripts/write_def.tcl
 	for mode in func shift; do \
-	  ODB=$(RESULTS)/$(1).odb STAGE=$(2) MODE=$$mode SDC=constraints/nleq_$${mode}.sdc \
-	    REPORT=$(BUILD)/nleq_$(2)_$${mode}_paths.txt \
-	    $(OPENROAD_EXE) -exit flow/scripts/stage_report.tcl > $(BUILD)/nleq_$(2)_$${mode}.log \
-	    || { tail -5 $(BUILD)/nleq_$(2)_$${mode}.log; exit 1; }; \
+	  ODB=$(RESULTS)/$(1).odb STAGE=$(2) MODE=$$mode SDC=$(call mode_sdc,$$mode) \
+	    REPORT=$(STAGE_OUT)/nleq_$(2)_$${mode}_paths.txt \
+	    $(OPENROAD_EXE) -exit flow/scripts/stage_report.tcl > $(STAGE_OUT)/nleq_$(2)_$${mode}.log \
+	    || { tail -5 $(STAGE_OUT)/nleq_$(2)_$${mode}.log; exit 1; }; \
 	done
-	grep -h '^FIGURE' $(BUILD)/nleq_$(2)_func.log $(BUILD)/nleq_$(2)_shift.log | sort -u -k2,2 \
-	  | tee $(BUILD)/nleq_$(2)_figures.txt
+	grep -h '^FIGURE' $(STAGE_OUT)/nleq_$(2)_func.log $(STAGE_OUT)/nleq_$(2)_shift.log | sort -u -k2,2 \
+	  | tee $(STAGE_OUT)/nleq_$(2)_figures.txt
 endef
 
 .PHONY: all synth floorplan place cts grt route eco final gds views clock-report picture layout-image \
@@ -65,7 +76,7 @@ endef
 all: picture
 
 # Synthesis
-SYNTH_INPUTS := design.json $(RTL_FILES) $(FUNC_SDC) $(SYNTH_TCL) tools/tools.mk
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_TCL) tools/tools.mk
 SYNTH_SETTINGS := $(shell $(SYNTH_EXE) --version 2>/dev/null)
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS),$(SYNTH_DIR)/nleq.v,do-synth)
@@ -79,7 +90,7 @@ do-synth:
 	@head -12 $(SYNTH_DIR)/stage_slack.txt
 
 # Settings and scripts that every layout stage reads
-LAYOUT_COMMON := flow/config.mk tools/tools.mk flow/scripts/layer_rc.tcl flow/scripts/write_def.tcl \
+LAYOUT_COMMON := $(LAYOUT_FILES) tools/tools.mk flow/scripts/layer_rc.tcl flow/scripts/write_def.tcl \
   flow/scripts/stage_report.tcl $(FUNC_SDC) $(SHIFT_SDC)
 LAYOUT_SETTINGS := $(shell $(OPENROAD_EXE) --version 2>/dev/null | head -1) $(NUM_CORES)
 
@@ -89,34 +100,34 @@ FLOORPLAN_INPUTS = $(SYNTH_DIR)/nleq.v $(LAYOUT_COMMON) flow/floorplan.mk \
   flow/scripts/macros.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl \
   flow/scripts/fastroute.tcl
 floorplan: synth
-	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/2_floorplan.odb $(BUILD)/nleq_floorplan.def,do-floorplan)
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/2_floorplan.odb $(STAGE_OUT)/nleq_floorplan.def,do-floorplan)
 
 .PHONY: do-floorplan
 do-floorplan:
 	$(ORFS) do-yosys do-1_synth do-floorplan
-	ODB=$(RESULTS)/2_floorplan.odb DEF=$(BUILD)/nleq_floorplan.def \
+	ODB=$(RESULTS)/2_floorplan.odb DEF=$(STAGE_OUT)/nleq_floorplan.def \
 	  $(OPENROAD_EXE) -exit flow/scripts/write_def.tcl
 
 # Placement: scan chains, pins, global placement and setup repair at the slow corner
 PLACE_INPUTS = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(LAYOUT_COMMON) \
   flow/floorplan.mk flow/place.mk flow/scripts/scan_stitch.tcl flow/scripts/pins.tcl \
-  flow/scripts/dont_use.tcl flow/scripts/place_repair.tcl flow/scripts/report_timing.tcl \
+  flow/scripts/dont_use.tcl $(PLACE_REPAIR_TCL) flow/scripts/report_timing.tcl \
   flow/scripts/check_place.tcl $(SHIFT_SDC)
 place: floorplan
-	$(call stage,place,$(PLACE_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/3_place.odb $(BUILD)/nleq_place.def $(BUILD)/scan_chains.txt,do-place)
+	$(call stage,place,$(PLACE_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/3_place.odb $(STAGE_OUT)/nleq_place.def $(STAGE_OUT)/scan_chains.txt,do-place)
 
 .PHONY: do-place
 do-place:
 	$(ORFS) do-place
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/place_repair.tcl) RUN_LOG_NAME_STEM=3_6_place_repair
+	$(ORFS) run RUN_SCRIPT=$(abspath $(PLACE_REPAIR_TCL)) RUN_LOG_NAME_STEM=3_6_place_repair
 	cp $(RESULTS)/3_6_place_repair.odb $(RESULTS)/3_place.odb
-	cp $(RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt
+	cp $(RESULTS)/scan_chains.txt $(STAGE_OUT)/scan_chains.txt
 	$(call save_stage,3_place,place)
-	ODB=$(RESULTS)/3_place.odb SDC=$(FUNC_SDC) REPORT=$(BUILD)/place_timing.txt \
+	ODB=$(RESULTS)/3_place.odb SDC=$(FUNC_SDC) REPORT=$(STAGE_OUT)/place_timing.txt \
 	  $(OPENROAD_EXE) -exit flow/scripts/report_timing.tcl
-	@grep -E "^(wns|tns|cells|area)" $(BUILD)/place_timing.txt
+	@grep -E "^(wns|tns|cells|area)" $(STAGE_OUT)/place_timing.txt
 	for mode in func shift; do \
-	  ODB=$(RESULTS)/3_place.odb SDC=constraints/nleq_$$mode.sdc MODE=$$mode \
+	  ODB=$(RESULTS)/3_place.odb SDC=$(call mode_sdc,$$mode) MODE=$$mode \
 	    $(OPENROAD_EXE) -exit flow/scripts/check_place.tcl; \
 	done
 
@@ -127,7 +138,7 @@ CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(LAYOUT_COMMON) \
   flow/floorplan.mk flow/place.mk flow/cts.mk flow/scripts/cts_macros_off.tcl flow/scripts/cts_repair.tcl \
   flow/scripts/cts_shift_repair.tcl flow/scripts/dont_use.tcl
 cts: place
-	$(call stage,cts,$(CTS_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(BUILD)/nleq_cts.def,do-cts)
+	$(call stage,cts,$(CTS_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(STAGE_OUT)/nleq_cts.def,do-cts)
 
 .PHONY: do-cts
 do-cts:
@@ -135,7 +146,7 @@ do-cts:
 	rm -f $(RESULTS)/4_2_cts_shift.odb
 	cp $(SHIFT_SDC) $(RESULTS)/4_shift.sdc
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/cts_shift_repair.tcl) RUN_LOG_NAME_STEM=4_2_cts_shift
-	grep '^SHIFT' $(LOGS)/4_2_cts_shift.log | tee $(BUILD)/nleq_cts_shift_figures.txt
+	grep '^SHIFT' $(LOGS)/4_2_cts_shift.log | tee $(STAGE_OUT)/nleq_cts_shift_figures.txt
 	cp $(RESULTS)/4_2_cts_shift.odb $(RESULTS)/4_cts.odb
 	$(call save_stage,4_cts,cts)
 
@@ -143,7 +154,7 @@ do-cts:
 GRT_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(LAYOUT_COMMON) flow/scripts/clock_ndr.tcl \
   flow/floorplan.mk flow/place.mk flow/cts.mk flow/grt.mk
 grt: cts
-	$(call stage,grt,$(GRT_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/5_1_grt.odb $(BUILD)/nleq_grt.def,do-grt)
+	$(call stage,grt,$(GRT_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/5_1_grt.odb $(STAGE_OUT)/nleq_grt.def,do-grt)
 
 .PHONY: do-grt
 do-grt:
@@ -154,7 +165,7 @@ do-grt:
 ROUTE_INPUTS = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(LAYOUT_COMMON) flow/scripts/decap.tcl \
   flow/floorplan.mk flow/place.mk flow/cts.mk flow/grt.mk flow/route.mk
 route: grt
-	$(call stage,route,$(ROUTE_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/5_route.odb $(BUILD)/nleq_route.def,do-route)
+	$(call stage,route,$(ROUTE_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/5_route.odb $(STAGE_OUT)/nleq_route.def,do-route)
 
 .PHONY: do-route
 do-route:
@@ -172,16 +183,16 @@ eco: route
 
 .PHONY: do-eco
 do-eco:
-	rm -f $(RESULTS)/5_4_eco_func.odb $(RESULTS)/5_eco.odb $(BUILD)/nleq_eco_figures.txt
+	rm -f $(RESULTS)/5_4_eco_func.odb $(RESULTS)/5_eco.odb $(STAGE_OUT)/nleq_eco_figures.txt
 	cp $(FUNC_SDC) $(RESULTS)/eco_func.sdc
 	cp $(SHIFT_SDC) $(RESULTS)/eco_shift.sdc
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_func \
 	  ECO_MODE=func ECO_IN=5_route.odb ECO_OUT=5_4_eco_func.odb
-	grep '^ECO' $(LOGS)/5_4_eco_func.log | tee -a $(BUILD)/nleq_eco_figures.txt
+	grep '^ECO' $(LOGS)/5_4_eco_func.log | tee -a $(STAGE_OUT)/nleq_eco_figures.txt
 	grep -q '^ECO func result' $(LOGS)/5_4_eco_func.log
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco_shift \
 	  ECO_MODE=shift ECO_IN=5_4_eco_func.odb ECO_OUT=5_eco.odb
-	grep '^ECO' $(LOGS)/5_5_eco_shift.log | tee -a $(BUILD)/nleq_eco_figures.txt
+	grep '^ECO' $(LOGS)/5_5_eco_shift.log | tee -a $(STAGE_OUT)/nleq_eco_figures.txt
 	grep -q '^ECO shift result' $(LOGS)/5_5_eco_shift.log
 	test -f $(RESULTS)/5_eco.odb
 
@@ -223,7 +234,7 @@ do-views:
 	    || { tail -5 $(VIEWS)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-	  ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW_MODE=$$mode SDC=constraints/nleq_$$mode.sdc \
+	  ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW_MODE=$$mode SDC=$(call mode_sdc,$$mode) \
 	    $(OPENROAD_EXE) -exit flow/scripts/views_sdc.tcl > $(VIEWS)/views_$$mode.log \
 	    || { tail -5 $(VIEWS)/views_$$mode.log; exit 1; }; \
 	done
@@ -247,19 +258,19 @@ views-update: views
 CLOCK_CORNERS := SS TT FF
 clock-report: final
 	for corner in $(CLOCK_CORNERS); do \
-	  ODB=$(RESULTS)/6_final.odb CORNER=$$corner SDC=$(FUNC_SDC) REPORT=$(BUILD)/clock_$$corner.txt \
-	    $(OPENROAD_EXE) -exit flow/scripts/clock_report.tcl > $(BUILD)/clock_$$corner.log \
-	    || { tail -5 $(BUILD)/clock_$$corner.log; exit 1; }; \
+	  ODB=$(RESULTS)/6_final.odb CORNER=$$corner SDC=$(FUNC_SDC) REPORT=$(STAGE_OUT)/clock_$$corner.txt \
+	    $(OPENROAD_EXE) -exit flow/scripts/clock_report.tcl > $(STAGE_OUT)/clock_$$corner.log \
+	    || { tail -5 $(STAGE_OUT)/clock_$$corner.log; exit 1; }; \
 	done
-	cat $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/clock_$(corner).txt)
+	cat $(foreach corner,$(CLOCK_CORNERS),$(STAGE_OUT)/clock_$(corner).txt)
 
 # Picture of the placed design
 picture: place
-	$(call stage,picture,$(BUILD)/nleq_place.def flow/scripts/picture.tcl,,$(BUILD)/nleq_place.png,do-picture)
+	$(call stage,picture,$(STAGE_OUT)/nleq_place.def flow/scripts/picture.tcl,,$(STAGE_OUT)/nleq_place.png,do-picture)
 
 .PHONY: do-picture
 do-picture:
-	DEF=$(BUILD)/nleq_place.def IMAGE=$(BUILD)/nleq_place.png QT_QPA_PLATFORM=offscreen \
+	DEF=$(STAGE_OUT)/nleq_place.def IMAGE=$(STAGE_OUT)/nleq_place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/scripts/picture.tcl
 
 # Picture of the routed design for the README
@@ -270,11 +281,12 @@ layout-image: final
 
 # Floorplan targets of the placed design
 check-floorplan: place
-	DEF=$(BUILD)/nleq_place.def CONFIG=flow/config.mk $(OPENROAD) -exit scripts/check_floorplan.tcl
+	DEF=$(STAGE_OUT)/nleq_place.def CONFIG=$(LAYOUT_CONFIG) $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 # Sign-off: the whole layout and views from their sources, every check, then
 # the project's own measurements, which run even where sign-off fails. Release
-# 1.0 comes first, then the ECO of release 1.1 on its database (mk/eco.mk).
+# 1.0 comes first, then the ECO of release 1.1 on its database (mk/eco.mk),
+# then the 1.25 GHz grade of release 1.2 (mk/fast.mk).
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
@@ -284,6 +296,7 @@ signoff:
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory metrics || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	exit $$status
 
 clean-flow:

@@ -4,8 +4,10 @@ set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 # Read the slow corner and the placed design
-foreach group {INVBUF SIMPLE AO OA SEQ} {
-  read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib*]
+foreach vt {LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib

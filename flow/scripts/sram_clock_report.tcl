@@ -10,8 +10,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
 set lib_dir $platform/lib/NLDM
 set corner $::env(CORNER)
-foreach group {INVBUF SIMPLE AO OA SEQ} {
-  read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_${corner}_nldm_*.lib*]
+foreach vt {LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+  }
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib

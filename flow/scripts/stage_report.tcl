@@ -6,8 +6,10 @@ set ::env(PLATFORM_DIR) $platform
 set lib_dir $platform/lib/NLDM
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_LVT_${tag}_nldm_*.lib*]
+  foreach vt {LVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+    }
   }
   read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
   read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib

@@ -7,8 +7,10 @@ set mode $::env(VIEW_MODE)
 set views $::env(VIEWS)
 
 # Read the typical corner, the routed design and its parasitics
-foreach group {INVBUF SIMPLE AO OA SEQ} {
-  read_liberty [glob $lib_dir/asap7sc7p5t_${group}_LVT_TT_nldm_*.lib*]
+foreach vt {LVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]
+  }
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib

@@ -215,6 +215,7 @@ do-final:
 # Hand-off views: GDS, LEF abstract, Liberty, netlist, SPEF and SDC
 # Each corner is written in a session of its own. The view constraints leave out
 # set_driving_cell, which the timing model would count into every arc.
+# LEF_DROP_LAYERS takes layers out of the abstract's obstructions.
 VIEW_CORNERS := ss tt ff
 VIEW_OUTPUTS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/nleq_$(corner).lib $(VIEWS)/nleq_$(corner).spef) \
   $(VIEWS)/nleq.gds $(VIEWS)/nleq.lef $(VIEWS)/nleq.v $(VIEWS)/nleq_func.sdc $(VIEWS)/nleq_shift.sdc
@@ -238,6 +239,7 @@ do-views:
 	    $(OPENROAD_EXE) -exit flow/scripts/views_sdc.tcl > $(VIEWS)/views_$$mode.log \
 	    || { tail -5 $(VIEWS)/views_$$mode.log; exit 1; }; \
 	done
+	$(if $(LEF_DROP_LAYERS),$(PYTHON) scripts/lef_drop_layers.py $(VIEWS)/nleq.lef --layers $(LEF_DROP_LAYERS))
 	cp $(RESULTS)/6_final.gds $(VIEWS)/nleq.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/nleq.v
 	for view in $(COMMITTED_VIEWS); do \

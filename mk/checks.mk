@@ -31,7 +31,10 @@ model-test:
 # Run every step, go on past a failure, and count the results
 # place fails on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply (flow/scripts/check_place.tcl).
-CI_STEPS := ci-signoff ci-eco model-test four-state place check-floorplan equiv early
+# The 1.25 GHz grade runs through placement here, and the rest of its flow in
+# make signoff, since routing it would take CI past its time.
+CI_STEPS := ci-signoff ci-eco model-test four-state place check-floorplan equiv early \
+  fast-check-floorplan fast-early
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/steps.txt $(CI_DIR)/summary.txt

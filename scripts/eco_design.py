@@ -15,6 +15,9 @@ def main():
     parser.add_argument("design", help="design description of the frozen RTL")
     parser.add_argument("--rtl", required=True, help="folder of the patched copy of rtl/")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--period-ns", type=float, help="clock period of a speed grade")
+    parser.add_argument("--flow-config", help="layout settings of a speed grade")
+    parser.add_argument("--sdc", help="functional constraints of a speed grade")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -31,6 +34,20 @@ def main():
         files.append(copy)
     design["files"] = files
     print(f"eco_design: {len(files)} files read from {arguments.rtl}")
+
+    # Set a speed grade's clock, settings and constraints
+    if arguments.period_ns is not None:
+        if len(design["clocks"]) != 1:
+            fail(f"{len(design['clocks'])} clocks in {arguments.design}, one expected")
+        design["clocks"][0]["period_ns"] = arguments.period_ns
+        design["clocks"][0]["target_ns"] = arguments.period_ns
+    for option, key in ((arguments.flow_config, "config"), (arguments.sdc, "sdc")):
+        if option is None:
+            continue
+        if not os.path.isfile(option):
+            fail(f"missing file {option}")
+        design["flow"][key] = option if key == "config" else [option]
+        print(f"eco_design: flow {key} {option}")
 
     with open(arguments.out, "w") as handle:
         json.dump(design, handle, indent=2)

@@ -30,6 +30,7 @@ STAMPS ?= $(BUILD)/stamps
 VIEWS ?= $(BUILD)/views
 STAGE_OUT ?= $(BUILD)
 PLACE_REPAIR_TCL ?= flow/scripts/place_repair.tcl
+VIEW_VTS ?= LVT
 mode_sdc = $$([ $(1) = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC))
 
 # Layout flow, which runs each step it is given whatever the dates of its files
@@ -235,7 +236,7 @@ do-views:
 	    || { tail -5 $(VIEWS)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
-	  ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW_MODE=$$mode SDC=$(call mode_sdc,$$mode) \
+	  ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW_MODE=$$mode VIEW_VTS="$(VIEW_VTS)" SDC=$(call mode_sdc,$$mode) \
 	    $(OPENROAD_EXE) -exit flow/scripts/views_sdc.tcl > $(VIEWS)/views_$$mode.log \
 	    || { tail -5 $(VIEWS)/views_$$mode.log; exit 1; }; \
 	done

@@ -16,7 +16,8 @@ FAST_MAKE := $(MAKE) --no-print-directory \
   DESIGN_JSON=$(FAST_DESIGN) FUNC_SDC=$(FAST_SDC) FLOW_VARIANT=$(FAST_VARIANT) \
   LAYOUT_CONFIG=flow/fast/config.mk LAYOUT_FILES="flow/config.mk flow/fast/config.mk $(FAST_SCRIPTS)" \
   SYNTH_DIR=$(FAST_BUILD)/synth STAMPS=$(FAST_BUILD)/stamps STAGE_OUT=$(FAST_BUILD) \
-  VIEWS=$(FAST_BUILD)/views PLACE_REPAIR_TCL=flow/fast/place_repair.tcl LEF_DROP_LAYERS="SLVTN SLVTP"
+  VIEWS=$(FAST_BUILD)/views PLACE_REPAIR_TCL=flow/fast/place_repair.tcl LEF_DROP_LAYERS="SLVTN SLVTP" \
+  VIEW_VTS="LVT SLVT"
 
 .PHONY: fast-synth fast-floorplan fast-place fast-cts fast-grt fast-route fast-eco fast-final fast-views \
   fast-check-floorplan fast-cones fast-classes fast-equiv fast-metrics fast-signoff fast-sram-report fast-clock-report \

@@ -7,7 +7,9 @@ set mode $::env(VIEW_MODE)
 set views $::env(VIEWS)
 
 # Read the typical corner, the routed design and its parasitics
-foreach vt {LVT SLVT} {
+# The constraints name the libraries that were read, so a design reads only
+# the thresholds it uses (VIEW_VTS).
+foreach vt $::env(VIEW_VTS) {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_TT_nldm_*.lib*]
   }

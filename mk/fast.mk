@@ -80,10 +80,11 @@ fast-equiv: fast-final
 	  --design $(FAST_DESIGN) --out $(FAST_BUILD)/equiv
 
 # Measured targets of the grade at 800 ps, with the block's power targets
+# The chain order is the one after the tree, which groups the flops by leaf.
 fast-metrics: fast-final
 	$(MAKE) --no-print-directory metrics METRICS=$(FAST_BUILD)/metrics PERIOD_NS=0.800 FUNC_SDC=$(FAST_SDC) \
 	  METRICS_LAYOUT=$(FAST_RESULTS)/6_final.odb METRICS_NETLIST=$(FAST_RESULTS)/6_final.v \
-	  METRICS_SPEF=$(FAST_RESULTS)/6_final.spef SCAN_ORDER=$(FAST_BUILD)/scan_chains.txt POWER_TARGETS=block
+	  METRICS_SPEF=$(FAST_RESULTS)/6_final.spef SCAN_ORDER=$(FAST_RESULTS)/scan_chains.txt POWER_TARGETS=block
 
 # Views of the grade kept in views/1.2; the abstract must equal 1.0's
 FAST_COMMITTED_VIEWS := nleq_ss.lib nleq_tt.lib nleq_ff.lib nleq_func.sdc nleq_shift.sdc

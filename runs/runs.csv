@@ -22,3 +22,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 021,2026-12-20,b082202,release,33.0,0.0,9.1,0,0,54.02,40303,release 1.0: make signoff from a clean clone gives SIGNOFF PASS (29 checks; record within 2%) and own measurements all met; signoff --release passes with nothing open; CI 7 passed in 192 s
 022,2026-12-20,bdcde85,signoff,33.0,0.0,6.1,0,0,54.03,40312,release 1.1 ECO: seven SRAM clock gates on the 1.0 database; six ways of choosing their tree nets tried (record); no repair; SIGNOFF PASS for nleq-eco (30 checks; record written); block power 28.5% quarter and 3.7% known-state idle; overflow 0 from a fresh global route of the final placement (1.0: 1 edge)
 023,2026-12-20,e01d857,release,33.0,0.0,6.1,,0,54.03,40312,release 1.1: make signoff from a clean clone gives SIGNOFF PASS for 1.0 (29 checks) and for the ECO (30 checks; record within 2%) with own measurements all met; signoff --release of the ECO passes with nothing open; ECO DEF equal to run 022
+024,2026-12-21,12d6a63-dirty,timing,-64.0,,,,,54.03,40312,1.1's routed layout timed at 800 ps: 8086 cells in negative-slack cones (20.1%) and about 1957 that need SLVT; worst -64.0 ps in the slicer; no stage rebalanced; SLVT caps 1.25 times each unit's cone count (10080)
+025,2026-12-21,12d6a63-dirty,route,26.3,0.0,8.0,27,0,54.74,43613,1.25 GHz grade first layout: 800 ps closes but utilization is over the band (placement repair upsized 2491 cells; 2520 hold buffers) and 27 edges overflow; not kept
+026,2026-12-21,12d6a63-dirty,route,22.8,0.0,7.9,3,0,54.09,42424,placement repair only on a miss; scan chains grouped by clock leaf after the tree (1770 hold buffers); sign-off equivalence failed where the reorder moved a functional inverter; fixed; pins not 1.0's; not kept
+027,2026-12-21,4599ef0-dirty,route,19.1,0.0,8.0,6,0,53.89,42191,combiner 1 held east of the south context SRAM during placement (crossing nets 255 to about 170); pins from 1.0's abstract; 6 edges left at a context SRAM's pin side; clock slew at TT failed with the region kept through the tree; not kept
+028,2026-12-21,4599ef0-dirty,final,17.3,0.0,4.5,0,0,53.87,42003,soft blockages along the context SRAMs' pin sides; region out before the tree; global route with no overflow; router clean; kept
+029,2026-12-21,3317179-dirty,signoff,22.0,0.0,7.5,0,0,53.87,39796,1.25 GHz grade sign-off of run 028: SIGNOFF PASS for nleq_fast (30 checks; record written); own measurements all met; SLVT 9.76%; block power 28.2% at quarter load and 3.4% at known-state idle

@@ -26,3 +26,16 @@ nleq-eco,setup_slack_ns,0.033012
 nleq-eco,synth_cells,35460
 nleq-eco,timed_endpoints,25456
 nleq-eco,wire_length_um,240861
+nleq_fast,bench_symbols_per_cycle,2
+nleq_fast,cell_area_um2,5901.91
+nleq_fast,core_area_um2,15853.9
+nleq_fast,die_area_um2,17260.6
+nleq_fast,excepted_endpoints,0
+nleq_fast,exceptions,1
+nleq_fast,hold_slack_ns,0.007514
+nleq_fast,period_ns,0.8
+nleq_fast,power_mw,65.6651
+nleq_fast,setup_slack_ns,0.021992
+nleq_fast,synth_cells,36094
+nleq_fast,timed_endpoints,25456
+nleq_fast,wire_length_um,256065

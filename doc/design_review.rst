@@ -17,7 +17,10 @@ requirement was eased. The state column says whether the test or run that
 covers a row has passed. Every covering test and run of R1 to S2 passed in run
 011 (the whole sign-off with the project's own measurements), and again in the
 closure run 020, which also covers L1 to L3. E1 is covered by the ECO run 022
-and the release run 023.
+and the release run 023. The plan of release 1.2, the 1.25 GHz grade, was
+reviewed the same way from the requirements, its plan and its locked limits,
+and gave four findings (G1 to G4), covered by runs 024 and 029 and the release
+run 030.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +243,64 @@ and the release run 023.
        SS, before and after), sign-off slew and slack on the ECO layout,
        release run 023
      - passed, run 022 (and 023)
+   * - G1
+     - The plan for the 1.25 GHz grade took the gap as 6.6% of the path and
+       put SLVT on about half of a failing path's cells. Of 1.0's worst path
+       (830 ps), about 144 ps is clock to output and setup, so the logic must
+       fall from 686 to 631 ps, 8%, and with wire delay unchanged about 60%
+       of a failing path's cells need SLVT. The carry-save trees of C1 and
+       C2 (about 12,000 cells) would take about 7,200 of the 11,000 SLVT
+       cells allowed if they failed as a whole.
+     - medium
+     - The share is planned from a count: 1.1's routed layout is timed at
+       800 ps before any layout, the cells in negative-slack cones are
+       counted per unit, each unit's cap is set from its count, and the
+       count decides whether a stage needs rebalancing (cycle for cycle).
+     - run 024 (800 ps timing of 1.1 with the count per unit and the caps),
+       the SLVT share per unit of the grade's routed netlist, release run
+       030
+     - passed, run 024 and run 029
+   * - G2
+     - The first-stage clock gate enables were budgeted at 255 ps from the
+       port, as the input register. A gate's enable is checked at its own
+       clock pin, which the tree puts ahead of the register mean by the
+       gate's delay (about 78 ps), and the enable setup is about 51 ps, so
+       about 126 ps are left (156 ps in 1.0), and SLVT on that path bought
+       nothing while the gates stayed LVT.
+     - low
+     - The budget table gives the gate enables a row of their own (126 ps).
+       The first-stage gates may be SLVT, the modelled input driver stays
+       1.0's LVT BUFx4, and the grade keeps 1.0's driver and 5 fF load on
+       every port.
+     - sign-off timing of the grade at SS, worst ``s_axis_tvalid`` path to a
+       gate enable (run 029)
+     - passed, run 029
+   * - G3
+     - The grade's limits first held a goal of symbols per ns of at least
+       2.5. Two symbols at 0.800 ns give exactly 2.5, so a period stored as
+       0.80000001 ns would fail a correct design, and the goal adds nothing
+       to the period limit and the throughput goal together.
+     - medium
+     - The goal was taken out before the limits were locked. The period of at
+       most 800 ps and ``bench_symbols_per_cycle`` of at least 2.0 together
+       give 2.5 symbols per ns.
+     - ``signoff validate`` of the locked limits, the grade's sign-off (run
+       029)
+     - passed, run 029
+   * - G4
+     - The limits hold only the die area, so a grade with moved pins would
+       still sign off, though the SoC takes it into 1.0's slot. Every cell
+       over 1.1's 54.03% raises utilization, and the band of half a point
+       leaves about 75 um²; run 003 alone added 364 hold buffers.
+     - low
+     - The grade's configuration holds ports, pins, pin order and outline to
+       1.0's final DEF (frozen) and proves its LEF equal to 1.0's (rebuilt).
+       The area room goes to upsizing and hold buffers only, and ordering the
+       scan chains by clock leaf wins room back from the scan-path hold
+       buffers.
+     - sign-off frozen and rebuilt checks of the grade, the project's
+       utilization measurement (runs 026 and 029)
+     - passed, run 029
 
 The review also recomputed and found sound the port budgets (285, 463 and
 418 ps), the input path to the first-stage clock gates with the gates beside
@@ -259,3 +320,12 @@ what a functional ECO can keep, and the seven gates add a negligible area. At
 is clocked every cycle, the whole block is expected to draw about 40.9 mW at
 full load, 28.6% of that at quarter load and 3.9% at idle, with 0.64 mW of
 macro leakage at idle.
+
+The review of the 1.25 GHz grade found these sound: the port budgets at 800 ps
+(255, 415 and 375 ps) and the shift entries, which bind by mode; the SRAM read
+path (about 240 ps with the 10% derate) and write setup, which keep more than
+400 ps; the port-register skew target of 30 ps inside sign-off's 5% of the
+period (40 ps); the power ratios at 800 ps (the standard cells about 4.3% at
+idle and 29% at quarter load, the whole block about 4.4% and 29%, SRAM idle
+0.64 mW); and the IR drop with the macro power scaled to 4.44 and 3.33 mW,
+about 12% more current, which 1.0's 1.36% worst rail can take (about 1.52%).

@@ -1242,3 +1242,151 @@ cycles with no word. Only that idle stretch is measured, from 32 cycles after
 the last word, when every stage has emptied, to the end of the case (968
 cycles). Less than 1% of its pin time may be unknown, and no data beat may
 fall inside it.
+
+1.25 GHz grade (release 1.2)
+----------------------------
+
+Gateways that carry up to 2.5 GBaud need the block at 1.25 GHz. Release 1.2
+is that speed grade: release 1.1's function and RTL, laid out afresh at an
+800 ps period in release 1.0's outline, with 1.0's pins, macros, power grid
+and scan. Its abstract equals 1.0's, so either grade fits the same slot. Two
+symbols per cycle at 800 ps give 2.5 symbols per ns. The RTL is unchanged,
+because no path class failed that threshold swaps and placement could not
+close, and the adaptation loop stays at 12 cycles.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+The uncertainty stays at 25 ps for setup and 8 ps for hold, and the derates as
+in release 1.0. The functional port delays keep their share of the period.
+The shift mode keeps 1.0's constraints, because the scan environment does not
+change with the grade. The port driver stays the LVT BUFx4 and the port load
+5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - 1.0 at 888 ps
+     - 1.2 at 800 ps
+   * - register to register, after uncertainty
+     - 863 ps
+     - 775 ps
+   * - logic of that path, without clock to output and setup (144 ps)
+     - 686 ps
+     - 631 ps, 8% less
+   * - ``s_axis_*`` (65% of the period) to a register
+     - 888 - 578 - 25 = 285 ps
+     - 800 - 520 - 25 = 255 ps
+   * - ``s_axis_*`` to a first-stage gate enable, less the gate's clock lead
+       (about 78 ps) and enable setup (about 51 ps)
+     - 156 ps
+     - 126 ps
+   * - register to ``m_axis_*`` (45% of the period)
+     - 888 - 400 - 25 = 463 ps
+     - 800 - 360 - 25 = 415 ps
+   * - ``rst_n``, ``scan_*`` in func (50% of the period)
+     - 418 ps
+     - 375 ps
+
+The first-stage gate enables get a row of their own because a gate's enable
+is checked at its own clock pin, which the tree puts ahead of the register
+mean by the gate's delay (the design review, finding G2).
+
+Threshold voltages of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At SS an SLVT cell is 15 to 19% faster than its LVT twin, and at TT it leaks
+about ten times as much. Wire delay, about a fifth of a path, does not
+improve, so a path whose logic must fall by 8% needs SLVT on about 60% of its
+cells. The share of each unit is set from a count, not by hand (the design
+review, finding G1). Release 1.1's routed layout was timed at 800 ps on its own
+extracted wires, and each cell whose worst path misses was counted in its
+unit (run 024). Gates lose their module names in the flat netlist, so each
+joins the unit of the nearest register, macro or port that it drives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure at 800 ps, 1.1's layout
+     - Cells
+     - Share of 40,312
+     - Worst slack
+   * - cells in negative-slack cones
+     - 8,086
+     - 20.1%
+     - -64.0 ps (slicer)
+   * - estimate of cells that need SLVT
+     - 1,957
+     - 4.9%
+     -
+   * - combiners' cells in cones, of 17,080
+     - 2,501
+     - 6.2%
+     - -64.0 ps
+   * - SLVT cap, the sum of the units' caps
+     - 10,080
+     - 25.0%
+     -
+
+The estimate takes each cone cell's share of a full swap, its slack over the
+86 ps that 631 ps of logic gains with every cell in SLVT (17% on the four
+fifths that are not wire). The carry-save trees do not fail as a whole, and
+every path class that misses is within 75% of a full swap, so no stage is
+rebalanced and the RTL stays 1.1's. Each unit's cap is 1.25 times its cone
+count, rounded up to ten, because a new placement moves the cones. The caps
+are the layout setting ``VT_CAPS``.
+
+The layout swaps a cell to its SLVT twin only where its worst path misses a
+margin, worst first, in rounds, within its unit's cap: 20 ps after placement
+and 10 ps after the clock tree. Swaps keep every footprint. The flow's own
+repairs use LVT cells alone, so hold buffers, tree buffers and upsized cells
+stay LVT. Clock gates stay LVT but for the first-stage gates of the input
+stream, which may be swapped. Flops may be swapped where their own paths miss
+and count against their unit's cap. The share is counted on the routed
+netlist, per unit and in total, and must stay at or below 28%.
+
+Layout of the grade
+~~~~~~~~~~~~~~~~~~~
+
+The grade reuses release 1.0's floorplan, macro, grid and scan scripts. The
+layout settings differ only where a report gave the reason (runs 025 to 028):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Setting
+     - Rule and reason
+   * - pins
+     - Every port is placed where 1.0's abstract has it and fixed there, so
+       that ports, pins, their order and the outline equal 1.0's final DEF.
+   * - placement repair
+     - Runs only where swaps leave a miss. On a met design it upsized about
+       2,500 cells for 0.8% of area, which the outline cannot spare.
+   * - combiner 1
+     - A region holds lane 1's combiner east of the south context SRAM while
+       it is placed, and is taken out before the clock tree. Timed at 800 ps,
+       the placer had split the combiner around the macro, and 255 of its nets
+       crossed it, where every overflowed edge of the first global route lay.
+   * - SRAM pin sides
+     - Soft blockages 3 um deep keep logic back from each context SRAM's pin
+       side and corners. Global routing overflowed at the pin side of the
+       north-east context SRAM without them.
+   * - SRAM clock gates
+     - The seven gates come from synthesis. They leave the clock before the
+       tree is built, and each is then put behind a BUFx8 of its own on its
+       macro pin (the design review, finding E1) and fed from the leaf net, of
+       the twelve nearest, at which its pin arrives nearest the register mean.
+       Hold buffers may be added where the gates move the SRAM inputs' hold.
+   * - scan chains
+     - After the tree, each chain keeps its flops but groups them by clock
+       leaf, so that consecutive flops share an arrival. Leaf changes along the
+       chains fell from about 2,200 to about 450, and the hold buffers from
+       about 2,500 to about 1,900.
+
+Utilization stays at 54% within the half-point band, which left about 75 um²
+over release 1.1's 54.03% for upsizing and hold buffers (the design review,
+finding G4).

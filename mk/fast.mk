@@ -109,5 +109,6 @@ fast-signoff:
 	signoff run signoff/nleq_fast.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory fast-equiv || status=1; \
 	$(MAKE) --no-print-directory fast-sram-report || status=1; \
+	$(FOUR_STATE_SCRIPT) --rtl $(ECO_RTL) || status=1; \
 	$(MAKE) --no-print-directory fast-metrics || status=1; \
 	exit $$status

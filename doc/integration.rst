@@ -450,3 +450,136 @@ The step from idle to full load that the grid must carry grows from about
 27.2 mW in release 1.0 to about 39.4 mW, because the history macros' clocks now
 start with the first beat. The block's decap covers a correspondingly smaller
 share of it, so keep the SoC's own decap close to the block's M9 pins.
+
+Release 1.2: the 1.25 GHz grade
+--------------------------------
+
+Release 1.2 is a speed grade of release 1.1 for 1.25 GHz (800 ps): the same
+function and RTL, laid out afresh in 1.0's outline with 1.0's pins
+(specification, 1.25 GHz grade). It fits the same slot as 1.0 and 1.1, so you
+can place either grade without changing the floorplan. ``make fast-views``
+builds its views into ``build/fast/views/``. Every figure of release 1.2 in
+this section comes from run 029.
+
+These stay as in releases 1.0 and 1.1:
+
+- the pins, their order and layers, the outline, the supply pins and the
+  grid, so the LEF abstract is the same file, ``views/nleq.lef``, which
+  sign-off checks
+- the modes, the shift mode's constraints and budgets at 10 ns, and the
+  drivers and loads that the constraints assume (an LVT BUFx4 on every input
+  and 5 fF on every output)
+- the behaviour at the ports, cycle by cycle, and the SRAM clock gating of
+  release 1.1
+- the scan architecture: eight chains of 605 or 606 flops on the same ports,
+  with every clock gate's test enable on ``scan_en``
+
+These change:
+
+- The func mode runs at 800 ps, and the port budgets keep their share of the
+  period:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 44 18 38
+
+     * - Port
+       - External delay
+       - Inside the block
+     * - ``s_axis_tvalid``, ``s_axis_tdata``, ``s_axis_tuser``
+       - 520 ps
+       - 255 ps to a register, about 126 ps to a first-stage gate enable
+     * - ``rst_n``, ``scan_en``, ``scan_in``
+       - 400 ps
+       - 375 ps
+     * - ``m_axis_tvalid``, ``m_axis_tdata``, ``m_axis_tuser``
+       - 360 ps
+       - 415 ps from clock to port
+     * - ``scan_out``
+       - 400 ps
+       - 375 ps from clock to port
+
+- 3,884 of the 39,796 placed cells (9.76%) are SLVT cells, the rest LVT. The
+  abstract leaves the SLVT implant layers out of its obstructions, which
+  cover every metal layer over the whole outline anyway.
+- The scan chains hold the same flops per chain as before but in another
+  order, grouped by clock leaf. The flow writes the order to
+  ``build/flow/results/asap7/nleq/fast/scan_chains.txt``.
+- The clock tree is built afresh. Its figures at the registers, from
+  ``make fast-clock-report``:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 20 20 20
+
+     * - Clock tree at the registers
+       - SS
+       - TT
+       - FF
+     * - mean insertion delay from ``clk``
+       - 200.8 ps
+       - 147.0 ps
+       - 116.8 ps
+     * - spread of arrivals (skew)
+       - 28.5 ps
+       - 21.1 ps
+       - 16.9 ps
+     * - slowest transition at a clock pin
+       - 59.3 ps
+       - 43.9 ps
+       - 37.3 ps
+
+  Sign-off gave port registers within 14.7 ps of their mean arrival at SS
+  (limit 30 ps) and a clock pin transition of 42.9 ps at TT (limit 60 ps).
+- The Liberty views at SS, TT and FF and the SDC views of both modes are the
+  grade's own, kept in ``views/1.2/``. Use them with the grade's netlist and
+  the abstract ``views/nleq.lef``.
+- The static IR drop is 1.49% on VDD and 1.22% on VSS (limit 2%), with each
+  256x64 SRAM taken at 4.44 mW and each 64x64 SRAM at 3.33 mW, the figures of
+  1.0 scaled to 1.25 GHz.
+- The block holds 20,787 decap cells (3,847.0 um²), about 71 pF if scaled
+  from 1.0's estimate by area.
+
+Power of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Power at TT, measured as for release 1.1 at 800 ps, all in mW. The SRAM
+figures come from the macros' typical Liberty view and are estimates, and the
+leakage figures are those of the full-load run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Load
+     - Standard cells
+     - SRAMs
+     - Block
+     - Block, share of full load
+   * - full load
+     - 32.201
+     - 14.095
+     - 46.295
+     - 100%
+   * - quarter load
+     - 9.029
+     - 4.039
+     - 13.069
+     - 28.2%
+   * - idle from a known state
+     - 0.951
+     - 0.644
+     - 1.595
+     - 3.4%
+   * - leakage at full load
+     - 0.082
+     - 0.645
+     - 0.726
+     -
+
+The SLVT cells nearly double the standard cells' leakage at TT (0.082 mW
+against 1.1's 0.043 mW) but leave it a small part of every load. At SS,
+budget about seven times the TT leakage. Dynamic power grows with the clock,
+by about 13% at full load, and the step from idle to full load that the grid
+must carry is about 44.7 mW, against 39.4 mW in release 1.1, so keep the SoC's
+decap close to the block's M9 pins, as for release 1.1.

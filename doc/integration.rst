@@ -502,8 +502,9 @@ These change:
 - 3,884 of the 39,796 placed cells (9.76%) are SLVT cells, the rest LVT. The
   abstract leaves the SLVT implant layers out of its obstructions, which
   cover every metal layer over the whole outline anyway.
-- The scan chains hold the same flops per chain as before but in another
-  order, grouped by clock leaf. The flow writes the order to
+- The scan chains are stitched on the grade's own placement and then
+  grouped by clock leaf, so each chain holds other flops, in another order,
+  than in 1.0 and 1.1. The flow writes the order to
   ``build/flow/results/asap7/nleq/fast/scan_chains.txt``.
 - The clock tree is built afresh. Its figures at the registers, from
   ``make fast-clock-report``:

@@ -1384,8 +1384,8 @@ layout settings differ only where a report gave the reason (runs 025 to 028):
    * - scan chains
      - After the tree, each chain keeps its flops but groups them by clock
        leaf, so that consecutive flops share an arrival. Leaf changes along the
-       chains fell from about 2,200 to about 450, and the hold buffers from
-       about 2,500 to about 1,900.
+       chains fell from 2,193 to 444 in the kept layout, and the hold buffers
+       from 2,520 in the first layout to 1,748 (runs 025 and 029).
 
 Utilization stays at 54% within the half-point band, which left about 75 um²
 over release 1.1's 54.03% for upsizing and hold buffers (the design review,

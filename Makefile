@@ -284,7 +284,7 @@ layout-image: final
 
 # Floorplan targets of the placed design
 check-floorplan: place
-	DEF=$(STAGE_OUT)/nleq_place.def CONFIG=$(LAYOUT_CONFIG) $(OPENROAD) -exit scripts/check_floorplan.tcl
+	DEF=$(STAGE_OUT)/nleq_place.def CONFIG="$(filter %.mk,$(LAYOUT_FILES))" $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 # Sign-off: the whole layout and views from their sources, every check, then
 # the project's own measurements, which run even where sign-off fails. Release

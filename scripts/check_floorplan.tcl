@@ -33,7 +33,7 @@ foreach name {DEF CONFIG FLOW_HOME} {
     exit 1
   }
 }
-foreach file [list $::env(DEF) $::env(CONFIG)] {
+foreach file [list $::env(DEF) {*}$::env(CONFIG)] {
   if {![file readable $file]} {
     puts "FAIL cannot read $file"
     exit 1
@@ -43,6 +43,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 if {[catch {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   read_lef $platform/lef/fakeram_256x64.lef
   read_lef $platform/lef/fakeregfile_64x64.lef
   read_def $::env(DEF)
@@ -354,9 +355,15 @@ if {[llength $chain_lengths] > 0} {
 check [expr {$scan_flops > 0 && $on_chain == $scan_flops}] "every scan flop on a chain ($on_chain of $scan_flops)"
 
 # Check the flow's routing layers
-set text [read [open $::env(CONFIG)]]
+# CONFIG lists the settings files in the order that make reads them, so the
+# last one that sets a layer decides it.
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
-  if {![regexp -line "^export $name\\s*\\??=\\s*M(\\d+)\\s*$" $text -> level]} {
+  set level ""
+  foreach file $::env(CONFIG) {
+    set text [read [open $file]]
+    regexp -line "^export $name\\s*\\??=\\s*M(\\d+)\\s*$" $text -> level
+  }
+  if {$level eq ""} {
     check 0 "$name set in $::env(CONFIG)"
     continue
   }

@@ -28,3 +28,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 027,2026-12-21,4599ef0-dirty,route,19.1,0.0,8.0,6,0,53.89,42191,combiner 1 held east of the south context SRAM during placement (crossing nets 255 to about 170); pins from 1.0's abstract; 6 edges left at a context SRAM's pin side; clock slew at TT failed with the region kept through the tree; not kept
 028,2026-12-21,4599ef0-dirty,final,17.3,0.0,4.5,0,0,53.87,42003,soft blockages along the context SRAMs' pin sides; region out before the tree; global route with no overflow; router clean; kept
 029,2026-12-21,3317179-dirty,signoff,22.0,0.0,7.5,0,0,53.87,39796,1.25 GHz grade sign-off of run 028: SIGNOFF PASS for nleq_fast (30 checks; record written); own measurements all met; SLVT 9.76%; block power 28.2% at quarter load and 3.4% at known-state idle
+030,2026-12-21,94bff26,release,22.0,0.0,7.5,0,0,53.87,39796,release 1.2: make signoff from a clean clone gives SIGNOFF PASS for 1.0 (29 checks) and 1.1 (30) and for the 1.25 GHz grade (30; record within 2%) with own measurements all met; signoff --release of the grade passes with nothing open; DEFs equal to runs 020 022 and 029; CI 10 passed

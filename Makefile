@@ -289,7 +289,8 @@ check-floorplan: place
 # Sign-off: the whole layout and views from their sources, every check, then
 # the project's own measurements, which run even where sign-off fails. Release
 # 1.0 comes first, then the ECO of release 1.1 on its database (mk/eco.mk),
-# then the 1.25 GHz grade of release 1.2 (mk/fast.mk).
+# then the 1.25 GHz grade of release 1.2 (mk/fast.mk), then release 1.3's
+# spare layout (mk/spare.mk) and the metal-only change on it (mk/metal.mk).
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
@@ -300,6 +301,8 @@ signoff:
 	$(MAKE) --no-print-directory metrics || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
+	$(MAKE) --no-print-directory spare-signoff || status=1; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	exit $$status
 
 clean-flow:

@@ -31,10 +31,12 @@ model-test:
 # Run every step, go on past a failure, and count the results
 # place fails on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply (flow/scripts/check_place.tcl).
-# The 1.25 GHz grade runs through placement here, and the rest of its flow in
-# make signoff, since routing it would take CI past its time.
+# The 1.25 GHz grade and its spare layout run through placement here, and the
+# rest of their flows in make signoff, since routing them would take CI past
+# its time. The metal-only change needs the routed spare layout, so CI runs
+# only its testbench.
 CI_STEPS := ci-signoff ci-eco model-test four-state place check-floorplan equiv early \
-  fast-check-floorplan fast-early
+  fast-check-floorplan fast-early ci-metal spare-check-floorplan spare-early
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/steps.txt $(CI_DIR)/summary.txt

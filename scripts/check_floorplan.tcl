@@ -67,6 +67,10 @@ set core_height [expr {$core_ury - $core_lly}]
 
 # Sort the instances
 # A flop that still waits for the scan swap is a DFFHQNxN, which becomes SDFHxN.
+proc center_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+}
 proc master_area {master} {
   expr {[um [$master getWidth]] * [um [$master getHeight]]}
 }
@@ -353,6 +357,166 @@ if {[llength $chain_lengths] > 0} {
   check [expr {$longest - $shortest <= 1}] "chains balanced ($shortest to $longest flops)"
 }
 check [expr {$scan_flops > 0 && $on_chain == $scan_flops}] "every scan flop on a chain ($on_chain of $scan_flops)"
+
+# Check the spare groups
+# Settings that CONFIG leaves out mean a layout without spares.
+proc setting {name} {
+  set value ""
+  foreach file $::env(CONFIG) {
+    set text [string map [list "\\\n" " "] [read [open $file]]]
+    regexp -line "^export $name\\s*\\??=\\s*(.*)$" $text -> value
+  }
+  return [string trim $value]
+}
+set places [setting SPARE_PLACES]
+if {$places ne ""} {
+  set group_masters {AOI22xp5 BUFx2 INVx2 INVx2 NAND2xp5 NAND2xp5 NOR2xp33 NOR2xp33 OAI22xp5 SDFHx1 SDFHx1 TIELOx1 XOR2xp5}
+  set reach [expr {[setting SPARE_REACH_UM] + [setting SPARE_PLACE_DRIFT_UM]}]
+  set pitch [setting SPARE_PITCH_UM]
+
+  # Gather the groups by name
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} {
+      dict lappend members $number $inst
+    }
+  }
+  set centres {}
+  set incomplete {}
+  set spread {}
+  set untied {}
+  set spare_flops 0
+  set clock_net [[$block findBTerm clk] getNet]
+  dict for {number insts} $members {
+    set masters [lsort [lmap inst $insts { regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] "" }]]
+    if {$masters ne $group_masters} {
+      lappend incomplete $number
+    }
+    set xs {}
+    set ys {}
+    set tie_net ""
+    foreach inst $insts {
+      lassign [center_of $inst] x y
+      lappend xs $x
+      lappend ys $y
+      if {[string match TIELO* [[$inst getMaster] getName]]} {
+        set tie_net [[$inst findITerm L] getNet]
+      }
+    }
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > 5.0 || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > 1.0} {
+      lappend spread $number
+    }
+    dict set centres $number [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+      [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]]
+
+    # Every gate input and flop D on the group's tie
+    foreach inst $insts {
+      set master [[$inst getMaster] getName]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master]} {
+          if {$pin eq "D" && ($tie_net eq "" || [$iterm getNet] ne $tie_net)} {
+            lappend untied [$inst getName]/$pin
+          }
+          continue
+        }
+        if {$tie_net eq "" || [$iterm getNet] ne $tie_net} {
+          lappend untied [$inst getName]/$pin
+        }
+      }
+      if {[string match SDFH* $master]} {
+        incr spare_flops
+      }
+    }
+  }
+  set groups [dict size $members]
+  check [expr {$groups > 0 && ![llength $incomplete]}] "$groups spare groups, each of the 13 planned cells [lrange $incomplete 0 4]"
+  check [expr {![llength $spread]}] "each group's cells together [lrange $spread 0 4]"
+  check [expr {![llength $untied]}] "every spare input tied [lrange $untied 0 4]"
+
+  # A group beside each planned place
+  foreach {label patterns count} $places {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$inst getName]]} {
+          lassign [center_of $inst] x y
+          lappend xs $x
+          lappend ys $y
+          break
+        }
+      }
+    }
+    if {![llength $xs]} {
+      check 0 "$label: registers $patterns found"
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set near 0
+    dict for {number centre} $centres {
+      lassign $centre group_x group_y
+      if {abs($group_x - $x) + abs($group_y - $y) <= $reach} {
+        incr near
+      }
+    }
+    check [expr {$near >= $count}] [format "%s: %d spare groups within %.0f um of its registers at %.1f %.1f, %d planned" \
+      $label $near $reach $x $y $count]
+  }
+
+  # A group near each point of the grid that lies outside the macros
+  set empty {}
+  for {set y [expr {$core_lly + $pitch / 2.0}]} {$y < $core_ury} {set y [expr {$y + $pitch}]} {
+    for {set x [expr {$core_llx + $pitch / 2.0}]} {$x < $core_urx} {set x [expr {$x + $pitch}]} {
+      set inside 0
+      foreach macro $macros {
+        set box [$macro getBBox]
+        if {$x >= [um [$box xMin]] && $x <= [um [$box xMax]] && $y >= [um [$box yMin]] && $y <= [um [$box yMax]]} {
+          set inside 1
+        }
+      }
+      if {$inside} {
+        continue
+      }
+      set near 0
+      dict for {number centre} $centres {
+        lassign $centre group_x group_y
+        if {abs($group_x - $x) + abs($group_y - $y) <= [setting SPARE_REACH_UM] * 2} {
+          set near 1
+        }
+      }
+      if {!$near} {
+        lappend empty [format "%.1f,%.1f" $x $y]
+      }
+    }
+  }
+  check [expr {![llength $empty]}] "a spare group at every grid point outside the macros [lrange $empty 0 4]"
+
+  # Spare flops on the chains and the ungated clock
+  set flops_on_chain 0
+  set flops_clocked 0
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set si [[$inst findITerm SI] getNet]
+    set qn [[$inst findITerm QN] getNet]
+    if {$si ne "NULL" && $qn ne "NULL"} {
+      incr flops_on_chain
+    }
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL" && ($clock eq $clock_net || [$clock getSigType] eq "CLOCK")} {
+      incr flops_clocked
+    }
+  }
+  check [expr {$spare_flops > 0 && $flops_on_chain == $spare_flops && $on_chain == $scan_flops}] \
+    "$flops_on_chain of $spare_flops spare flops on the scan chains"
+  check [expr {$flops_clocked == $spare_flops}] "$flops_clocked of $spare_flops spare flops clocked"
+}
 
 # Check the flow's routing layers
 # CONFIG lists the settings files in the order that make reads them, so the

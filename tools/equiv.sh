@@ -9,13 +9,15 @@ odb=
 stages=
 design=design.json
 out=build/equiv
+register_map=
 while [ $# -gt 0 ]; do
   case "$1" in
     --odb) odb=${2:?--odb needs a file}; shift 2 ;;
     --stages) stages=${2:?--stages needs a folder}; shift 2 ;;
     --design) design=${2:?--design needs a file}; shift 2 ;;
     --out) out=${2:?--out needs a folder}; shift 2 ;;
-    *) echo "usage: $0 --odb PLACED.odb --stages SYNTH_STAGES [--design DESIGN.json] [--out FOLDER]" >&2; exit 2 ;;
+    --register-map) register_map=${2:?--register-map needs a file}; shift 2 ;;
+    *) echo "usage: $0 --odb PLACED.odb --stages SYNTH_STAGES [--design DESIGN.json] [--out FOLDER] [--register-map FILE]" >&2; exit 2 ;;
   esac
 done
 if [ -z "$odb" ] || [ -z "$stages" ]; then
@@ -30,7 +32,8 @@ for tool in gatesyn laypnr eqcheck python3 timeout realpath; do
     exit 1
   fi
 done
-for file in "$odb" "$stages/hints.lec" "$stages/ladder.txt" tools/equiv_job.yaml tools/equiv_netlist.tcl "$design"; do
+for file in "$odb" "$stages/hints.lec" "$stages/ladder.txt" tools/equiv_job.yaml tools/equiv_netlist.tcl "$design" \
+    ${register_map:+"$register_map"}; do
   if [ ! -s "$file" ]; then
     echo "FAIL: missing input $file" >&2
     exit 1
@@ -98,7 +101,7 @@ grep -E '^(x|z|undriven|latch|async|full_case|parallel_case|warning) ' "$work/in
 
 # Write the placed netlist, without the scan outputs and the taps
 echo "equiv: netlist of $odb"
-if ! ODB=$(realpath "$odb") NETLIST="$work/in/${top}_place.v" \
+if ! ODB=$(realpath "$odb") NETLIST="$work/in/${top}_place.v" REGISTER_MAP=${register_map:+$(realpath "$register_map")} \
     laypnr -exit tools/equiv_netlist.tcl > "$work/netlist.log" 2>&1; then
   cat "$work/netlist.log"
   echo "FAIL: the placed netlist was not written (log $work/netlist.log)"

@@ -256,6 +256,18 @@ The table lists the state that you can set or observe. Registers marked
      - 0
      - bad packet
      - status
+   * - ``clipped`` (release 1.3)
+     - 1
+     - per dwell
+     - 0
+     - clipping update, accepted switch
+     - status
+   * - ``clipped_previous`` (release 1.3)
+     - 1
+     - per dwell
+     - 0
+     - accepted switch
+     - status
    * - step exponent s
      - 4
      - 0 to 15
@@ -298,6 +310,24 @@ readback sees the bits set by every packet ahead of it and by none after it.
 Only reset clears the sticky bits. A context holds the coefficient set only.
 The index k, the step size, the modulation, the radii, the thresholds, the
 pilot point and the freeze are not part of it and are not changed by a switch.
+
+In release 1.3 the status readback also tells you whether the coefficient
+accumulate has saturated. ``clipped`` is set at the edge at which an adapting
+beat writes coefficient k (edge e+19 of a beat sampled at edge e) when the
+17-bit sum of the coefficient and its rounded, saturated step leaves the
+16-bit range in cI or cQ, so that the written value is limited to 32767 or
+-32768. An update that is not written sets nothing: excluded beats, beats
+that pass while adaptation is frozen, and updates that a load of the same
+coefficient or an accepted switch cancels. At the R-time edge of every
+accepted switch ``clipped`` is copied into ``clipped_previous`` and cleared,
+so ``clipped`` covers the current dwell and ``clipped_previous`` the dwell
+that the last accepted switch ended, whose context you know because you sent
+the switch. A dropped switch changes neither bit, and reset clears both. You
+can therefore find a context whose adaptation diverges, for example with a
+step size that is too large, without a reset, which would discard the
+adaptation of every context. To learn whether a dwell clipped, read the
+status between the switch that ends the dwell and the next accepted switch,
+and look at ``clipped_previous``. Releases 1.0 to 1.2 return 0 in both bits.
 
 Readback words
 --------------
@@ -345,12 +375,23 @@ just before the R-time edge e+8.
      - ``bad_packet``
    * - ``[16:15]``
      - ``WINDOW`` (1 or 2)
-   * - ``[35:17]``
+   * - ``[17]``
+     - ``clipped``, an update of the current dwell was limited (release 1.3)
+   * - ``[18]``
+     - ``clipped_previous``, an update of the dwell that the last accepted
+       switch ended was limited (release 1.3)
+   * - ``[35:19]``
      - 0
    * - ``[39:36]``
      - 4
    * - ``[47:40]``
      - 0
+
+Like every other field, the two clip bits are the values just before the
+readback's R-time edge (e+8). A readback sampled at edge e reports the clips
+of adapting beats sampled at edge e-12 or earlier, whose updates are written
+at edge e+7 or earlier. A clip written at the R-time edge itself is reported
+by the next status readback.
 
 Adaptation
 ----------
@@ -495,6 +536,62 @@ value until adaptation is resumed. The load cancels the pending updates of
 c_j from beats ahead of the freeze, and beats after the freeze do not adapt.
 Those beats ahead still update the other coefficients. After a load followed
 by a freeze, the beats between the two adapt c_j in the usual way.
+
+Clip flags (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The offset is the edge at which the clipping update is written minus the
+R-time edge E of the other request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Case
+     - Offset
+     - Outcome
+   * - status readback (release 1.3)
+     - -1 or less
+     - ``clipped`` is 1 in the readback
+   * - status readback (release 1.3)
+     - 0 or more
+     - not in this readback, which returns the bits as they were before E
+   * - load of the same coefficient (release 1.3)
+     - -1 or less
+     - the update is written and sets ``clipped``, then the load overwrites
+       the coefficient
+   * - load of the same coefficient (release 1.3)
+     - 0 to +11
+     - the update is cancelled and ``clipped`` is not set
+   * - load of another coefficient (release 1.3)
+     - any
+     - the update is written and sets ``clipped``
+   * - accepted switch (release 1.3)
+     - -1 or less
+     - ``clipped`` is set at the write, and at E it is copied into
+       ``clipped_previous`` and cleared
+   * - accepted switch (release 1.3)
+     - 0 to +11
+     - the update is cancelled and sets nothing, and at E
+       ``clipped_previous`` takes the value that ``clipped`` had before E
+   * - dropped switch (release 1.3)
+     -
+     - neither bit changes
+   * - excluded beat, or a beat that finds adaptation frozen at its edge e+8
+       (release 1.3)
+     -
+     - no update, so ``clipped`` is not set, even from a coefficient at its
+       limit
+   * - reset with ``rst_n`` low at edges t0 to t1 (release 1.3)
+     -
+     - the updates of beats in flight are never written, and a status
+       readback sampled at edge t1+1 returns 0 in both bits
+
+Every update written from edge E to E+11 of an accepted switch comes from a
+beat ahead of the switch and is cancelled, and a switch sampled 1 to 6 cycles
+after an accepted one is dropped. ``clipped`` is therefore always 0 at the
+R-time edge of a dropped switch, and only ``clipped_previous`` shows that a
+dropped switch changed nothing.
 
 Other meetings
 ~~~~~~~~~~~~~~

@@ -610,6 +610,61 @@ S1). Nothing is forwarded into the early read of G3. The outcome of
 each meeting of requests is given in the interface description, section
 Requests that meet.
 
+Clip flags (release 1.3)
+------------------------
+
+Release 1.3 adds two status bits that let firmware see saturation of the
+coefficient accumulate per dwell. Both are registers of the update engine,
+cleared by ``rst_q``. The set term is the U stage's write enable, which
+already holds the cancel terms of a load and a switch at the same edge, ANDed
+with the OR of the two overflow selects (bit 16 of the 17-bit sum unequal to
+bit 15, for cI and for cQ). The copy and clear take the accepted-switch strobe
+at the W edge, the same strobe that saves and restores the set. A dropped
+switch never reaches that strobe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 16 46
+
+   * - Event, sampled at edge e
+     - Edge
+     - Effect
+   * - adapting beat whose sum leaves the 16-bit range, not cancelled
+     - e+19 (U)
+     - ``clipped`` set
+   * - accepted context switch
+     - e+8 (R time)
+     - ``clipped_previous`` takes ``clipped``, and ``clipped`` is cleared
+   * - coefficient load of j
+     - e+8 (R time)
+     - cancels the updates of c_j written at e+8 or later, so they set
+       nothing
+   * - status readback
+     - e+8 (R time)
+     - returns both bits as they were before edge e+8
+   * - reset, ``rst_n`` low at edges t0 to t1
+     - t0+1 to t1+1
+     - both bits cleared
+
+A beat sampled at edge b writes at b+19, so a status readback sampled at edge
+e reports the clips of beats sampled at e-12 or earlier. An update written at
+the R-time edge E of an accepted switch is cancelled, and one written at E-1
+is part of the saved set, so its clip is copied into ``clipped_previous`` at
+E. A switch and a clipping write therefore never act on ``clipped`` at the
+same edge. Beats that are excluded or that find adaptation frozen at W are
+given no index and write nothing. The bits are not part of a context and are
+not saved or restored.
+
+Every output other than bits 17 and 18 of a status readback is the same as in
+release 1.2, cycle by cycle. In the testbench's own cases, two status
+readbacks of the case ``config`` change, because a step exponent of 0
+saturates the accumulate there: ``clipped`` is 1 in the readbacks sampled at
+edges 876 and 1508, whose expected words go from ``004000015400`` to
+``004000035400`` and from ``004000010000`` to ``004000030000``. The cases
+``clip_basic``, ``clip_meet`` and ``clip_switch`` test the rule, and the
+testbench of release 1.3 checks bits [35:19] of a status readback for zero in
+place of [35:17].
+
 Reset
 -----
 

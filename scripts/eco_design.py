@@ -18,6 +18,7 @@ def main():
     parser.add_argument("--period-ns", type=float, help="clock period of a speed grade")
     parser.add_argument("--flow-config", help="layout settings of a speed grade")
     parser.add_argument("--sdc", help="functional constraints of a speed grade")
+    parser.add_argument("--bench-root", help="folder of a patched copy of the testbench, its cases and the model")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -48,6 +49,17 @@ def main():
             fail(f"missing file {option}")
         design["flow"][key] = option if key == "config" else [option]
         print(f"eco_design: flow {key} {option}")
+
+    # Point the testbench, its cases and the model at a patched copy
+    if arguments.bench_root is not None:
+        bench = design["bench"]
+        for key in ("files", "data"):
+            bench[key] = [os.path.join(arguments.bench_root, name) for name in bench[key]]
+        design["model"] = os.path.join(arguments.bench_root, design["model"])
+        for name in bench["files"] + bench["data"] + [design["model"]]:
+            if not os.path.exists(name):
+                fail(f"missing patched file {name}")
+        print(f"eco_design: bench and model read from {arguments.bench_root}")
 
     with open(arguments.out, "w") as handle:
         json.dump(design, handle, indent=2)

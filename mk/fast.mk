@@ -84,7 +84,7 @@ fast-equiv: fast-final
 fast-metrics: fast-final
 	$(MAKE) --no-print-directory metrics METRICS=$(FAST_BUILD)/metrics PERIOD_NS=0.800 FUNC_SDC=$(FAST_SDC) \
 	  METRICS_LAYOUT=$(FAST_RESULTS)/6_final.odb METRICS_NETLIST=$(FAST_RESULTS)/6_final.v \
-	  METRICS_SPEF=$(FAST_RESULTS)/6_final.spef SCAN_ORDER=$(FAST_RESULTS)/scan_chains.txt POWER_TARGETS=block
+	  METRICS_SPEF=$(FAST_RESULTS)/6_final.spef SCAN_ORDER=$(FAST_RESULTS)/scan_chains_leaf.txt POWER_TARGETS=block
 
 # Views of the grade kept in views/1.2; the abstract must equal 1.0's
 FAST_COMMITTED_VIEWS := nleq_ss.lib nleq_tt.lib nleq_ff.lib nleq_func.sdc nleq_shift.sdc

@@ -74,7 +74,7 @@ spare-equiv: spare-final
 spare-metrics: spare-final
 	$(MAKE) --no-print-directory metrics METRICS=$(SPARE_BUILD)/metrics PERIOD_NS=0.800 FUNC_SDC=$(FAST_SDC) \
 	  METRICS_LAYOUT=$(SPARE_RESULTS)/6_final.odb METRICS_NETLIST=$(SPARE_RESULTS)/6_final.v \
-	  METRICS_SPEF=$(SPARE_RESULTS)/6_final.spef SCAN_ORDER=$(SPARE_RESULTS)/scan_chains.txt POWER_TARGETS=block
+	  METRICS_SPEF=$(SPARE_RESULTS)/6_final.spef SCAN_ORDER=$(SPARE_RESULTS)/scan_chains_leaf.txt POWER_TARGETS=block
 
 # Sign-off and the project's own measurements
 spare-signoff:

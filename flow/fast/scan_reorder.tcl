@@ -100,11 +100,13 @@ proc chain_output {bterm last} {
 }
 
 # Group each chain's flops by clock leaf
-# A chain keeps its flops, so that every chain keeps its length and band. The
+# The new order goes to a file of its own, so that the stitch's file stays the
+# placement's and a later run of placement alone cannot leave a stale order
+# beside the tree. A chain keeps its flops, so that every chain keeps its length and band. The
 # leaves follow one another in the order of their first flop along the old
 # snake, and the flops of a leaf keep their snake order, so that consecutive
 # flops share a leaf and its arrival and need fewer hold buffers on SI.
-set table [open $order_file.new w]
+set table [open $::env(RESULTS_DIR)/scan_chains_leaf.txt w]
 puts $table "# chain position instance"
 puts $table "# scan_in\[chain\] drives SI of position 0, and QN of the last position drives scan_out\[chain\]."
 puts $table "# Every SDFH flop inverts: QN is the complement of SI once the clock rises with SE high."
@@ -155,7 +157,6 @@ dict for {chain order} $chains {
   $output connect $net
 }
 close $table
-file rename -force $order_file.new $order_file
 
 # Take out buffers that drove the old SI connections and now drive nothing
 set removed 0

@@ -18,7 +18,7 @@ METAL_ORFS := $(ORFS) DESIGN_CONFIG=$(abspath flow/spare/config.mk) FLOW_VARIANT
 METAL_SOURCES := $(RTL_SOURCES) $(sort $(wildcard model/*.py tests/cases/* tb/*.sv)) design.json
 
 .PHONY: metal-rtl metal-synth metal-taps metal-eco metal-final metal-views metal-views-update metal-equiv \
-  metal-masks metal-sram-report metal-metrics metal-layout-image metal-signoff ci-metal
+  metal-masks metal-classes metal-tap-slack metal-sram-report metal-metrics metal-layout-image metal-signoff ci-metal
 
 # Patched RTL, model, tests and testbench
 metal-rtl:
@@ -114,6 +114,31 @@ metal-views-update: metal-views
 	mkdir -p views/1.3
 	cp $(addprefix $(METAL_VIEWS)/,$(METAL_COMMITTED_VIEWS)) views/1.3/
 
+# Worst path of each class on the changed layout
+metal-classes: metal-final
+	mkdir -p $(METAL_BUILD)/cones
+	ODB=$(METAL_RESULTS)/6_final.odb SPEF=$(METAL_RESULTS)/6_final.spef SDC=$(FAST_SDC) \
+	  REPORT=$(METAL_BUILD)/cones/metal_800.txt \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/scripts/slack_cones.tcl > $(METAL_BUILD)/cones/metal_800.log \
+	  || { tail -5 $(METAL_BUILD)/cones/metal_800.log; exit 1; }
+	grep -q '^CONES result written' $(METAL_BUILD)/cones/metal_800.log
+	cat $(METAL_BUILD)/cones/metal_800.txt
+
+# Setup slack at SS through each tap and at each new or rewired endpoint,
+# before the change on nleq_spare and after it, on the extracted wires
+METAL_ENDPOINTS := spare_10_sdfh_0 spare_10_sdfh_1 u_output.g_readback[0].word[17]$$_DFF_P_ \
+  u_output.g_readback[0].word[18]$$_DFF_P_
+metal-tap-slack: metal-final
+	mkdir -p $(METAL_BUILD)/taps
+	for design in $(SPARE_VARIANT) $(METAL_VARIANT); do \
+	  ODB=$(BUILD)/results/asap7/nleq/$$design/6_final.odb SPEF=$(BUILD)/results/asap7/nleq/$$design/6_final.spef \
+	    SDC=$(FAST_SDC) TAPS=$(METAL_BUILD)/taps.txt ENDPOINTS='$(METAL_ENDPOINTS)' \
+	    LAYOUT_DIR=$(abspath flow) REPORT=$(METAL_BUILD)/taps/$$design.txt \
+	    $(OPENROAD_EXE) -exit flow/metal/tap_slack.tcl > $(METAL_BUILD)/taps/$$design.log \
+	    || { tail -5 $(METAL_BUILD)/taps/$$design.log; exit 1; }; \
+	done
+	paste $(METAL_BUILD)/taps/$(SPARE_VARIANT).txt $(METAL_BUILD)/taps/$(METAL_VARIANT).txt
+
 # Prove the changed netlist, with scan_en low, equal to the patched RTL
 # The flag flops keep their spare names in the layout. The check reads them
 # under the names of their RTL registers, which the ECO writes.
@@ -136,7 +161,7 @@ metal-sram-report: metal-final
 metal-metrics: metal-final
 	$(MAKE) --no-print-directory metrics METRICS=$(METAL_BUILD)/metrics PERIOD_NS=0.800 FUNC_SDC=$(FAST_SDC) \
 	  METRICS_LAYOUT=$(METAL_RESULTS)/6_final.odb METRICS_NETLIST=$(METAL_RESULTS)/6_final.v \
-	  METRICS_SPEF=$(METAL_RESULTS)/6_final.spef SCAN_ORDER=$(SPARE_RESULTS)/scan_chains.txt POWER_TARGETS=block
+	  METRICS_SPEF=$(METAL_RESULTS)/6_final.spef SCAN_ORDER=$(SPARE_RESULTS)/scan_chains_leaf.txt POWER_TARGETS=block
 
 # Picture of the changed layout with the spare groups marked, drawn from the GDS
 # by a Python that has the klayout module

@@ -40,7 +40,7 @@ stage = "layout"
 reason = "the chains are stitched after the first global placement, and scan_out is tied low until then"
 
 [power]
-workload = "cases=build/metal/tests/cases,test=workload"
+workload = "+cases=build/metal/tests/cases +test=workload"
 
 # Metal-only change on nleq_spare
 [frozen]

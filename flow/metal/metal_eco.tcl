@@ -207,6 +207,7 @@ foreach {name cell place inputs} $gates {
   set inst [take_spare $cell $point]
   set here [inst_location $inst]
   set connections {}
+  set tapped {}
   foreach {pin source} $inputs {
     if {[dict exists $outputs $source]} {
       lappend connections $pin [dict get $outputs $source]
@@ -236,6 +237,7 @@ foreach {name cell place inputs} $gates {
       }
     }
     lappend connections $pin $best
+    lappend tapped $best
   }
 
   # Pick both sum bits of an XOR in one polarity, nearest in sum
@@ -260,11 +262,22 @@ foreach {name cell place inputs} $gates {
       error "metal eco: no pair of sum bits of lane $lane in one polarity"
     }
     set connections $best
+    lappend tapped [lindex $best 1] [lindex $best 3]
+  }
+
+  # Measure each tap from the spare before it is connected
+  set reach {}
+  foreach {pin net} $connections {
+    if {[lsearch -exact $tapped $net] >= 0} {
+      lappend reach "$pin [$net getName] [microns [net_distance $net $here]] um"
+    } else {
+      lappend reach "$pin [$net getName]"
+    }
   }
 
   set output [odb::dbNet_create $block "clip_$name"]
   dict set outputs $name $output
-  dict set chosen $name [list $inst $connections $output]
+  dict set chosen $name [list $inst $connections $output $reach]
 }
 
 # Rewire the spares
@@ -280,7 +293,7 @@ foreach inst [list $clipped $previous] {
   $inst setDoNotTouch 0
 }
 dict for {name entry} $chosen {
-  lassign $entry inst connections output
+  lassign $entry inst connections output reach
   $inst setDoNotTouch 0
   set tie [[$inst findITerm [lindex $connections 0]] getNet]
   $tie setDoNotTouch 0
@@ -295,10 +308,6 @@ dict for {name entry} $chosen {
   $tie setDoNotTouch 1
   $inst setDoNotTouch 1
   lassign [inst_location $inst] x y
-  set reach {}
-  foreach {pin net} $connections {
-    lappend reach "$pin [$net getName] [microns [net_distance $net [inst_location $inst]]]"
-  }
   puts "ECO $name on [$inst getName] at [microns $x] [microns $y] um: [join $reach {, }]"
 }
 set clipped_tie [[$clipped findITerm D] getNet]

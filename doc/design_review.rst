@@ -20,7 +20,11 @@ closure run 020, which also covers L1 to L3. E1 is covered by the ECO run 022
 and the release run 023. The plan of release 1.2, the 1.25 GHz grade, was
 reviewed the same way from the requirements, its plan and its locked limits,
 and gave four findings (G1 to G4), covered by runs 024 and 029 and the release
-run 030.
+run 030. The plan of release 1.3, spare cells in the grade's base layers and a
+change of function made on them in metal, was reviewed from the requirements,
+the plan, the interface and the update engine's RTL, and gave two findings (H1
+and H2), covered by the metal-only change's sign-off (run 034) and the release
+run 035.
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +306,41 @@ run 030.
        utilization measurement (runs 026 and 029)
      - passed, run 029
 
+   * - H1
+     - The plan added one sticky bit, set by a clipping update and cleared
+       only by reset. With beams hopping between contexts 3 and 5, a clip in
+       context 3's first dwell sets it, and from then on every status readback
+       returns 1 whichever context is active. Firmware cannot tell which
+       context clipped or whether it still does, and re-arming the bit needs a
+       reset, which clears every written flag.
+     - high
+     - Bit 17 (``clipped``) covers the current dwell and bit 18
+       (``clipped_previous``) the dwell that the last accepted switch ended.
+       At each accepted switch's R-time edge bit 17 is copied into bit 18 and
+       cleared, a dropped switch changes neither, and reset clears both. The
+       change takes two spare flops, 12 spare gates and a tap on the
+       accepted-switch strobe.
+     - directed case ``clip_switch`` (a clip written one cycle before and at
+       an accepted switch's R-time edge, dropped switches, eight dwells,
+       reset), nleq_metal's sign-off (bench, mutants, gate-level runs,
+       equivalence with the patched RTL) and the project's equivalence job
+     - passed, run 034
+   * - H2
+     - No listed case put a clip on a cancelled update. An RTL that set the
+       bit from the adapt bit and the overflow without the cancel term would
+       pass every listed case and be proved equal, since nleq_metal's
+       reference netlist comes from that same RTL, and the wrong function
+       would then be wired onto the spares.
+     - low
+     - Directed cases write a clip one cycle before, at and after the R-time
+       edge of a load of the same coefficient (only the one before sets the
+       bit) and at a load of another coefficient (sets it), and the
+       interface's section on requests that meet has rows for the bits.
+     - directed case ``clip_meet``, which fails on RTL copies that set the bit
+       without the cancel term or without the load's cancel term, and
+       nleq_metal's mutants
+     - passed, run 034
+
 The review also recomputed and found sound the port budgets (285, 463 and
 418 ps), the input path to the first-stage clock gates with the gates beside
 the pins, the macro area (2,575 um²), the pin counts on each edge, the share of
@@ -329,3 +368,15 @@ period (40 ps); the power ratios at 800 ps (the standard cells about 4.3% at
 idle and 29% at quarter load, the whole block about 4.4% and 29%, SRAM idle
 0.64 mW); and the IR drop with the macro power scaled to 4.44 and 3.33 mW,
 about 12% more current, which 1.0's 1.36% worst rail can take (about 1.52%).
+
+The review of release 1.3 found these sound: the spare area (a group is 1.50
+um², 40 groups 60.1 um², 0.38 points of the 15,853.9 um² core); the share of
+gated flops with 80 ungated spare flops (about 96.4%); their clock power
+(about 0.2 mW at every load); chains of 615 or 616 flops, whose shift an ECO
+that rewires only D pins leaves as it is; the set path at 800 ps in two gate
+levels after the taps; hold at FF with no new hold buffer; the readback edges
+(a clip written at e+7 or earlier is reported, one at e+8 is not); reset; the
+cancel terms that ``update_write`` already holds; and the held masks, which
+signals on M2 to M7 leave as they are. It left open whether the project's own
+equivalence job accepts spare flops that have no partner in the RTL, which
+runs 032 and 033 settle.

@@ -500,12 +500,15 @@ These change:
        - 375 ps from clock to port
 
 - 3,884 of the 39,796 placed cells (9.76%) are SLVT cells, the rest LVT. The
-  abstract leaves the SLVT implant layers out of its obstructions, which
-  cover every metal layer over the whole outline anyway.
+  abstract of release 1.2 is 1.0's file and leaves the SLVT implant layers
+  (SLVTN and SLVTP) out of its obstructions, so it does not tell you that
+  SLVT implants lie under the block. Take them as present anywhere inside the
+  outline when you check the implant rules at the block's edge. Release
+  1.3's abstract lists them.
 - The scan chains are stitched on the grade's own placement and then
   grouped by clock leaf, so each chain holds other flops, in another order,
   than in 1.0 and 1.1. The flow writes the order to
-  ``build/flow/results/asap7/nleq/fast/scan_chains.txt``.
+  ``build/flow/results/asap7/nleq/fast/scan_chains_leaf.txt``.
 - The clock tree is built afresh. Its figures at the registers, from
   ``make fast-clock-report``:
 
@@ -584,3 +587,93 @@ budget about seven times the TT leakage. Dynamic power grows with the clock,
 by about 13% at full load, and the step from idle to full load that the grid
 must carry is about 44.7 mW, against 39.4 mW in release 1.1, so keep the SoC's
 decap close to the block's M9 pins, as for release 1.1.
+
+Release 1.3: clip flags on spare cells
+--------------------------------------
+
+Release 1.3 is the 1.25 GHz grade laid out once more with spare cells, and
+then changed in metal alone on those spares. It adds two bits to the status
+readback (interface, Readback words and Requests that meet): bit 17,
+``clipped``, flags a coefficient update of the current dwell that the
+accumulate saturated, and bit 18, ``clipped_previous``, the same for the dwell
+that the last accepted context switch ended. Read bit 18 after each switch to
+find a context whose adaptation diverges without resetting the block. Every
+other output is as in release 1.2, cycle by cycle. ``make metal-views`` builds
+the views into ``build/metal/views/``, and ``views/1.3/`` keeps the abstract,
+the Liberty views at SS, TT and FF and the SDC views of both modes. Every
+figure of release 1.3 in this section comes from run 034.
+
+These stay as in release 1.2:
+
+- the pins, their order and layers, the outline, the supply pins and the
+  grid, which sign-off holds to 1.0's final DEF, so 1.3 fits the same slot
+- the modes, the constraints and port budgets at 800 ps, and the drivers and
+  loads that they assume
+- the scan ports and the eight chains on them
+
+These change:
+
+- The block holds 39 spare groups, 507 cells of 58.57 um² that serve no
+  function of the release. Each group holds two SDFHx1 flops, two NAND2xp5,
+  two NOR2xp33, two INVx2, an AOI22xp5, an OAI22xp5, an XOR2xp5, a BUFx2 and
+  the TIELOx1 that holds their inputs low, in two rows. 23 groups stand on a
+  25 um grid over the standard-cell area and 16 beside the update engine's
+  accumulate and write enable, the coefficient registers, the configuration
+  pipeline, the status and readback registers, the output registers and the
+  slicers. The utilization counts them (54.44%), and
+  ``build/flow/results/asap7/nleq/spare/spare_groups.txt`` lists each group's
+  place.
+- The clip flags use two flops and 12 gates of four groups (10, 1, 9 and 8);
+  the other 35 groups and the rest of those four are free for later changes.
+  Their gates are dont_touch in the database. The 78 spare flops are on the
+  scan chains, which are now 615 or 616 flops long, and on the ungated clock.
+  Order the chains as the flow writes them in
+  ``build/flow/results/asap7/nleq/spare/scan_chains_leaf.txt``; the change
+  rewired no chain.
+- The change altered the masks V1 to V6 and M2 to M7 only. The base layers,
+  M1, V7, M8, V8 and M9 are those of nleq_spare.
+- The abstract is written whole and lists the SLVT implant layers (SLVTN and
+  SLVTP) among its obstructions, over the whole outline. Its pins and size
+  equal 1.0's.
+- 3,837 of the 40,313 placed cells (9.52%) are SLVT cells.
+- The spare flops add about 0.36 mW of clock power at every load, against
+  release 1.2. At TT, in mW:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 28 18 18 18 18
+
+     * - Load
+       - Standard cells
+       - SRAMs
+       - Block
+       - Block, share of full load
+     * - full load
+       - 32.614
+       - 14.095
+       - 46.709
+       - 100%
+     * - quarter load
+       - 9.406
+       - 4.039
+       - 13.445
+       - 28.8%
+     * - idle from a known state
+       - 1.312
+       - 0.644
+       - 1.957
+       - 4.2%
+     * - leakage at full load
+       - 0.081
+       - 0.645
+       - 0.726
+       -
+
+- The static IR drop is 1.49% on VDD and 1.22% on VSS with the macros at
+  4.44 and 3.33 mW. The clock tree is built afresh: sign-off gave port
+  registers within 18.6 ps of their mean arrival at SS and a clock pin
+  transition of 41.5 ps at TT.
+
+The SRAM clock pins arrive from 12.3 ps before to 19.2 ps after the register
+mean at SS, wider than in release 1.2, and the SRAM input hold at FF keeps
+15.5 ps, so leave the block's hold margin as it is when you time it flat.

@@ -29,3 +29,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 028,2026-12-21,4599ef0-dirty,final,17.3,0.0,4.5,0,0,53.87,42003,soft blockages along the context SRAMs' pin sides; region out before the tree; global route with no overflow; router clean; kept
 029,2026-12-21,3317179-dirty,signoff,22.0,0.0,7.5,0,0,53.87,39796,1.25 GHz grade sign-off of run 028: SIGNOFF PASS for nleq_fast (30 checks; record written); own measurements all met; SLVT 9.76%; block power 28.2% at quarter load and 3.4% at known-state idle
 030,2026-12-21,94bff26,release,22.0,0.0,7.5,0,0,53.87,39796,release 1.2: make signoff from a clean clone gives SIGNOFF PASS for 1.0 (29 checks) and 1.1 (30) and for the 1.25 GHz grade (30; record within 2%) with own measurements all met; signoff --release of the grade passes with nothing open; DEFs equal to runs 020 022 and 029; CI 10 passed
+031,2026-12-21,f363e8e,place,20.4,0.0,-7.3,,,53.08,40782,spare plan: 39 groups of 13 LVT cells (507 cells and 58.57 um2) on a 25 um grid and beside the update engine configuration status readback output and slicers; flops on the chains (615 or 616 long); floorplan check with spare rules passes and fails on a moved spare
+032,2026-12-21,87bc773,signoff,29.0,0.0,7.7,0,0,54.44,40313,nleq_spare sign-off: SIGNOFF PASS (30 checks; record written); own measurements all met; the project's equivalence job accepts the spare flops unchanged; 1512 hold buffers; block power 28.8% at quarter load and 4.2% at known-state idle
+033,2026-12-21,87bc773,eco,21.3,0.0,7.5,,0,54.44,40313,metal-only change: 2 flops and 12 gates of four spare groups on taps found by netlist simulation; 29 nets routed; no cell changed; masks V1 to V6 and M2 to M7 changed; sign-off's layer/M1 counts VIA12 (tool row); equivalence needs the register map
+034,2026-12-21,87bc773,signoff,29.0,0.0,7.5,,0,54.44,40313,nleq_metal sign-off: SIGNOFF OPEN (29 passed; frozen layer/M1 open as a tool row); own measurements met after the scan order file was split from the stitch's; new endpoint clipped +21.3 ps at SS

@@ -39,3 +39,29 @@ nleq_fast,setup_slack_ns,0.021992
 nleq_fast,synth_cells,36094
 nleq_fast,timed_endpoints,25456
 nleq_fast,wire_length_um,256065
+nleq_metal,bench_symbols_per_cycle,2
+nleq_metal,cell_area_um2,5991.69
+nleq_metal,core_area_um2,15853.9
+nleq_metal,die_area_um2,17260.6
+nleq_metal,excepted_endpoints,0
+nleq_metal,exceptions,1
+nleq_metal,hold_slack_ns,0.007538
+nleq_metal,period_ns,0.8
+nleq_metal,power_mw,66.0787
+nleq_metal,setup_slack_ns,0.029043
+nleq_metal,synth_cells,37040
+nleq_metal,timed_endpoints,25694
+nleq_metal,wire_length_um,254975
+nleq_spare,bench_symbols_per_cycle,2
+nleq_spare,cell_area_um2,5991.69
+nleq_spare,core_area_um2,15853.9
+nleq_spare,die_area_um2,17260.6
+nleq_spare,excepted_endpoints,0
+nleq_spare,exceptions,1
+nleq_spare,hold_slack_ns,0.00768
+nleq_spare,period_ns,0.8
+nleq_spare,power_mw,66.0773
+nleq_spare,setup_slack_ns,0.029043
+nleq_spare,synth_cells,36094
+nleq_spare,timed_endpoints,25690
+nleq_spare,wire_length_um,254822

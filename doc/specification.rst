@@ -1445,3 +1445,71 @@ layout settings differ only where a report gave the reason (runs 025 to 028):
 Utilization stays at 54% within the half-point band, which left about 75 um²
 over release 1.1's 54.03% for upsizing and hold buffers (the design review,
 finding G4).
+
+Spare cells and the metal-only change (release 1.3)
+---------------------------------------------------
+
+A change of function to a taped-out block must leave its base layers as they
+are, so release 1.3 lays the 1.25 GHz grade out once more with spare cells
+(nleq_spare) and makes the clip flags on them in metal alone (nleq_metal).
+nleq_spare is the grade's RTL, constraints and flow, with the spare groups
+added after the first global placement and before the scan chains are
+stitched.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each group holds 13 LVT cells in two rows, about 1.50 um²: two SDFHx1, two
+NAND2xp5, two NOR2xp33, two INVx2, an AOI22xp5, an OAI22xp5, an XOR2xp5, a
+BUFx2 and the TIELOx1 that holds every gate input and both flops' D low. The
+flops keep SE on ``scan_en``, join the chains at the stitch and hang on the
+ungated clock, so the tree balances them with the registers and shift works
+after any change that rewires D alone. The gates and the tie are dont_touch;
+the flops are not, since a dont_touch flop stops the tree builder. The cells
+are fixed where they are placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Setting
+     - Value
+   * - groups on the grid
+     - one at each point of a 25 um grid over the core, within 8 um, where a
+       two-row slot is free of macros and taps (23 in nleq_spare)
+   * - groups beside the logic
+     - 16, at the centre of the registers of the update engine's I and Q
+       accumulate, its write enable, the coefficient registers and the
+       configuration pipeline's last stage (two each), the output registers
+       (two), and the status registers, the readback's first stage and each
+       slicer's decision registers (one each)
+   * - spare area and its share of the core
+     - 58.57 um², 0.37 points of utilization, which counts the spares
+
+The clip flags need two flops and 12 gates in these cells (run 031), so the
+groups leave room for about twelve later changes of that size. Utilization
+stays inside 54% +- 0.5 with the spares counted.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The change is mapped onto the routed database of nleq_spare by a script, and
+the patched RTL's synthesis is the reference of its equivalence checks.
+
+#. Find the nets that carry the change's inputs in the routed netlist by
+   simulating it from random register states (the sum bits of both lanes, the
+   update write enable, the accepted-switch strobe, the status readback
+   strobe and a reset copy), and the old samples of status bits 17 and 18 at
+   the D pins of the readback's first register.
+#. Take each function's spare by type, the free one nearest the U stage's taps
+   or the status register, and each tap's copy nearest that spare.
+#. Move the spares' inputs off their ties onto the taps and the new nets,
+   give the flags' flops their new D, and give bits 17 and 18 of the status
+   word their new sample.
+#. Remove the wires of the nets whose pins changed and route them
+   incrementally on M2 to M7.
+
+No cell is added, removed, moved or resized, and the fill stays. The masks
+V1 to V6 and M2 to M7 may change, and the base layers, M1, V7, M8, V8 and M9
+must not. Timing must close at 800 ps in both modes without a cell change;
+where a tapped path fails, the fix is another choice of spares or taps.

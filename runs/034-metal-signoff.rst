@@ -36,6 +36,14 @@ logic itself. The case ``clip_meet`` was also seen to fail on two RTL copies
 without the cancel term, and ``clip_switch`` on one that copies the flag at a
 dropped switch, in a scratch folder outside the project's build.
 
+The change alters two expected words of the testbench's existing cases, both
+status readbacks of ``config``, where a step exponent of 0 saturates the
+accumulate: bit 17 is set in the readbacks sampled at edges 876 and 1508
+(``004000015400`` becomes ``004000035400``, ``004000010000`` becomes
+``004000030000``). The patched testbench checks bits [35:19] of a status
+readback for zero in place of [35:17]. No other expected word changes, and
+the locked testbench and cases run unchanged on releases 1.0 to 1.2.
+
 The project's own measurements first failed their scan check in this run:
 the chain order that they read had been written again by a later placement
 run of nleq_spare, whose clock tree stage was then kept, so the file held the

@@ -33,3 +33,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 032,2026-12-21,87bc773,signoff,29.0,0.0,7.7,0,0,54.44,40313,nleq_spare sign-off: SIGNOFF PASS (30 checks; record written); own measurements all met; the project's equivalence job accepts the spare flops unchanged; 1512 hold buffers; block power 28.8% at quarter load and 4.2% at known-state idle
 033,2026-12-21,87bc773,eco,21.3,0.0,7.5,,0,54.44,40313,metal-only change: 2 flops and 12 gates of four spare groups on taps found by netlist simulation; 29 nets routed; no cell changed; masks V1 to V6 and M2 to M7 changed; sign-off's layer/M1 counts VIA12 (tool row); equivalence needs the register map
 034,2026-12-21,87bc773,signoff,29.0,0.0,7.5,,0,54.44,40313,nleq_metal sign-off: SIGNOFF OPEN (29 passed; frozen layer/M1 open as a tool row); own measurements met after the scan order file was split from the stitch's; new endpoint clipped +21.3 ps at SS
+035,2026-12-21,491d8eb,release,29.0,0.0,7.5,0,0,54.44,40313,release 1.3: make signoff from a clean clone beside the lock gives SIGNOFF PASS for 1.0 (30 checks) 1.1 (31) 1.2 (31) and nleq_spare (31) and SIGNOFF OPEN for nleq_metal (30 passed; frozen layer/M1 open as a tool row); own measurements all met; --release of nleq_metal fails on that row alone; DEFs equal to runs 020 022 029 032 034; CI 13 passed

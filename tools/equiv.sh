@@ -6,33 +6,45 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 odb=
+netlist=
 stages=
 design=design.json
 out=build/equiv
 register_map=
+rename=
 while [ $# -gt 0 ]; do
   case "$1" in
     --odb) odb=${2:?--odb needs a file}; shift 2 ;;
+    --netlist) netlist=${2:?--netlist needs a file}; shift 2 ;;
     --stages) stages=${2:?--stages needs a folder}; shift 2 ;;
     --design) design=${2:?--design needs a file}; shift 2 ;;
     --out) out=${2:?--out needs a folder}; shift 2 ;;
     --register-map) register_map=${2:?--register-map needs a file}; shift 2 ;;
-    *) echo "usage: $0 --odb PLACED.odb --stages SYNTH_STAGES [--design DESIGN.json] [--out FOLDER] [--register-map FILE]" >&2; exit 2 ;;
+    --rename) rename=${2:?--rename needs OLD=NEW}; shift 2 ;;
+    *) echo "usage: $0 {--odb PLACED.odb | --netlist SYNTH.v} --stages SYNTH_STAGES [--design DESIGN.json] [--out FOLDER] [--register-map FILE] [--rename OLD=NEW]" >&2; exit 2 ;;
   esac
 done
-if [ -z "$odb" ] || [ -z "$stages" ]; then
-  echo "usage: $0 --odb PLACED.odb --stages SYNTH_STAGES [--design DESIGN.json] [--out FOLDER]" >&2
+if [ -z "$odb$netlist" ] || [ -n "$odb" -a -n "$netlist" ] || [ -z "$stages" ]; then
+  echo "usage: $0 {--odb PLACED.odb | --netlist SYNTH.v} --stages SYNTH_STAGES [--design DESIGN.json] [--out FOLDER]" >&2
   exit 2
+fi
+if [ -n "$netlist" ] && [ -n "$register_map" ]; then
+  echo "FAIL: --register-map applies to a placed database only" >&2
+  exit 1
+fi
+if [ -n "$rename" ] && { [ -z "$netlist" ] || [[ "$rename" != ?*=* ]]; }; then
+  echo "FAIL: --rename takes OLD=NEW and applies to a synthesized netlist only" >&2
+  exit 1
 fi
 
 # Check the tools and inputs
-for tool in gatesyn laypnr eqcheck python3 timeout realpath; do
+for tool in gatesyn laypnr eqcheck python3 perl timeout realpath; do
   if ! command -v "$tool" >/dev/null; then
     echo "FAIL: $tool not found" >&2
     exit 1
   fi
 done
-for file in "$odb" "$stages/hints.lec" "$stages/ladder.txt" tools/equiv_job.yaml tools/equiv_netlist.tcl "$design" \
+for file in ${odb:+"$odb"} ${netlist:+"$netlist"} "$stages/hints.lec" "$stages/ladder.txt" tools/equiv_job.yaml tools/equiv_netlist.tcl "$design" \
     ${register_map:+"$register_map"}; do
   if [ ! -s "$file" ]; then
     echo "FAIL: missing input $file" >&2
@@ -65,7 +77,7 @@ for vt in LVT SLVT; do
   done
 done
 echo "equiv: ${#libs[@]} slow-corner libraries, LVT and SLVT"
-for macro in fakeram_256x64 fakeregfile_64x64; do
+for macro in fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64; do
   if [ ! -f "$lib_dir/$macro.lib" ]; then
     echo "FAIL: missing library $lib_dir/$macro.lib" >&2
     exit 1
@@ -77,11 +89,16 @@ for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
 done
 
-# Write the reference from the RTL, without the scan outputs
+# Write the reference from the RTL, without the scan outputs of a placed netlist
+# A synthesized netlist ties them low as the RTL does, so it keeps them.
+remove_ports=()
+if [ -n "$odb" ]; then
+  remove_ports=(--remove-port scan_out)
+fi
 mapfile -t rtl_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["top"])' "$design")
 echo "equiv: reference of $top from ${#rtl_files[@]} RTL files"
-if ! gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
+if ! gatesyn ref --top "$top" "${lib_args[@]}" "${remove_ports[@]}" \
     --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${rtl_files[@]}" > "$work/ref.log" 2>&1; then
   cat "$work/ref.log"
   echo "FAIL: the reference was not written (log $work/ref.log)"
@@ -100,14 +117,19 @@ grep -E '^(x|z|undriven|latch|async|full_case|parallel_case|warning) ' "$work/in
   | sed 's/^/equiv: reference finding: /' || true
 
 # Write the placed netlist, without the scan outputs and the taps
-echo "equiv: netlist of $odb"
-if ! ODB=$(realpath "$odb") NETLIST="$work/in/${top}_place.v" REGISTER_MAP=${register_map:+$(realpath "$register_map")} \
-    laypnr -exit tools/equiv_netlist.tcl > "$work/netlist.log" 2>&1; then
-  cat "$work/netlist.log"
-  echo "FAIL: the placed netlist was not written (log $work/netlist.log)"
-  exit 1
+if [ -n "$netlist" ]; then
+  echo "equiv: synthesized netlist $netlist"
+  cp "$netlist" "$work/in/${top}_place.v"
+else
+  echo "equiv: netlist of $odb"
+  if ! ODB=$(realpath "$odb") NETLIST="$work/in/${top}_place.v" REGISTER_MAP=${register_map:+$(realpath "$register_map")} \
+      laypnr -exit tools/equiv_netlist.tcl > "$work/netlist.log" 2>&1; then
+    cat "$work/netlist.log"
+    echo "FAIL: the placed netlist was not written (log $work/netlist.log)"
+    exit 1
+  fi
+  grep '^equiv:' "$work/netlist.log"
 fi
-grep '^equiv:' "$work/netlist.log"
 if [ ! -s "$work/in/${top}_place.v" ]; then
   echo "FAIL: empty netlist $work/in/${top}_place.v"
   exit 1
@@ -115,6 +137,23 @@ fi
 
 # Copy the synthesis stages, which guide the search
 cp -r "$stages" "$work/in/stages"
+
+# Give the netlist's names the reference's scopes where the RTL renamed one
+# Each OLD in an instance or net name, such as a generate scope that the
+# reference lacks, becomes NEW in the netlist and in the stages alike.
+if [ -n "$rename" ]; then
+  old=${rename%%=*}
+  new=${rename#*=}
+  count=$(grep -o -F -- "$old" "$work/in/${top}_place.v" | wc -l)
+  if [ "$count" -eq 0 ]; then
+    echo "FAIL: no name in $netlist holds $old"
+    exit 1
+  fi
+  for file in "$work/in/${top}_place.v" "$work/in/stages"/*; do
+    OLD=$old NEW=$new perl -pi -e 's/\Q$ENV{OLD}\E/$ENV{NEW}/g' "$file"
+  done
+  echo "equiv: $count names with $old given $new"
+fi
 
 # Write the job with the libraries
 {
@@ -142,7 +181,7 @@ grep -E 'Verdict|diagnosis|Found difference' "$work/eqcheck.out" | sed 's/^.*\] 
 # Only exit 0 is a proof. Exit 1 is a difference, 2 no answer, 3 to 5 a refusal.
 if [ "$status" -ne 0 ]; then
   tail -20 "$work/eqcheck.out"
-  echo "FAIL: the placed netlist is not proven equal to the RTL (log $work/eqcheck.out)"
+  echo "FAIL: the netlist is not proven equal to the RTL (log $work/eqcheck.out)"
   exit 1
 fi
 if ! grep -q 'Verdict: EQUIVALENT' "$work/eqcheck.out"; then
@@ -150,4 +189,4 @@ if ! grep -q 'Verdict: EQUIVALENT' "$work/eqcheck.out"; then
   echo "FAIL: no verdict of equivalence in $work/eqcheck.out"
   exit 1
 fi
-echo "PASS: placed netlist equal to the RTL"
+echo "PASS: netlist equal to the RTL"

@@ -6,12 +6,14 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 rtl_dir=rtl
+design=design.json
 seed=1
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) rtl_dir=${2:?--rtl needs a folder}; shift 2 ;;
+    --design) design=${2:?--design needs a file}; shift 2 ;;
     --seed) seed=${2:?--seed needs a number}; shift 2 ;;
-    *) echo "usage: $0 [--rtl FOLDER] [--seed N]" >&2; exit 2 ;;
+    *) echo "usage: $0 [--rtl FOLDER] [--design DESIGN.json] [--seed N]" >&2; exit 2 ;;
   esac
 done
 
@@ -24,13 +26,14 @@ for tool in poppy python3 timeout; do
 done
 
 # List the sources from the design description, taking rtl/ from another folder if asked
+# A description of a patched copy names its files in that copy already.
 work=build/bench/four_state
 mkdir -p "$work"
 list="$work/files.f"
-python3 - "$rtl_dir" > "$list" <<'EOF'
+python3 - "$rtl_dir" "$design" > "$list" <<'EOF'
 import json, sys
 rtl_dir = sys.argv[1].rstrip("/")
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 for name in design["files"]:
     if name.startswith("rtl/"):
         name = rtl_dir + name[len("rtl"):]

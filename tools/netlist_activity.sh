@@ -11,6 +11,7 @@ window=""
 models=""
 period_ns=""
 saif=""
+bench_root=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --netlist) netlist=${2:?--netlist needs a file}; shift 2 ;;
@@ -19,7 +20,8 @@ while [ $# -gt 0 ]; do
     --models) models=${2:?--models needs a file}; shift 2 ;;
     --period-ns) period_ns=${2:?--period-ns needs a number}; shift 2 ;;
     --saif) saif=${2:?--saif needs a file}; shift 2 ;;
-    *) echo "usage: $0 --netlist FILE --test NAME --window FILE --models CELLS --period-ns P --saif OUT" >&2
+    --bench-root) bench_root=${2:?--bench-root needs a folder}; shift 2 ;;
+    *) echo "usage: $0 --netlist FILE --test NAME --window FILE --models CELLS --period-ns P --saif OUT [--bench-root DIR]" >&2
        exit 2 ;;
   esac
 done
@@ -36,6 +38,15 @@ for tool in poppy timeout awk; do
     exit 1
   fi
 done
+# Take the testbench and its cases from a patched copy if asked
+bench=tb/nleq_tb.sv
+cases=tests/cases
+plusargs=()
+if [ -n "$bench_root" ]; then
+  bench=$bench_root/tb/nleq_tb.sv
+  cases=$bench_root/tests/cases
+  plusargs=("+cases=$cases")
+fi
 work=$(dirname "$saif")
 mkdir -p "$work"
 list="$work/$test_name.files.f"
@@ -43,11 +54,11 @@ list="$work/$test_name.files.f"
   echo "$netlist"
   ls rtl/models/*.v
   echo tests/models/ICGx1_ASAP7_75t_L.v
-  echo tb/nleq_tb.sv
+  echo "$bench"
   echo tests/activity_window.sv
 } > "$list"
 missing=0
-for file in $(cat "$list") "$window" "$models" "tests/cases/$test_name.stim"; do
+for file in $(cat "$list") "$window" "$models" "$cases/$test_name.stim"; do
   if [ ! -f "$file" ]; then
     echo "FAIL: missing file $file"
     missing=1
@@ -71,7 +82,7 @@ rm -f "$saif"
 echo "activity: +test=$test_name on $netlist from $start_ns to $end_ns ns"
 status=0
 timeout 1200 poppy sim -f "$list" -v "$models" --top nleq_tb --top activity_window -nospecify \
-  --timescale 1ns/1ps --threads 4 "+test=$test_name" "+period_ns=$period_ns" "+window_end_ns=$end_ns" \
+  --timescale 1ns/1ps --threads 4 "+test=$test_name" "${plusargs[@]}" "+period_ns=$period_ns" "+window_end_ns=$end_ns" \
   --activity "$saif" --activity-scope nleq_tb.dut --activity-from "$start_ps" > "$log" 2>&1 || status=$?
 grep -v "warning:" "$log" || true
 

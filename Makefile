@@ -33,6 +33,12 @@ PLACE_REPAIR_TCL ?= flow/scripts/place_repair.tcl
 VIEW_VTS ?= LVT
 mode_sdc = $$([ $(1) = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC))
 
+# Shared scripts that read the macros' views, run through a variant's prelude
+# where its macros differ from 1.0's. $(1) is the script.
+MACRO_PRELUDE ?=
+layout_script = $(if $(MACRO_PRELUDE),SHARED_SCRIPT=$(1) $(OPENROAD_EXE) -exit $(MACRO_PRELUDE),$(OPENROAD_EXE) -exit $(1))
+open_script = $(if $(MACRO_PRELUDE),SHARED_SCRIPT=$(1) $(OPENROAD) -exit $(MACRO_PRELUDE),$(OPENROAD) -exit $(1))
+
 # Layout flow, which runs each step it is given whatever the dates of its files
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(LAYOUT_CONFIG)) \
@@ -65,7 +71,7 @@ define save_stage
 	for mode in func shift; do \
 	  ODB=$(RESULTS)/$(1).odb STAGE=$(2) MODE=$$mode SDC=$(call mode_sdc,$$mode) \
 	    REPORT=$(STAGE_OUT)/nleq_$(2)_$${mode}_paths.txt \
-	    $(OPENROAD_EXE) -exit flow/scripts/stage_report.tcl > $(STAGE_OUT)/nleq_$(2)_$${mode}.log \
+	    $(call layout_script,flow/scripts/stage_report.tcl) > $(STAGE_OUT)/nleq_$(2)_$${mode}.log \
 	    || { tail -5 $(STAGE_OUT)/nleq_$(2)_$${mode}.log; exit 1; }; \
 	done
 	grep -h '^FIGURE' $(STAGE_OUT)/nleq_$(2)_func.log $(STAGE_OUT)/nleq_$(2)_shift.log | sort -u -k2,2 \
@@ -77,7 +83,8 @@ endef
 all: picture
 
 # Synthesis
-SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_TCL) tools/tools.mk
+SYNTH_EXTRA ?=
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_TCL) $(SYNTH_EXTRA) tools/tools.mk
 SYNTH_SETTINGS := $(shell $(SYNTH_EXE) --version 2>/dev/null)
 synth:
 	$(call stage,synth,$(SYNTH_INPUTS),$(SYNTH_SETTINGS),$(SYNTH_DIR)/nleq.v,do-synth)
@@ -125,11 +132,11 @@ do-place:
 	cp $(RESULTS)/scan_chains.txt $(STAGE_OUT)/scan_chains.txt
 	$(call save_stage,3_place,place)
 	ODB=$(RESULTS)/3_place.odb SDC=$(FUNC_SDC) REPORT=$(STAGE_OUT)/place_timing.txt \
-	  $(OPENROAD_EXE) -exit flow/scripts/report_timing.tcl
+	  $(call layout_script,flow/scripts/report_timing.tcl)
 	@grep -E "^(wns|tns|cells|area)" $(STAGE_OUT)/place_timing.txt
 	for mode in func shift; do \
 	  ODB=$(RESULTS)/3_place.odb SDC=$(call mode_sdc,$$mode) MODE=$$mode \
-	    $(OPENROAD_EXE) -exit flow/scripts/check_place.tcl; \
+	    $(call layout_script,flow/scripts/check_place.tcl); \
 	done
 
 # Clock tree, then setup and hold repair against the port budgets of the tree:
@@ -232,12 +239,12 @@ do-views:
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEWS)/nleq_func_views.sdc
 	for corner in $(VIEW_CORNERS); do \
 	  ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW_CORNER=$$corner \
-	    $(OPENROAD_EXE) -exit flow/scripts/views.tcl > $(VIEWS)/views_$$corner.log \
+	    $(call layout_script,flow/scripts/views.tcl) > $(VIEWS)/views_$$corner.log \
 	    || { tail -5 $(VIEWS)/views_$$corner.log; exit 1; }; \
 	done
 	for mode in func shift; do \
 	  ODB=$(RESULTS)/6_final.odb VIEWS=$(VIEWS) VIEW_MODE=$$mode VIEW_VTS="$(VIEW_VTS)" SDC=$(call mode_sdc,$$mode) \
-	    $(OPENROAD_EXE) -exit flow/scripts/views_sdc.tcl > $(VIEWS)/views_$$mode.log \
+	    $(call layout_script,flow/scripts/views_sdc.tcl) > $(VIEWS)/views_$$mode.log \
 	    || { tail -5 $(VIEWS)/views_$$mode.log; exit 1; }; \
 	done
 	$(if $(LEF_DROP_LAYERS),$(PYTHON) scripts/lef_drop_layers.py $(VIEWS)/nleq.lef --layers $(LEF_DROP_LAYERS))
@@ -262,7 +269,7 @@ CLOCK_CORNERS := SS TT FF
 clock-report: final
 	for corner in $(CLOCK_CORNERS); do \
 	  ODB=$(RESULTS)/6_final.odb CORNER=$$corner SDC=$(FUNC_SDC) REPORT=$(STAGE_OUT)/clock_$$corner.txt \
-	    $(OPENROAD_EXE) -exit flow/scripts/clock_report.tcl > $(STAGE_OUT)/clock_$$corner.log \
+	    $(call layout_script,flow/scripts/clock_report.tcl) > $(STAGE_OUT)/clock_$$corner.log \
 	    || { tail -5 $(STAGE_OUT)/clock_$$corner.log; exit 1; }; \
 	done
 	cat $(foreach corner,$(CLOCK_CORNERS),$(STAGE_OUT)/clock_$(corner).txt)
@@ -274,23 +281,24 @@ picture: place
 .PHONY: do-picture
 do-picture:
 	DEF=$(STAGE_OUT)/nleq_place.def IMAGE=$(STAGE_OUT)/nleq_place.png QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit flow/scripts/picture.tcl
+	  $(call open_script,flow/scripts/picture.tcl)
 
 # Picture of the routed design for the README
 layout-image: final
 	mkdir -p doc/images
 	DEF=$(RESULTS)/6_final.def IMAGE=doc/images/nleq_layout.png IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -exit flow/scripts/picture.tcl
+	  $(call open_script,flow/scripts/picture.tcl)
 
 # Floorplan targets of the placed design
 check-floorplan: place
-	DEF=$(STAGE_OUT)/nleq_place.def CONFIG="$(filter %.mk,$(LAYOUT_FILES))" $(OPENROAD) -exit scripts/check_floorplan.tcl
+	DEF=$(STAGE_OUT)/nleq_place.def CONFIG="$(filter %.mk,$(LAYOUT_FILES))" $(call open_script,scripts/check_floorplan.tcl)
 
 # Sign-off: the whole layout and views from their sources, every check, then
 # the project's own measurements, which run even where sign-off fails. Release
 # 1.0 comes first, then the ECO of release 1.1 on its database (mk/eco.mk),
 # then the 1.25 GHz grade of release 1.2 (mk/fast.mk), then release 1.3's
-# spare layout (mk/spare.mk) and the metal-only change on it (mk/metal.mk).
+# spare layout (mk/spare.mk) and the metal-only change on it (mk/metal.mk),
+# and last the 128-context part of release 1.4 (mk/c128.mk).
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
@@ -303,6 +311,7 @@ signoff:
 	$(MAKE) --no-print-directory fast-signoff || status=1; \
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
+	$(MAKE) --no-print-directory c128-signoff || status=1; \
 	exit $$status
 
 clean-flow:

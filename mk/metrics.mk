@@ -56,6 +56,9 @@ KNOWN_IDLE_TEST := traffic_idle
 # block judges the block's ratios, SRAMs included, with the idle stretch after traffic
 POWER_TARGETS ?= cells
 
+# Testbench and cases of a patched copy, for a release whose outputs differ
+BENCH_ROOT ?=
+
 .PHONY: metrics $(addprefix metric-,$(METRIC_CHECKS))
 
 # Run every check on copies of the inputs, then write the table
@@ -137,11 +140,13 @@ metric-power: $(CELL_MODELS)
 	@{ for test in $(POWER_TESTS); do \
 	    rm -f $(METRICS)/power/$$test.*; \
 	    stretch=$$([ $$test = $(KNOWN_IDLE_TEST) ] && echo --idle-stretch || true); \
-	    $(PYTHON) scripts/activity_window.py tests/cases/$$test.stim --period-ns $(PERIOD_NS) $$stretch \
+	    $(PYTHON) scripts/activity_window.py $(if $(BENCH_ROOT),$(BENCH_ROOT)/)tests/cases/$$test.stim \
+	      --period-ns $(PERIOD_NS) $$stretch \
 	      --out $(METRICS)/power/$$test.window || exit 1; \
 	    tools/netlist_activity.sh --netlist $(POWER_NETLIST) --test $$test \
 	      --window $(METRICS)/power/$$test.window --models $(CELL_MODELS) \
-	      --period-ns $(PERIOD_NS) --saif $(METRICS)/power/$$test.saif || exit 1; \
+	      --period-ns $(PERIOD_NS) --saif $(METRICS)/power/$$test.saif $(if $(BENCH_ROOT),--bench-root $(BENCH_ROOT)) \
+	      || exit 1; \
 	    $(PYTHON) scripts/saif_pins.py $(POWER_NETLIST) $(METRICS)/power/$$test.saif \
 	      --out $(METRICS)/power/$$test.pins.saif --summary $(METRICS)/power/$$test.pins.txt || exit 1; \
 	    NETLIST=$(POWER_NETLIST) TOP=nleq LIBERTY="$(TYPICAL_LIBS)" SDC=$(FUNC_SDC) SPEF=$(POWER_SPEF) \

@@ -301,7 +301,7 @@ proc chain_loads {net depth} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {[regexp {^(BUF|INV|HB)} $master] && $depth < 8} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] && $depth < 8} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           set found [concat $found [chain_loads [$output getNet] [expr {$depth + 1}]]]
@@ -516,6 +516,153 @@ if {$places ne ""} {
   check [expr {$spare_flops > 0 && $flops_on_chain == $spare_flops && $on_chain == $scan_flops}] \
     "$flops_on_chain of $spare_flops spare flops on the scan chains"
   check [expr {$flops_clocked == $spare_flops}] "$flops_clocked of $spare_flops spare flops clocked"
+}
+
+# Check the ports' order along each edge against an earlier abstract
+set pin_lef [setting PIN_LEF]
+if {$pin_lef ne ""} {
+  set lef_places {}
+  set name ""
+  set handle [open [file join [file dirname [info script]] .. $pin_lef]]
+  while {[gets $handle line] >= 0} {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set name [lindex $words 1] }
+      RECT {
+        if {$name ne ""} {
+          lassign [lrange $words 1 4] x1 y1 x2 y2
+          dict set lef_places $name [list [expr {$x1 < 1.0 ? "west" : "east"}] [expr {($y1 + $y2) / 2.0}]]
+          set name ""
+        }
+      }
+    }
+  }
+  close $handle
+  set edges {west {} east {}}
+  foreach bterm [$block getBTerms] {
+    set box [pin_box $bterm]
+    if {[$bterm getSigType] in {POWER GROUND} || ![llength $box] || ![dict exists $lef_places [$bterm getName]]} {
+      continue
+    }
+    lassign [dict get $lef_places [$bterm getName]] edge planned_y
+    dict lappend edges $edge [list [$bterm getName] $planned_y [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]]
+  }
+  dict for {edge entries} $edges {
+    set planned [lmap entry [lsort -real -index 1 $entries] { lindex $entry 0 }]
+    set placed [lmap entry [lsort -real -index 2 $entries] { lindex $entry 0 }]
+    set first_change ""
+    foreach a $planned b $placed {
+      if {$a ne $b} {
+        set first_change "($b where $pin_lef has $a)"
+        break
+      }
+    }
+    check [expr {[llength $planned] > 0 && $first_change eq ""}] \
+      "[llength $placed] ports on the $edge edge in the order of $pin_lef $first_change"
+  }
+}
+
+# Check the register-file places and the straps over them
+# Settings that CONFIG leaves out mean a layout of 1.0's macros.
+set strap_pitch [setting MACRO_STRAP_PITCH]
+if {$strap_pitch ne ""} {
+  set die_limit [setting DIE_AREA_LIMIT_UM2]
+  set die_area [expr {$die_width * $die_height}]
+  check [expr {$die_limit ne "" && $die_area <= $die_limit}] [format "die area %.1f um2 at most %s um2" $die_area $die_limit]
+
+  # History files at the west corners, pins east
+  set core_centre [expr {($core_llx + $core_urx) / 2.0}]
+  set sides {}
+  set north_contexts {}
+  foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    set llx [um [$box xMin]]
+    set urx [um [$box xMax]]
+    set side [expr {[um [$box yMax]] > ($core_lly + $core_ury) / 2.0 ? "north" : "south"}]
+    switch $master {
+      fakeregfile_64x64 {
+        check [expr {$llx - $core_llx < $strap_pitch && [$inst getOrient] eq "MY"}] \
+          [format "%s at the west end of the %s edge, pins east (%.3f um from the core edge, %s)" \
+            [$inst getName] $side [expr {$llx - $core_llx}] [$inst getOrient]]
+        dict lappend sides history $side
+      }
+      fakeregfile_128x64 {
+        set offset [expr {($llx + $urx) / 2.0 - $core_centre}]
+        check [expr {abs($offset) <= 10.0}] \
+          [format "%s on the %s edge within 10 um of the centre line (%.1f um)" [$inst getName] $side $offset]
+        dict lappend sides context $side
+        if {$side eq "north"} {
+          lappend north_contexts [list $llx $urx [$inst getOrient]]
+        }
+      }
+      default {
+        check 0 "[$inst getName] is a register file of the plan ($master)"
+      }
+    }
+  }
+  foreach {kind planned} {history {north south} context {north north south}} {
+    set found [expr {[dict exists $sides $kind] ? [lsort [dict get $sides $kind]] : {}}]
+    check [expr {$found eq $planned}] "$kind files on the edges $planned (found $found)"
+  }
+  set north_contexts [lsort -real -index 0 $north_contexts]
+  if {[llength $north_contexts] == 2} {
+    lassign $north_contexts west east
+    set gap [expr {[lindex $east 0] - [lindex $west 1]}]
+    check [expr {[lindex $west 2] eq "R0" && [lindex $east 2] eq "MY" && $gap >= 0.072 && $gap < $strap_pitch}] \
+      [format "north context files back to back, pins facing out (%s, %s, %.3f um apart)" \
+        [lindex $west 2] [lindex $east 2] $gap]
+  }
+
+  # Straps over each macro: its edge on the strap lattice, the same places as
+  # its twins, and M5 per mW of each rail no less than planned
+  set strap_boxes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+          lappend strap_boxes [list $net_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set powers [setting MACRO_POWER_MW]
+  set least [setting MACRO_STRAP_UM_PER_MW]
+  set patterns {}
+  foreach inst $macros {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    set steps [expr {([um [$box xMin]] - $core_llx) / $strap_pitch}]
+    check [expr {abs($steps - round($steps)) < 1e-3}] \
+      [format "%s west edge %.3f strap pitches from the core edge" [$inst getName] $steps]
+    set widths {VDD 0 VSS 0}
+    set places {}
+    foreach strap $strap_boxes {
+      lassign $strap net_name x0 y0 x1 y1
+      set overlap [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+      if {$x0 < [$box xMin] || $x1 > [$box xMax] || $overlap < 0.9 * ([$box yMax] - [$box yMin])} {
+        continue
+      }
+      dict incr widths $net_name [expr {$x1 - $x0}]
+      lappend places [format "%s@%.3f" $net_name [um [expr {$x0 - [$box xMin]}]]]
+    }
+    set key "$master [$inst getOrient]"
+    set places [lsort -dictionary $places]
+    if {[dict exists $patterns $key]} {
+      check [expr {[dict get $patterns $key] eq $places}] "[$inst getName] straps at the places of the other $key files"
+    } else {
+      dict set patterns $key $places
+    }
+    if {![dict exists $powers $master] || $least eq ""} {
+      check 0 "$master has a planned power and M5 share"
+      continue
+    }
+    foreach net_name {VDD VSS} {
+      set per_mw [expr {[um [dict get $widths $net_name]] / [dict get $powers $master]}]
+      check [expr {$per_mw >= $least - 0.0005}] [format "%s %s straps %.3f um of M5 per mW, %s planned at least" \
+        [$inst getName] $net_name $per_mw $least]
+    }
+  }
 }
 
 # Check the flow's routing layers

@@ -151,7 +151,7 @@ before it sees.
      - Acts at edge
    * - 1
      - context switch
-     - ``[7:0]`` context N, 0 to 255
+     - ``[7:0]`` context N, 0 to 255 (0 to 127 in the 128-context part)
      - e+8
    * - 2
      - coefficient load
@@ -197,6 +197,12 @@ edge. A bad packet has no effect except that it sets the sticky status bit
 * a coefficient load or readback with j of 3M or more (j of 6 or 7 with
   ``WINDOW`` = 2, 3 to 7 with ``WINDOW`` = 1)
 * ring radii with r = 3
+* in the 128-context part of release 1.4, a context switch with N of 128 to
+  255
+
+A bad context switch is never accepted and never dropped. It leaves
+``switch_dropped`` as it is, reads and saves no context, cancels no update,
+and does not restart the count of cycles since the last accepted switch.
 
 Registers
 ---------
@@ -222,12 +228,12 @@ The table lists the state that you can set or observe. Registers marked
      - coefficient readback
    * - active context
      - 8
-     - 0 to 255
+     - 0 to 255 (0 to 127, bit 7 at 0, in the 128-context part)
      - 0
      - context switch
      - both readbacks
    * - written flags
-     - 256 x 1
+     - 256 x 1 (128 x 1 in the 128-context part)
      - one per context
      - all 0
      - save at a switch
@@ -299,7 +305,7 @@ The table lists the state that you can set or observe. Registers marked
      - pilot point
      - output only
    * - context words
-     - 256 x 192
+     - 256 x 192 (128 x 192 in the 128-context part)
      - coefficient set
      - kept, not reset
      - save at a switch
@@ -380,7 +386,10 @@ just before the R-time edge e+8.
    * - ``[18]``
      - ``clipped_previous``, an update of the dwell that the last accepted
        switch ended was limited (release 1.3)
-   * - ``[35:19]``
+   * - ``[19]``
+     - ``contexts_128``, 1 in the 128-context part of release 1.4 and 0 in
+       every other release
+   * - ``[35:20]``
      - 0
    * - ``[39:36]``
      - 4
@@ -522,11 +531,27 @@ Context switches
    * - updates of beats ahead of the switch
      - saved with the set if written at E-1 or earlier, cancelled if written
        at E or later
+   * - a switch to context 128 to 255 in the 128-context part
+     - bad, ``bad_packet`` set, nothing else changes
+   * - a bad switch 1 to 6 cycles after the last accepted switch, in the
+       128-context part
+     - bad, ``bad_packet`` set, ``switch_dropped`` unchanged, the earlier
+       switch acts alone
+   * - an accepted switch, a bad switch, and a switch 7 cycles after the
+       accepted one, in the 128-context part
+     - the first and the last act, because the bad switch does not restart
+       the count
+   * - a bad switch at the first edge with ``rst_n`` high after a reset, in the
+       128-context part
+     - bad, ``bad_packet`` set, and a good switch one cycle later acts
 
 The context SRAMs have one port, and only switches use it, with a read at
 edge e+2 and a write at edge e+8. Accepted switches are at least 7 cycles
 apart, so the later read is at least one edge after the earlier write and
-returns the word that it saved.
+returns the word that it saved. The register files of the 128-context part
+take the read on their read port and the write on their write port at the same
+edges, so the same holds there, and a read and a write never meet on one
+address at one edge.
 
 Freeze and load
 ~~~~~~~~~~~~~~~
@@ -670,3 +695,34 @@ included, therefore hold for release 1.1 as they are. The testbench passes
 unchanged on the patched RTL and on the netlist of release 1.1, and
 that netlist is proved equal to the patched RTL with ``scan_en`` held at 0
 (run 022).
+
+The 128-context part of release 1.4
+------------------------------------
+
+Release 1.4 adds a smaller part for gateways that hop between at most 128
+beams per channel. It has release 1.3's ports, function and latencies, with
+these differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - 128-context part
+   * - context N of a switch
+     - 0 to 127; a switch to 128 to 255 is a bad packet
+   * - active context in both readbacks
+     - 8 bits, bit 7 always 0
+   * - written flags and context words
+     - 128 each
+   * - status bit ``[19]``
+     - 1, so that one firmware can tell the parts apart
+   * - context memories
+     - three 128x64 register files, each with a read port for the restore
+       at e+2 and a write port for the save at e+8
+
+Every other outcome under Requests that meet, every latency and every other
+status bit is release 1.3's, cycle for cycle. The RTL holds both parts. The top
+parameter ``CONTEXTS`` is 256 by default, and 128 gives this part. With 256 the
+RTL is proven equal to release 1.3's (run 036).
+

@@ -4,7 +4,8 @@
 # testbench after the two patches of release 1.3. The part's copy then takes
 # 128 as the top's default count, because sign-off reads the top with its
 # default parameters. A second copy keeps the default of 256 for the proof
-# that the patch leaves the 256-context part as it was.
+# that the patch leaves the 256-context part as it was. The model then writes
+# every case of the part, its expected outputs for 128 contexts.
 C128_PATCH := eco/contexts_128.patch
 C128_BUILD := build/c128
 C128_RTL := $(C128_BUILD)/rtl
@@ -48,8 +49,12 @@ do-c128-rtl:
 	cp -r $(C128_RTL) $(C128_RTL256)
 	sed -i 's/^\(  parameter CONTEXTS = \)256$$/\1128/' $(C128_RTL)/nleq.v
 	test "$$(grep -c '^  parameter CONTEXTS = 128$$' $(C128_RTL)/nleq.v)" -eq 1
+	rm -rf $(C128_BUILD)/tests/cases
+	mkdir -p $(C128_BUILD)/tests/cases
+	$(PYTHON) $(C128_BUILD)/model/gen_cases.py --contexts 128 --output $(C128_BUILD)/tests/cases
 	$(PYTHON) scripts/eco_design.py $(C128_BUILD)/design.json --rtl $(C128_RTL) --out $(C128_DESIGN) \
-	  --period-ns 0.888 --flow-config flow/c128/config.mk --sdc $(C128_SDC) --bench-root $(C128_BUILD)
+	  --period-ns 0.888 --flow-config flow/c128/config.mk --sdc $(C128_SDC) --bench-root $(C128_BUILD) \
+	  --macros fakeregfile_128x64 fakeregfile_64x64
 	$(PYTHON) scripts/eco_design.py $(C128_BUILD)/design.json --rtl $(C128_RTL256) --out $(C128_DESIGN256)
 
 # Run a stage of the part's layout
@@ -72,10 +77,11 @@ do-c128-synth256:
 
 # Prove the patched RTL at 256 contexts equal to 1.3's patched RTL
 # The proof reads the 256-context copy through its synthesized netlist, with
-# 1.3's RTL as the reference.
+# 1.3's RTL as the reference. The patch puts each SRAM wrapper inside a generate
+# block named g_sram, which the netlist's names drop again for the proof.
 c128-equiv256: c128-synth256 metal-rtl
 	$(EQUIV_SCRIPT) --netlist $(C128_BUILD)/synth256/nleq.v --stages $(C128_BUILD)/synth256/stages \
-	  --design $(METAL_DESIGN) --out $(C128_BUILD)/equiv256
+	  --design $(METAL_DESIGN) --rename .g_sram.=. --out $(C128_BUILD)/equiv256
 
 # Supply straps over each macro on the first placement
 c128-straps: c128-place
@@ -170,6 +176,8 @@ c128-layout-image: c128-final
 c128-signoff:
 	$(MAKE) --no-print-directory c128-final c128-views
 	status=0; \
+	$(MAKE) --no-print-directory c128-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory c128-ir-place || status=1; \
 	signoff run signoff/nleq_c128.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory c128-equiv256 || status=1; \
 	$(MAKE) --no-print-directory c128-equiv || status=1; \

@@ -594,6 +594,8 @@ if {$strap_pitch ne ""} {
         dict lappend sides context $side
         if {$side eq "north"} {
           lappend north_contexts [list $llx $urx [$inst getOrient]]
+        } else {
+          check [expr {[$inst getOrient] eq "R0"}] "[$inst getName] pins west as the north-west file's ([$inst getOrient])"
         }
       }
       default {

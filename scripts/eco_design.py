@@ -19,6 +19,7 @@ def main():
     parser.add_argument("--flow-config", help="layout settings of a speed grade")
     parser.add_argument("--sdc", help="functional constraints of a speed grade")
     parser.add_argument("--bench-root", help="folder of a patched copy of the testbench, its cases and the model")
+    parser.add_argument("--macros", nargs="+", help="macros of a part whose memories differ")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -49,6 +50,11 @@ def main():
             fail(f"missing file {option}")
         design["flow"][key] = option if key == "config" else [option]
         print(f"eco_design: flow {key} {option}")
+
+    # Name the macros of a part whose memories differ
+    if arguments.macros is not None:
+        design["macros"] = arguments.macros
+        print(f"eco_design: macros {' '.join(arguments.macros)}")
 
     # Point the testbench, its cases and the model at a patched copy
     if arguments.bench_root is not None:

@@ -21,7 +21,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 # Outline
 # Standard-cell and tap area of the first placement after the scan swap and
 # setup repair, with the spare groups (doc/specification.rst)
-export FLOORPLAN_CELL_AREA = 5653
+export FLOORPLAN_CELL_AREA = 5732
 export DIE_AREA_LIMIT_UM2 = 15100
 
 # Macros and power grid
@@ -87,3 +87,10 @@ export POST_CTS_TCL = $(FAST_DIR)/cts_repair.tcl
 export SRAM_CLOCK_GATES = 10
 export VT_CAPS =
 export VT_CTS_MARGIN = 0
+
+# Faults left by detailed routing
+# Where detailed routing leaves a fault at a register-file pin, the nets within
+# a micron of it are routed again, three rounds at most (flow/c128/drc_repair.tcl).
+export POST_DETAIL_ROUTE_TCL = $(C128_DIR)/drc_repair.tcl
+export DRC_REPAIR_REACH_UM = 1.0
+export DRC_REPAIR_ROUNDS = 3

@@ -173,8 +173,10 @@ c128-layout-image: c128-final
 	  SHARED_SCRIPT=flow/scripts/picture.tcl $(OPENROAD) -exit flow/c128/macro_views.tcl
 
 # Sign-off of the part and the project's own measurements
+# Sign-off holds the part's ports and their order to 1.0's final DEF, so 1.0's
+# layout is built first.
 c128-signoff:
-	$(MAKE) --no-print-directory c128-final c128-views
+	$(MAKE) --no-print-directory final c128-final c128-views
 	status=0; \
 	$(MAKE) --no-print-directory c128-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory c128-ir-place || status=1; \

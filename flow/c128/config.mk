@@ -88,6 +88,12 @@ export SRAM_CLOCK_GATES = 10
 export VT_CAPS =
 export VT_CTS_MARGIN = 0
 
+# Global routing
+# Release 1.0's layers and reserve, with a fifth of M6 held back instead of a
+# quarter from global route on (flow/c128/global_route.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(C128_DIR)/global_route.tcl
+export C128_M6_ADJUSTMENT = 0.20
+
 # Faults left by detailed routing
 # Where detailed routing leaves a fault at a register-file pin, the nets within
 # a micron of it are routed again, three rounds at most (flow/c128/drc_repair.tcl).

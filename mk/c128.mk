@@ -172,11 +172,27 @@ c128-layout-image: c128-final
 	DEF=$(C128_RESULTS)/6_final.def IMAGE=doc/images/nleq_c128_layout.png IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
 	  SHARED_SCRIPT=flow/scripts/picture.tcl $(OPENROAD) -exit flow/c128/macro_views.tcl
 
+# 1.0's layout without its context SRAMs
+# Sign-off holds the part's ports and their order along each edge to 1.0's
+# final DEF. That DEF names the 256x64 SRAMs, which the part's views do not
+# hold, so the check reads a copy with the three SRAMs taken out.
+C128_PORTS_DEF := $(C128_BUILD)/ports_1.0.def
+.PHONY: c128-ports do-c128-ports
+c128-ports: final
+	$(call stage,c128-ports,$(RESULTS)/6_final.def scripts/ports_def.tcl,$(LAYOUT_SETTINGS) $(LAYOUT_LEFS),$(C128_PORTS_DEF),do-c128-ports)
+
+do-c128-ports:
+	mkdir -p $(C128_BUILD)
+	DEF_IN=$(RESULTS)/6_final.def DEF_OUT=$(C128_PORTS_DEF) LEFS="$(LAYOUT_LEFS)" REMOVE_MASTERS=fakeram_256x64 \
+	  $(OPENROAD_EXE) -exit scripts/ports_def.tcl > $(C128_BUILD)/ports_1.0.log \
+	  || { tail -5 $(C128_BUILD)/ports_1.0.log; exit 1; }
+	grep '^ports_def: wrote' $(C128_BUILD)/ports_1.0.log
+
 # Sign-off of the part and the project's own measurements
 # Sign-off holds the part's ports and their order to 1.0's final DEF, so 1.0's
-# layout is built first.
+# layout is built first, and its ports are copied out.
 c128-signoff:
-	$(MAKE) --no-print-directory final c128-final c128-views
+	$(MAKE) --no-print-directory c128-ports c128-final c128-views
 	status=0; \
 	$(MAKE) --no-print-directory c128-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory c128-ir-place || status=1; \

@@ -44,9 +44,9 @@ workload = "+cases=build/c128/tests/cases +test=workload"
 
 # Ports of 1.0 in 1.0's order on each edge
 [frozen]
-start = "build/flow/results/asap7/nleq/base/6_final.def"
+start = "build/c128/ports_1.0.def"
 keep = ["ports", "pin_order"]
-reason = "the part takes 1.0's ports and their order along the west and east edges into an outline of its own"
+reason = "the part takes 1.0's ports and their order along the west and east edges into an outline of its own; the start is 1.0's final DEF with its three 256x64 SRAMs taken out (make c128-ports), since the part's views do not hold 1.0's SRAMs"
 
 # Hand-off views of release 1.4
 [[rebuilt]]

@@ -29,7 +29,7 @@ C128_MAKE = $(MAKE) --no-print-directory \
 C128_REPORT = SHARED_SCRIPT=$(1) $(OPENROAD_EXE) -exit flow/c128/macro_views.tcl
 
 .PHONY: c128-rtl c128-synth c128-floorplan c128-place c128-cts c128-grt c128-route c128-eco c128-final \
-  c128-views c128-check-floorplan c128-synth256 c128-equiv256 c128-straps c128-ir-place c128-early c128-classes \
+  c128-views c128-check-floorplan c128-synth256 c128-equiv256 c128-straps c128-ir-place c128-early c128-classes c128-classes-1.1 c128-ir-final \
   c128-sram-report c128-clock-report c128-equiv c128-metrics c128-four-state c128-views-update \
   c128-layout-image c128-signoff
 
@@ -116,6 +116,19 @@ c128-ir-place: c128-place
 	  || { tail -5 $(C128_BUILD)/ir_place/ir.log; exit 1; }
 	cat $(C128_BUILD)/ir_place/ir.txt
 
+# Static IR drop of the routed layout, with the worst over each file
+# The routed netlist's full-load activity comes from make c128-metrics, and
+# each register file draws the power that the limits give it, as sign-off
+# takes it.
+c128-ir-final: c128-metrics
+	mkdir -p $(C128_BUILD)/ir_final
+	ODB=$(C128_RESULTS)/6_final.odb SPEF=$(C128_RESULTS)/6_final.spef SDC=$(C128_SDC) PROJECT_DIR=$(CURDIR) \
+	  SCOPE=nleq_tb/dut SAIF=$(C128_BUILD)/metrics/power/workload.pins.saif MACRO_POWER_MW="$(C128_MACRO_POWER)" \
+	  OUT_DIR=$(C128_BUILD)/ir_final REPORT=$(C128_BUILD)/ir_final/ir.txt \
+	  $(call C128_REPORT,scripts/ir_place.tcl) > $(C128_BUILD)/ir_final/ir.log \
+	  || { tail -5 $(C128_BUILD)/ir_final/ir.log; exit 1; }
+	cat $(C128_BUILD)/ir_final/ir.txt
+
 # Worst path of each class on the routed layout
 c128-classes: c128-final
 	mkdir -p $(C128_BUILD)/cones
@@ -125,6 +138,16 @@ c128-classes: c128-final
 	  || { tail -5 $(C128_BUILD)/cones/c128_888.log; exit 1; }
 	grep -q '^CONES result written' $(C128_BUILD)/cones/c128_888.log
 	cat $(C128_BUILD)/cones/c128_888.txt
+
+# The same table on release 1.1's routed layout at 888 ps, for the comparison
+c128-classes-1.1: eco-final
+	mkdir -p $(C128_BUILD)/cones
+	ODB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SDC=$(FUNC_SDC) \
+	  REPORT=$(C128_BUILD)/cones/eco_888.txt \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/scripts/slack_cones.tcl > $(C128_BUILD)/cones/eco_888.log \
+	  || { tail -5 $(C128_BUILD)/cones/eco_888.log; exit 1; }
+	grep -q '^CONES result written' $(C128_BUILD)/cones/eco_888.log
+	cat $(C128_BUILD)/cones/eco_888.txt
 
 # Register-file clock pins, read paths and input hold, each corner in a session of its own
 c128-sram-report: c128-final
@@ -202,6 +225,7 @@ c128-signoff:
 	$(MAKE) --no-print-directory c128-sram-report || status=1; \
 	$(MAKE) --no-print-directory c128-four-state || status=1; \
 	$(MAKE) --no-print-directory c128-metrics || status=1; \
+	$(MAKE) --no-print-directory -o c128-metrics c128-ir-final || status=1; \
 	exit $$status
 
 # The part's lock, design and testbench, for every landing

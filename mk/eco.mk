@@ -53,7 +53,7 @@ eco-gates: final
 .PHONY: do-eco-gates
 do-eco-gates:
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	mkdir -p $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_BUILD)
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/eco_0_start.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(FUNC_SDC) $(ECO_RESULTS)/eco_func.sdc

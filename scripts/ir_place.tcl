@@ -1,4 +1,6 @@
-# Static IR drop of a placed design
+# Static IR drop of a placed or routed design
+# With SPEF set, the routed design's extracted wires replace the placement's
+# estimate.
 
 # Read the typical corner and the placed design
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -13,11 +15,15 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeregfile_64x64.lib
 read_db $::env(ODB)
 read_sdc $::env(SDC)
-source $::env(PROJECT_DIR)/flow/scripts/layer_rc.tcl
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  source $::env(PROJECT_DIR)/flow/scripts/layer_rc.tcl
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 
-# Read the cells' activity from a simulation of the placed netlist
+# Read the cells' activity from a simulation of the placed or routed netlist
 read_saif -scope $::env(SCOPE) $::env(SAIF)
 set power [sta::design_power [sta::cmd_corner]]
 set cells [expr {[lindex $power 3] - [lindex $power 15]}]

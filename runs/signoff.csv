@@ -26,6 +26,19 @@ nleq-eco,setup_slack_ns,0.033012
 nleq-eco,synth_cells,35460
 nleq-eco,timed_endpoints,25456
 nleq-eco,wire_length_um,240861
+nleq_c128,bench_symbols_per_cycle,2
+nleq_c128,cell_area_um2,5860.68
+nleq_c128,core_area_um2,13426
+nleq_c128,die_area_um2,14637.4
+nleq_c128,excepted_endpoints,0
+nleq_c128,exceptions,1
+nleq_c128,hold_slack_ns,0.007594
+nleq_c128,period_ns,0.888
+nleq_c128,power_mw,58.4524
+nleq_c128,setup_slack_ns,0.037992
+nleq_c128,synth_cells,34881
+nleq_c128,timed_endpoints,25067
+nleq_c128,wire_length_um,233669
 nleq_fast,bench_symbols_per_cycle,2
 nleq_fast,cell_area_um2,5901.91
 nleq_fast,core_area_um2,15853.9

@@ -24,7 +24,11 @@ run 030. The plan of release 1.3, spare cells in the grade's base layers and a
 change of function made on them in metal, was reviewed from the requirements,
 the plan, the interface and the update engine's RTL, and gave two findings (H1
 and H2), covered by the metal-only change's sign-off (run 034) and the release
-run 035.
+run 035. The plan of release 1.4, a 128-context part on register files in an
+outline of its own, was reviewed from the requirements, the plan and the
+register files' views, and gave two findings (J1 and J2), covered by the
+part's first placement (run 036), its sign-off (run 038) and the release run
+039.
 
 .. list-table::
    :header-rows: 1
@@ -340,6 +344,38 @@ run 035.
        without the cancel term or without the load's cancel term, and
        nleq_metal's mutants
      - passed, run 034
+   * - J1
+     - The plan took a context register file at 4 mW over 281 um² to have
+       a history file's density and gave it two M5 straps. Per um² it is 11%
+       higher, and per um of the 8.36 um width that the straps cross it draws
+       0.48 mW/um against 0.36 for a history file, so two straps would carry
+       2 mW each. The block's full-load power also sits on about 14% less
+       area, which takes 1.1's 1.35% drop to about 1.6%, and a local peak
+       above 1.72% in 1.1 would cross 2%.
+     - medium
+     - The strap count over each file is set from its power per um of width,
+       with at least as much M5 per mW on each rail as the history files
+       have in 1.1 (0.28 um/mW): seven or eight 0.216 um straps per rail over
+       each context file. The floorplan script puts each file on the strap
+       lattice, the floorplan check reads the straps back, and static IR is
+       run on the first placement before routing.
+     - ``make c128-ir-place`` on the first placement (worst over each file and
+       per rail), the floorplan check's strap rules, sign-off's IR check of
+       nleq_c128
+     - passed, runs 036 and 038
+   * - J2
+     - The outline estimate added 59 um² of spares (1.3's 40 groups) where
+       the plan asked for about 35 groups, and took about 40 um² for the 128
+       written flags removed, where 128 scan flops and their select are
+       nearer 45 to 60 um².
+     - low
+     - One count, about 36 groups (about 54 um²), and the outline derived
+       from the first placement, which holds the spares and the smaller flag
+       array as built.
+     - the spare count and area of the first placement (37 groups,
+       55.56 um²), the floorplan check's spare rules, the outline derivation
+       in the specification and the routed utilization in sign-off
+     - passed, runs 036 and 038
 
 The review also recomputed and found sound the port budgets (285, 463 and
 418 ps), the input path to the first-stage clock gates with the gates beside
@@ -380,3 +416,18 @@ cancel terms that ``update_write`` already holds; and the held masks, which
 signals on M2 to M7 leave as they are. It left open whether the project's own
 equivalence job accepts spare flops that have no partner in the RTL, which
 runs 032 and 033 settle.
+
+The review of release 1.4 found these sound: the register files' facts (8.36
+by 33.6 um, pins on one M4 side, 218 ps access, 50 ps setup, 1.345 pJ per clock
+edge and 128.9 uW of leakage, as the 256x64 SRAM's); the macro area (1,311 um²
+in all); the core and die arithmetic; 27.9 um between the north and south
+context files at the centre line; 56 west and 61 east pins on about 95 um of
+edge; the switch schedule on two ports (the next accepted switch reads at e+9
+or later, and a switch back to the context just saved reads it one cycle after
+its write); bad switches (``bad_packet`` only, no read, no restart of the
+count, and a switch 7 cycles after the last accepted one acts); reset (a write
+at the edge where reset acts leaves its context unwritten, so it restores the
+identity set); unwritten words behind the 128 written flags; ten gated macro
+clock pins, each ahead of a BUFx8 of its own; the macro paths at 888 ps; SRAM
+idle power of 0.645 mW; the power ratios; and the patched RTL at 256 contexts
+equal to release 1.3's.

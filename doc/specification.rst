@@ -1513,3 +1513,169 @@ No cell is added, removed, moved or resized, and the fill stays. The masks
 V1 to V6 and M2 to M7 may change, and the base layers, M1, V7, M8, V8 and M9
 must not. Timing must close at 800 ps in both modes without a cell change;
 where a tapped path fails, the fix is another choice of spares or taps.
+
+128-context part on register files (release 1.4)
+------------------------------------------------
+
+Gateways that hop between at most 128 beams per channel need only 128 dwell
+contexts. Release 1.4 adds a smaller part for them, nleq_c128: release 1.3's
+function and ports at 888 ps, with the context bank held in three
+fakeregfile_128x64 register files (8.36 by 33.6 um each) instead of the
+256x64 SRAMs, laid out afresh in an outline of its own at 54% utilization,
+with spare groups as in release 1.3. Its limits are the specification's, with
+a goal of at most 15,100 um² of die area.
+
+Function
+~~~~~~~~
+
+The interface (The 128-context part of release 1.4) lists what changes:
+context N takes 0 to 127, and a switch to 128 to 255 is a bad packet that sets
+``bad_packet`` and nothing else. It is neither accepted nor dropped, leaves
+``switch_dropped`` as it is, reads and saves no context, and does not restart
+the count of cycles since the last accepted switch. The active context keeps
+its 8-bit field in both readbacks with bit 7 at 0, there are 128 written
+flags, and status bit 19, ``contexts_128``, is 1. Every other outcome and
+latency is release 1.3's, cycle for cycle.
+
+``eco/contexts_128.patch`` changes the RTL, the model, the case generator, the
+testbench and the design file, after the patches of releases 1.1 and 1.3, on a
+copy (``make c128-rtl``). It makes the count a parameter of the top,
+``CONTEXTS`` (256 or 128, default 256); the part's copy sets the default to
+128, because sign-off reads the top with its default parameters. The context
+bank then takes ``CONTEXTS``/16 groups of written flags, masks the context
+number to 7 bits, and puts each context memory in a generate branch: the
+256x64 SRAM wrapper at 256 (``g_sram``) or the register-file wrapper
+``nleq_context_rf`` at 128 (``g_rf``). The parser flags a switch with N[7] set
+as bad when ``CONTEXTS`` is 128, and such a packet never reaches the switch
+pipeline. With ``CONTEXTS`` at 256 the patched RTL is proved equal to
+release 1.3's patched RTL (``make c128-equiv256``).
+
+Register files and their clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each context memory is a fakeregfile_128x64 with a read port and a write
+port, each with its own clock pin and enable, and a 64-bit write mask. The
+switch reads context N on the read port at edge e+2 (address taken from the
+switch pipeline's read context) and writes the old context on the write port
+at e+8 (address from the active context), with the write mask all ones. Both
+enables are held low while ``scan_en`` is high. Accepted switches are at least
+7 cycles apart and a switch's read comes six edges before its own write, so a
+read and a write never meet on one address at one edge.
+``rtl/models/fakeregfile_128x64.v`` is the project's model of the macro: the
+LEF's pins, a plain overwrite under the mask, a registered read, and an
+unwritten word that reads as unknown.
+
+Release 1.1's clock gating now has ten macro clock pins, the read and write
+clocks of each of the five register files. Each has a clock gate of its own,
+enabled by that port's enable, ahead of a BUFx8 of its own that drives the pin
+(design review E1). The gates leave the clock before the tree is built and
+hang on the leaf net nearest the register mean after it, as in release 1.2.
+
+Outline
+~~~~~~~
+
+The outline is sized as 1.0's was, from the first placement after the scan
+swap and setup repair, with the spare groups (run 036). That placement held
+5,653 um² of standard cells and taps. At that area the routed design came to
+54.52%, 0.02 points above the band, because the part takes about 4.8% of
+clock tree and hold buffers over its first placement, not the 3.6% that the
+floorplan script allows (the register-file inputs need hold buffers at every
+corner). The outline therefore takes 5,732 um² (1.4% more), which puts the
+routed design at 53.83% (run 038). With the macros' 1,310.8 um² (three of
+8.36 by 33.6 um and two of 8.36 by 28 um):
+
+::
+
+   core area   = (5,732 x 1.036 + 1,310.8) / 0.54  = 13,424 um²
+   core        = 142.074 x 94.500 um  (13,426.0 um², 1.503 : 1, rows and sites snapped)
+   die height  = core + 2.16 um north and south  = 98.820 um
+   die width   = 1.5 x die height, side margins snapped to 0.432 um
+               = core + 3.024 um east and west   = 148.122 um
+   die         = 148.122 x 98.820 um  (14,637.4 um², 1.499 : 1)
+
+The die is 3.1% under the goal of 15,100 um². The plan's estimate (about
+6,000 um² of cells and taps, a die of about 14,840 um²) was 4.5% high on the
+cells: the part's synthesis gave 34,886 cells and 6,317.7 um² with the macros,
+about 5,007 um² of cells.
+
+The arrangement is 1.0's. The history files stand at the west end of the
+north and south edges with their pins east, toward the W stage. Context files
+0 and 1 stand back to back at the north centre, pins facing out (R0 and MY,
+0.28 um apart, rounded up from the 72 nm that wide M4 needs to the strap
+lattice), and context file 2 at the south centre under file 0, pins west
+(R0). No file is turned by 90 degrees. A 3 um soft blockage keeps placement
+off each file's pin side, and a region holds combiner 1 beside the south file
+during placement and is taken out before the tree. Inputs and reset are on the
+west edge and outputs on the east edge, in 1.0's pin order
+(``flow/c128/pins.tcl``).
+
+Supply straps over the register files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M5 straps cross each file's 8.36 um width, so the file's power per um of
+width is what the grid sees (design review J1): 4 mW over 8.36 um for a
+context file, 0.48 mW/um, against 0.36 mW/um for a history file. Each file
+has a macro grid of M5 straps on a 1.08 um pitch, one VDD and one VSS strap
+in each pitch, which the core's 5.4 um grid divides. The context files' straps
+are 0.216 um wide, so that each rail has at least as much M5 per mW over them
+as over the history files of release 1.1 (0.28 um/mW, 0.12 um straps at 3 mW,
+which the history files keep here). The floorplan script places each file's
+west edge a whole number of 1.08 um pitches from the core edge, so every file
+of one kind sees its straps at the same places, and the floorplan check reads
+the straps back by query:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - File
+     - Power (limits)
+     - VDD M5 per mW
+     - VSS M5 per mW
+   * - context 0 and 2 (R0)
+     - 4 mW
+     - 0.378 um
+     - 0.432 um
+   * - context 1 (MY)
+     - 4 mW
+     - 0.378 um
+     - 0.378 um
+   * - history 0 and 1
+     - 3 mW
+     - 0.280 um
+     - 0.320 um
+
+Static IR drop is run on the first placement before routing (``make
+c128-ir-place``): the placed netlist simulates the full-load workload case for
+its cells' activity, and each file draws the power that the limits give it. In
+run 036 the worst drop was 1.686% on VDD and 1.625% on VSS, and the worst over
+a file 0.517% (VDD, context 0); sign-off repeats the analysis on the routed
+design.
+
+Spare groups
+~~~~~~~~~~~~
+
+The spare groups are release 1.3's (design review J2): 13 LVT cells each,
+1.50 um², made after the first global placement and before the stitch, with
+the flops on the chains and the ungated tree and the gates and ties
+dont_touch. The part has 37 groups, 481 cells and 55.56 um²: 24 on the points
+of a 25 um grid over the standard-cell area where a slot is free of the files
+and taps, and 13 beside the update engine's I and Q accumulate and the
+coefficient registers (two each), its write enable, the configuration
+pipeline's last stage, the status and readback registers, the output
+registers and each slicer's decision registers (one each). The floorplan
+check counts them and their area apart from the logic.
+
+Routing
+~~~~~~~
+
+M6 is the only horizontal signal layer over the files, whose obstructions fill
+M1 to M4 and whose straps take much of M5. With a quarter of each layer kept
+back for the detailed router, three M6 edges at the west pin edge of the north
+pair overflowed by one track at global route (run 037). The part keeps a fifth
+of M6 back instead (``flow/c128/fastroute.tcl``), since no cell or file pin
+lies on M6; the other layers keep 1.0's quarter. Each file pin on M4 ends
+24 nm from the file's own supply stripe, and the detailed router can leave an
+end-of-line spacing fault there; a hook after detailed routing takes out the
+wires of every net within a micron of a fault and routes them again, three
+rounds at most (``flow/c128/drc_repair.tcl``).

@@ -677,3 +677,127 @@ These change:
 The SRAM clock pins arrive from 12.3 ps before to 19.2 ps after the register
 mean at SS, wider than in release 1.2, and the SRAM input hold at FF keeps
 15.5 ps, so leave the block's hold margin as it is when you time it flat.
+
+Release 1.4: the 128-context part
+---------------------------------
+
+Release 1.4 adds nleq_c128, a smaller part for gateways that hop between at
+most 128 beams per channel. It has release 1.3's ports, function and
+latencies at 888 ps, with the context bank held in three 128x64 register
+files, laid out in an outline of its own (specification, 128-context part on
+register files). ``make c128-views`` builds its views into
+``build/c128/views/``, and ``views/1.4/`` keeps the abstract, written whole,
+the Liberty views at SS, TT and FF and the SDC views of both modes. Every
+figure of release 1.4 in this section comes from run 038.
+
+Contexts and the status word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A context switch takes N from 0 to 127. A switch with N of 128 to 255 is a
+  bad packet: it sets the sticky ``bad_packet`` bit and nothing else. It is
+  neither accepted nor dropped, leaves ``switch_dropped`` as it is, saves and
+  restores nothing, and does not restart the count of cycles since the last
+  accepted switch, so a good switch 7 cycles after the last accepted one acts
+  even with a bad one between them (interface, The 128-context part of
+  release 1.4).
+- The active context reads back in its 8-bit field with bit 7 at 0, and there
+  are 128 written flags.
+- Status bit 19, ``contexts_128``, is 1 in nleq_c128 and 0 in every other
+  release, so that one firmware can tell the parts apart. Bits 35 to 20 stay
+  0. Read it once after reset and keep the context numbers below 128.
+
+Everything else, the clip flags of release 1.3 and the SRAM clock gating of
+release 1.1 among it, is release 1.3's, cycle for cycle, at 888 ps.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The part does not fit release 1.0's slot: its die is 148.122 x 98.820 um
+(14,637.4 um², 3:2), against 161.028 x 107.190 um. The core is 142.074 x
+94.500 um, 3.024 um inside the die on the east and west and 2.16 um on the
+north and south. The pins keep release 1.0's ports, layers, sides and order
+along each edge (sign-off holds them to 1.0's final DEF), at positions of the
+part's own: inputs and reset on the west edge, outputs on the east, on M4,
+and the supplies on M9 over the whole block.
+
+.. include:: pins_1.4.rst
+
+Register files
+~~~~~~~~~~~~~~
+
+The three context memories are fakeregfile_128x64 register files (8.36 by
+33.6 um), two at the north centre and one at the south centre, and the two
+history memories are release 1.0's fakeregfile_64x64 at the west end of the
+north and south edges. Each file has a read and a write clock pin, so the
+block has ten gated macro clock pins, each behind a clock gate enabled by its
+port's own accesses and a BUFx8 of its own. At SS the pins arrive 6.5 to
+18.3 ps after the registers' mean with a transition of 36.0 to 37.0 ps; the
+file inputs keep 20.5 ps of hold at FF and the read paths 556.9 ps of setup
+at SS. The files have typical Liberty only, with the 256x64 SRAM's access
+time, setup, energy and leakage, so their paths at SS and FF and their power
+are estimates. No file layout is in the block's GDS; merge the memory's own
+views at chip assembly, as for the SRAMs of release 1.0. The files' M4 supply
+stripes are crossed by M5 straps of 0.216 um (context) and 0.12 um (history)
+on a 1.08 um pitch, which the SoC grid reaches only through the block's M9.
+
+Power of release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+Power at TT, measured as for release 1.1 at 888 ps, in mW, against release
+1.3 (run 034, at 800 ps) and release 1.1 (run 022, at 888 ps). The SRAM
+figures come from the files' typical Liberty view and are estimates, and the
+leakage figures are those of the full-load run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 12 12 13 13
+
+   * - Load
+     - Cells 1.4
+     - SRAMs 1.4
+     - Block 1.4
+     - Block 1.4, share
+     - Block 1.3
+     - Block 1.1
+   * - full load
+     - 28.252
+     - 12.762
+     - 41.013
+     - 100%
+     - 46.709
+     - 40.873
+   * - quarter load
+     - 8.094
+     - 3.703
+     - 11.797
+     - 28.8%
+     - 13.445
+     - 11.633
+   * - idle from a known state
+     - 1.038
+     - 0.644
+     - 1.682
+     - 4.1%
+     - 1.957
+     - 1.495
+   * - leakage at full load
+     - 0.042
+     - 0.645
+     - 0.686
+     -
+     - 0.726
+     - 0.688
+
+The part draws release 1.1's power within 0.2 mW at every load: its files
+have the SRAMs' energy per access, and its 74 spare flops on the ungated tree
+add 0.14 to 0.19 mW of clock power. Against release 1.3 it draws 12% less at
+full load, because it runs at 888 ps rather than 800 ps, and its standard
+cells leak half as much, since it holds no SLVT cell (1.3: 0.081 mW). At SS,
+budget about seven times the TT leakage. The static IR drop in sign-off is
+1.15% on VDD and 1.27% on VSS with the context files at 4 mW and the history
+files at 3 mW; the worst drop over a file is 0.52% (VDD, context 0). The
+block holds 19,844 decap cells (3,530.0 um², about 65 pF if scaled from
+release 1.0's estimate by area), which the utilization leaves out, as in
+earlier releases; the step from idle to full load that the grid must carry is
+about 39.3 mW, about release 1.1's, so keep the SoC's decap close to the
+block's M9 pins as for release 1.1.

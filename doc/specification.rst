@@ -1568,8 +1568,9 @@ unwritten word that reads as unknown.
 Release 1.1's clock gating now has ten macro clock pins, the read and write
 clocks of each of the five register files. Each has a clock gate of its own,
 enabled by that port's enable, ahead of a BUFx8 of its own that drives the pin
-(design review E1). The gates leave the clock before the tree is built and
-hang on the leaf net nearest the register mean after it, as in release 1.2.
+(design review E1). The gates leave the clock before the tree is built and,
+after it, each hangs on the one of the twelve nearest leaf nets whose arrival
+at its pin comes nearest the registers' mean, as in release 1.2.
 
 Outline
 ~~~~~~~

@@ -1577,12 +1577,12 @@ Outline
 
 The outline is sized as 1.0's was, from the first placement after the scan
 swap and setup repair, with the spare groups (run 036). That placement held
-5,653 um² of standard cells and taps. At that area the routed design came to
-54.52%, 0.02 points above the band, because the part takes about 4.8% of
-clock tree and hold buffers over its first placement, not the 3.6% that the
-floorplan script allows (the register-file inputs need hold buffers at every
-corner). The outline therefore takes 5,732 um² (1.4% more), which puts the
-routed design at 53.83% (run 038). With the macros' 1,310.8 um² (three of
+5,653 um² of standard cells and taps. On the outline from that area the
+layout reached 54.52% at global route, 0.02 points above the band, because
+the tree and the repairs added about 4.8% to the first placement's cell area,
+not the 3.6% that the floorplan script allows (run 037). The outline
+therefore takes 5,732 um² (1.4% more), which puts the routed design at 53.84%
+(run 038). With the macros' 1,310.8 um² (three of
 8.36 by 33.6 um and two of 8.36 by 28 um):
 
 ::

@@ -20,7 +20,7 @@ places beside the logic among them, 4 more than the plan's count of about
 36. The places beside the logic were then cut to 13 (two at the I and Q
 accumulate and the coefficient registers, one at each other place), which
 gives 37 groups on the final outline. Taking the 3 groups out gives 5,653 um², the area that the
-outline was first sized from. That outline routed to 54.52% (run 037, third
+outline was first sized from. That outline reached 54.52% (run 037, third
 global route), 0.02 points over the band, so the cell area was raised to
 5,732 um², as the specification derives. Both trial layouts were made in a
 working build that is no longer kept; the figures above are from their logs

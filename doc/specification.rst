@@ -1577,7 +1577,8 @@ Outline
 
 The outline is sized as 1.0's was, from the first placement after the scan
 swap and setup repair, with the spare groups (run 036). That placement held
-5,653 um² of standard cells and taps. On the outline from that area the
+5,658.8 um² of standard cells and taps with 40 spare groups, and 5,653 um²
+with the 37 groups that the part keeps. On the outline from that area the
 layout reached 54.52% at global route, 0.02 points above the band, because
 the tree and the repairs added about 4.8% to the first placement's cell area,
 not the 3.6% that the floorplan script allows (run 037). The outline

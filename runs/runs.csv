@@ -36,5 +36,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 035,2026-12-21,491d8eb,release,29.0,0.0,7.5,0,0,54.44,40313,release 1.3: make signoff from a clean clone beside the lock gives SIGNOFF PASS for 1.0 (30 checks) 1.1 (31) 1.2 (31) and nleq_spare (31) and SIGNOFF OPEN for nleq_metal (30 passed; frozen layer/M1 open as a tool row); own measurements all met; --release of nleq_metal fails on that row alone; DEFs equal to runs 020 022 029 032 034; CI 13 passed
 036,2026-12-21,7342f8d,place,33.9,0.0,-5.2,,,52.03,39185,nleq_c128 first placement on the outline from 5732 um2 (die 14637.4 um2): 37 spare groups (481 cells and 55.56 um2); straps over the files at 0.378 to 0.432 um of M5 per mW; placed IR 1.686% VDD and 1.625% VSS with at most 0.517% over a file
 037,2026-12-21,f4206b5,route,29.5,0.0,9.5,0,0,53.84,41735,nleq_c128 layout runs: pin channels 3 um; combiner 1 region; outline raised from 5653 to 5732 um2 (54.52% was over the band); router repair hook at file pins; M6 reserve 0.20 from global route on clears 3 overflowed M6 edges
-038,2026-12-21,c8ea08b,signoff,38.0,0.0,7.6,0,0,53.84,39762,nleq_c128 sign-off: SIGNOFF PASS (31 checks); own measurements all met; equivalence at 256 contexts with 1.3 and of the routed netlist; IR 1.15% VDD and 1.27% VSS; block power 41.01 mW with 28.8% at quarter load and 4.1% at known idle
+038,2026-12-21,c8ea08b,signoff,38.0,0.0,7.6,0,0,53.84,39762,nleq_c128 sign-off: SIGNOFF PASS (31 checks) after a first run at 7342f8d failed on rebuilt frozen and record (views not committed; 1.0 not built; no record row); own measurements all met; equivalence at 256 contexts with 1.3 and of the routed netlist; IR 1.15% VDD and 1.27% VSS; block power 41.01 mW with 28.8% at quarter load and 4.1% at known idle
 039,2026-12-21,555ba2d,release,38.0,0.0,7.6,0,0,53.84,39762,release 1.4: make signoff from a clean clone beside the lock gives SIGNOFF PASS for 1.0 1.1 1.2 nleq_spare and nleq_c128 and SIGNOFF OPEN for nleq_metal (frozen layer/M1 tool row); own measurements all met; --release of nleq_c128 passes with nothing open; DEFs of 1.0 1.1 and nleq_c128 equal the working build's; CI 16 passed

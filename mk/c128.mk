@@ -189,7 +189,7 @@ c128-views-update: c128-views
 	cp $(addprefix $(C128_BUILD)/views/,$(C128_COMMITTED_VIEWS)) views/1.4/
 	$(PYTHON) scripts/lef_pin_table.py views/1.4/nleq.lef --out doc/pins_1.4.rst
 
-# Picture of the routed layout for the README
+# Picture of the routed layout for the release notes
 c128-layout-image: c128-final
 	mkdir -p doc/images
 	DEF=$(C128_RESULTS)/6_final.def IMAGE=doc/images/nleq_c128_layout.png IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \

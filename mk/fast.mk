@@ -92,7 +92,7 @@ fast-views-update: fast-views
 	mkdir -p views/1.2
 	cp $(addprefix $(FAST_BUILD)/views/,$(FAST_COMMITTED_VIEWS)) views/1.2/
 
-# Picture of the grade's routed layout for the README
+# Picture of the grade's routed layout for the release notes
 fast-layout-image: fast-final
 	mkdir -p doc/images
 	DEF=$(FAST_RESULTS)/6_final.def IMAGE=doc/images/nleq_fast_layout.png IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \

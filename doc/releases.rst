@@ -1,0 +1,697 @@
+Releases
+========
+
+SUMATRA-NLEQ is released as six layouts of one design. Release 1.0 is the base
+layout at 888 ps, and release 1.1 gates its SRAM clocks by an ECO on that
+layout. Release 1.2 is the 1.25 GHz grade at 800 ps in the same outline and
+pins. Release 1.3 lays the grade out again with spare cells (nleq_spare) and
+adds two status bits in metal alone on those spares (nleq_metal). Release 1.4
+adds nleq_c128, a part with 128 dwell contexts in an outline of its own. Each
+release keeps the earlier ones buildable, and at release 1.4 ``make signoff``
+builds and checks all six from a clean checkout (run 039).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 33 10 11 15 22
+
+   * - Release
+     - Part and configuration
+     - Period
+     - Commit
+     - Release run
+     - Sign-off
+   * - 1.4
+     - nleq_c128 (``signoff/nleq_c128.toml``)
+     - 888 ps
+     - ``555ba2d``
+     - 039
+     - signed off
+   * - 1.3
+     - nleq_spare and nleq_metal (``signoff/nleq_spare.toml``,
+       ``signoff/nleq_metal.toml``)
+     - 800 ps
+     - ``491d8eb``
+     - 035
+     - nleq_spare signed off, nleq_metal open
+   * - 1.2
+     - the 1.25 GHz grade (``signoff/nleq_fast.toml``)
+     - 800 ps
+     - ``94bff26``
+     - 030
+     - signed off
+   * - 1.1
+     - the ECO of 1.0 (``signoff/nleq_eco.toml``)
+     - 888 ps
+     - ``e01d857``
+     - 023
+     - signed off
+   * - 1.0
+     - the base part (``signoff/nleq.toml``)
+     - 888 ps
+     - ``b082202``
+     - 021
+     - signed off
+
+A part is signed off when the installed ``signoff`` command, which is the
+project's sign-off, gives ``SIGNOFF PASS`` for it and the project's own
+measurements pass. nleq_metal's one open item,
+sign-off's frozen item layer/M1, is a fault of the tool and is listed in
+``tb/pending``, so nleq_metal is not signed off.
+
+Targets and results
+-------------------
+
+Each figure below comes from the sign-off command's report or from the
+project's own measurements on the routed design (``make eco-metrics``,
+``make fast-metrics``, ``make metal-metrics``, ``make c128-metrics``). Release
+1.1's figures come from run 022 (``runs/022-sram-clock-gating-eco.rst``),
+1.2's from run 029 (``runs/029-fast-signoff.rst``), 1.3's from run 034
+(``runs/034-metal-signoff.rst``) and 1.4's from run 038
+(``runs/038-c128-signoff.rst``). Run 034 measured nleq_metal, whose figures
+equal nleq_spare's in run 032 except where the change shows. Where release
+1.0's figure differs from 1.1's, run 020's figure is given in parentheses.
+Figures that rest on the SRAMs' typical-only views are estimates. The grade's
+period and port budgets are its own (800 ps, with 520, 360 and 400 ps), and
+every other target is the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 17 14 14 14 15 8
+
+   * - Target
+     - Specification
+     - 1.1, run 022 (1.0, run 020)
+     - 1.2, run 029
+     - 1.3, run 034
+     - 1.4, run 038
+     - Measured by
+   * - Clock at SS (0.63 V, 100 C), setup
+     - 888 ps (1.2 and 1.3: 800 ps), 25 ps uncertainty
+     - +33.0 ps
+     - +22.0 ps
+     - +29.0 ps
+     - +38.0 ps
+     - sign-off
+   * - Hold at FF and SS, both modes
+     - 8 ps uncertainty
+     - +6.1 ps, at an SRAM input (+9.1)
+     - +7.5 ps, at an input register
+     - +7.5 ps, on a scan path
+     - +7.6 ps, at an input register
+     - sign-off
+   * - Port budgets
+     - in 578 ps, out 400 ps, reset and scan 445 ps (1.2 and 1.3: 520, 360,
+       400 ps)
+     - met
+     - met
+     - met
+     - met
+     - sign-off
+   * - ``scan_en`` in the shift mode, timed as data
+     - 445 ps budget at 10 ns
+     - setup +8.764 ns, hold +20.2 ps (+8.765 ns, +20.0 ps)
+     - setup +8.796 ns, hold +11.4 ps (the flow's report of the final
+       database)
+     - setup +8.791 ns, hold +7.5 ps
+     - setup +8.693 ns, hold +18.0 ps (the flow's report of the final
+       database)
+     - sign-off
+   * - Port registers from the mean clock arrival
+     - 30 ps
+     - 11.1 ps (13.6)
+     - 14.7 ps
+     - 18.6 ps
+     - 11.3 ps
+     - sign-off
+   * - Throughput at full load
+     - 2 symbols per cycle
+     - 2.0
+     - 2.0 (2.5 symbols per ns)
+     - 2.0 (2.5 symbols per ns)
+     - 2.0
+     - testbench
+   * - Outline
+     - 3:2 at 54% utilization
+     - 161.028 x 107.190 um (17,260.6 um², goal at most 17,261), 54.03%
+       (54.02%)
+     - the same outline, pins and LEF as 1.0, 53.87%
+     - the same outline and pins as 1.0, 54.44% with 58.6 um² of spare cells
+     - 148.122 x 98.820 um (14,637.4 um², goal at most 15,100), 53.84%
+       with 55.6 um² of spare cells
+     - sign-off, own script
+   * - Routing layers
+     - signals M1 to M7, power on M8 and M9
+     - met
+     - met
+     - met
+     - met
+     - sign-off
+   * - Static IR drop per rail
+     - 2%
+     - 1.35% (estimate)
+     - 1.49%, macros at 4.44 and 3.33 mW (estimate)
+     - 1.49%, macros at 4.44 and 3.33 mW (estimate)
+     - 1.15% and 1.27%, files at 4 and 3 mW (estimate), at most 0.52%
+       over a file
+     - sign-off
+   * - SLVT share of cells
+     - 28%
+     - 0%
+     - 9.76% (at most 19.3% in a unit)
+     - 9.52% (at most 19.9% in a unit)
+     - 0%
+     - own script
+   * - Adaptation loop
+     - 14 cycles
+     - 12 cycles
+     - 12 cycles
+     - 12 cycles
+     - 12 cycles
+     - own script
+   * - Flops behind clock gates
+     - 92%
+     - 98.0%
+     - 98.0%
+     - 96.5%, with 78 ungated spare flops
+     - 96.4%, with 74 ungated spare flops
+     - own script
+   * - Idle power, standard cells
+     - 15% of full load
+     - 3.0% (0.83 of 28.11 mW; 3.3%)
+     - 2.8% (0.90 of 32.20 mW)
+     - 3.9% (1.26 of 32.61 mW)
+     - 3.6% (1.02 of 28.25 mW)
+     - own script
+   * - Quarter-load power, standard cells
+     - 40% of full load
+     - 28.2% (7.93 of 28.11 mW; 28.5%)
+     - 28.0% (9.03 of 32.20 mW)
+     - 28.8% (9.41 of 32.61 mW)
+     - 28.6% (8.09 of 28.25 mW)
+     - own script
+   * - Idle power of the block, SRAMs included, from a known state
+     - 15% of full load
+     - 3.7% (1.50 of 40.87 mW; 45.6%, estimate)
+     - 3.4% (1.60 of 46.30 mW, estimate)
+     - 4.2% (1.96 of 46.71 mW, estimate)
+     - 4.1% (1.68 of 41.01 mW, estimate)
+     - own script
+   * - Quarter-load power of the block, SRAMs included
+     - 40% of full load
+     - 28.5% (11.63 of 40.87 mW; 59.8%, estimate)
+     - 28.2% (13.07 of 46.30 mW, estimate)
+     - 28.8% (13.45 of 46.71 mW, estimate)
+     - 28.8% (11.80 of 41.01 mW, estimate)
+     - own script
+   * - SRAM power at idle
+     - below 1 mW
+     - 0.64 mW (21.85, estimate)
+     - 0.64 mW (estimate)
+     - 0.64 mW (estimate)
+     - 0.64 mW (estimate)
+     - own script
+   * - Unknown pin time in the known-state idle window
+     - below 1%
+     - 0.000% (0.000%)
+     - 0.000%
+     - 0.000%
+     - 0.000%
+     - own script
+   * - Scan
+     - full scan, shift at 100 MHz
+     - 8 chains of 605 to 606 flops shift
+     - 8 chains of 605 to 606 flops shift
+     - 8 chains of 615 to 616 flops shift
+     - 8 chains of 599 to 600 flops shift
+     - sign-off, own script
+   * - DRC, LVS, routing
+     - no error beyond a stock block's
+     - 0 router and 0 deck violations
+     - 0 router and 0 deck violations, no global-route overflow
+     - 0 router and 0 deck violations, no global-route overflow
+     - 0 router and 0 deck violations, no global-route overflow
+     - sign-off
+   * - Change of function in metal alone (1.3)
+     - no cell added, removed, moved or resized, and M1, V7, M8, V8 and M9
+       held
+     -
+     -
+     - 0, 0, 0, 0 cells, masks V1 to V6 and M2 to M7 changed and the held
+       ones not (own comparison), sign-off's item layer/M1 open as a fault
+       of the tool
+     -
+     - sign-off, own script
+
+How the figures were measured
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is measured at TT with extracted parasitics. The testbench's workload,
+quarter-load and idle runs are simulated on the final netlist, without
+glitches. The standard cells' ratios are the ones that the specification
+sets, and from release 1.1 on the block's ratios are given too, with the SRAMs
+taken from their Liberty. The block's idle is the idle stretch of a run that
+first writes the datapath and the memories (``test=traffic_idle``), so no
+pin's state is unknown there. The idle run after reset leaves about 60% of pin
+time unknown and gives 3.0% for the cells and 3.6% for the block in release
+1.1.
+
+Release 1.0's block holds 18,685 decap cells (3,359.4 um², about 62 pF
+estimated) and the grade's holds 20,787 (3,847.0 um²). The utilization leaves
+them out, as it does fill. They cover a few percent of the step from idle to
+full load within one cycle and a 5% droop (the specification, section
+Decoupling capacitance), and less in 1.1 and 1.2, where the history macros'
+clocks start with the first beat (the integration notes).
+
+Static IR drop is fed at the block's M9 pins, not at the SoC's bumps. The rule
+deck ran on 38 of the die's 187 windows, drawn at random. ASAP7 has no LVS
+deck, so sign-off traced the GDS's metal to the cells' pins. The block is
+flat, so there is no hierarchy to time flat.
+
+Release 1.4, the 128-context part
+---------------------------------
+
+Release 1.4 adds nleq_c128, a part with 128 dwell contexts for gateways that
+hop between at most 128 beams. It keeps release 1.3's function and ports at
+888 ps. A switch to a context from 128 to 255 is taken as a bad packet, and
+status bit 19 is set in this part. Its three context memories are 128x64
+register files, laid out afresh in an outline of its own at 54% utilization
+with 37 spare groups (``eco/contexts_128.patch``, ``flow/c128/``,
+``mk/c128.mk``). The patch makes the context count a parameter of the top,
+and at 256 contexts the patched RTL is proved equal to release 1.3's.
+nleq_c128 passes the whole sign-off and every one of the project's own
+measurements in run 038 (``runs/038-c128-signoff.rst``).
+
+.. figure:: images/nleq_c128_layout.png
+   :width: 350px
+   :alt: Routed layout of nleq_c128, the 128-context part of release 1.4
+
+   nleq_c128 at 888 ps, drawn at the same scale as the other pictures here
+
+Release 1.4 is commit ``555ba2d``, released in run 039
+(``runs/039-release-1.4.rst``). A clean clone of that commit beside the
+locked copies, with an empty build folder, gave ``SIGNOFF PASS`` from
+``make signoff`` for release 1.0, the ECO of 1.1, the 1.25 GHz grade,
+nleq_spare and nleq_c128. It gave ``SIGNOFF OPEN`` for nleq_metal, whose one
+open item is still frozen layer/M1, a fault of the tool. The project's own
+measurements passed for all six, and sign-off judged the lock in each run.
+``signoff run signoff/nleq_c128.toml --release`` passed with nothing open.
+The release holds nleq_c128 as signed off in run 038, its views in
+``views/1.4``, checked by sign-off against the rebuilt ones, and the
+integration notes' section on release 1.4. Later commits add documents and
+records only.
+
+Closed for this release:
+
+- Each context register file has M5 straps set from its power per um of
+  width, with at least as much M5 per mW on each rail as the history files
+  have in 1.1, lined up with the strap grid. The static IR drop was run on
+  the first placement before routing (design review J1, runs 036 and 038).
+- The part holds 37 spare groups (55.56 um²), and its outline follows its
+  first placement (J2, runs 036 and 038).
+
+Open or not checked, as the reports say, beside those of 1.0 to 1.3 below:
+
+- A review draw of mutants (``--seed 2``) left one control mutant alive,
+  ``u_basis1.b5_valid`` stuck at 1 (``nleq_basis.v``). It keeps lane 1's last
+  basis stage and combiner 1's coefficient copy loading every cycle. The
+  stage reloads the values that it already holds, and the copy is read only
+  at the edge after a beat enters the window register, when it holds the
+  same value as without the mutant. By this reasoning no test at the ports
+  can see it, and sign-off's proof did not decide it within its minute. The
+  window's lane-alignment assertion compares the two lanes' valid bits,
+  which differ under the mutant whenever lane 0 is idle, but the mutant runs
+  leave assertions out. A case with random gaps between beats (900 beats,
+  gaps of 0 to 9 cycles) passed on it in a scratch run, and no case was
+  added. Sign-off's own draw caught 30 of 30 and 20 of 20.
+- The register files' views are typical only, with the 256x64 SRAM's
+  figures, so their paths at SS and FF, their power and the IR drop are
+  estimates, and their layout is not in the GDS. The bench runs their model
+  in Verilator, where an unwritten word reads as a value, not as unknown, so
+  a read of an unwritten context would not show as X. The written flags keep
+  such reads from reaching an output, and the four-state reset run covers
+  the RTL only.
+- The write masks are held all ones, which no case can tell from a masked
+  write. The bank's masking of N to 7 bits cannot be seen, because the
+  parser stops every switch with N[7] set (run 038).
+- A testbench run of two cases stops after five mismatches, so a new case
+  behind a failing older one does not run. The new cases were also run alone
+  on the faulty RTL copies of run 038.
+- Global route needed a fifth of M6 kept back instead of a quarter. Detailed
+  routing leaves end-of-line faults at register-file pins 24 nm from their
+  supply stripes, which a post-route hook reroutes (one round in run 037).
+  The hook's rounds are bounded at three.
+- The first trials of the outline and the channels (run 037, runs 1 to 4)
+  were made in a working build that is no longer kept. Their figures are
+  those read from their logs then.
+- The part's ports and their order are held to 1.0's final DEF read without
+  its three SRAMs (``make c128-ports``), since sign-off reads the start with
+  the part's views.
+- The hold buffers fell from 2,369 in 1.1 to 1,742, and the routed IR drop
+  (1.15% and 1.27%) is lower than the first placement's (1.69% and 1.63%).
+  Neither cause was analysed.
+
+Make targets of release 1.4 (``mk/c128.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - What it does
+   * - ``make c128-rtl``, ``make c128-final``, ``make c128-views``,
+       ``make c128-views-update``
+     - the patched copy of the RTL, model, cases and testbench with
+       ``eco/contexts_128.patch`` (cases regenerated for 128 contexts), the
+       part's synthesis and layout to its final database and GDS, its views,
+       and their copy into ``views/1.4`` with the pin table
+       ``doc/pins_1.4.rst``
+   * - ``make c128-check-floorplan``, ``make c128-ir-place``,
+       ``make c128-early``
+     - the part's floorplan check (outline, pins, file places, straps over
+       the files, spares, chains, layers), static IR drop on its first
+       placement, and the early sign-off check of the placed design
+   * - ``make c128-equiv256``
+     - the patched RTL at 256 contexts, through its synthesized netlist,
+       proved equal to release 1.3's patched RTL
+   * - ``make c128-equiv``, ``make c128-sram-report``,
+       ``make c128-classes``, ``make c128-four-state``, ``make c128-metrics``
+     - the part's routed netlist proved equal to its RTL, its register-file
+       clock pins, read paths and input hold, its worst path per class, the
+       four-state reset run, and its own measurements with the block's power
+       targets
+   * - ``make c128-layout-image``, ``make c128-signoff``
+     - the picture of the part's layout, and its whole sign-off with every
+       measurement above
+
+Release 1.3, spare cells and the clip flags
+-------------------------------------------
+
+Release 1.3 lays the grade out once more with 39 groups of spare cells
+(nleq_spare, ``flow/spare/``, ``mk/spare.mk``). It then adds two bits to the
+status readback as a change made in metal alone on those spares (nleq_metal,
+``eco/coefficient_clip_flag.patch``, ``flow/metal/``, ``mk/metal.mk``). The
+bits flag a saturated coefficient update in the current dwell and in the one
+that the last context switch ended.
+
+nleq_spare passes the whole sign-off (run 032). nleq_metal adds, removes,
+moves and resizes no cell and leaves the masks M1, V7, M8, V8 and M9 as they
+are, and every check but one item passes (run 034). Sign-off's frozen table
+counts each new V1 cut as a change of M1, because the via that holds it
+touches the cell's M1 pin. That item is therefore open as a fault of the tool
+(``tb/pending``), and the project's own mask comparison
+(``make metal-masks``) stands in for it.
+
+.. figure:: images/nleq_metal_layout.png
+   :width: 380px
+   :alt: Layout of release 1.3 with its 39 spare groups marked in red
+
+   nleq_metal at 800 ps, with the spare groups in red over the M2 to M7
+   wiring
+
+Release 1.3 is commit ``491d8eb``, released in run 035
+(``runs/035-release-1.3.rst``). A clean clone of that commit beside the
+locked copies, with an empty build folder, gave ``SIGNOFF PASS`` from
+``make signoff`` for release 1.0, the ECO of 1.1, the 1.25 GHz grade and
+nleq_spare. It gave ``SIGNOFF OPEN`` for nleq_metal, whose one open item is
+frozen layer/M1, a fault of the tool. The project's own measurements passed
+for all five, and sign-off judged the lock in each run.
+``signoff run signoff/nleq_metal.toml --release`` fails on that item alone,
+since the release bars allow nothing open, so nleq_metal is not signed off.
+The release holds nleq_spare as signed off in run 032 and nleq_metal as built
+in run 033, the views of ``views/1.3``, checked by sign-off against the
+rebuilt ones, and the integration notes' section on release 1.3.
+
+Closed for this release:
+
+- The clip flags cover the current dwell and the one that the last accepted
+  switch ended, and a switch copies and clears them (design review, H1).
+- Directed cases put a clip at a load of the same coefficient and of another
+  one, and a set term without the cancel fails them (H2).
+
+Open or not checked, as the reports say, beside those of 1.0 to 1.2 below:
+
+- Sign-off's frozen item layer/M1 of nleq_metal is open as a fault of the
+  tool (``tb/pending``). It counts each VIA12 as a change of M1, and every
+  new V1 cut of the change needs one, though its M1 enclosure lies inside the
+  cell pin. ``make metal-masks`` compares the merged masks instead and finds
+  M1, V7, M8, V8 and M9 unchanged.
+- The set path of ``clipped`` has three gate levels after the sum bits,
+  since synthesis left no overflow select to tap, and keeps +21.3 ps at SS
+  (flow's extraction), about the design's worst path.
+- Some taps lie further than the planned 10 um from their spare. The switch
+  strobe is 10.9 to 11.9 um away, the old sample of status bit 18 12.6 um and
+  the reset copy 14.3 um (Manhattan).
+- The project's equivalence job needs the ECO's register map to pair the two
+  flag flops with their RTL registers. Without it the search runs out of its
+  budget.
+- The SRAM clock pins spread from -12.3 to +19.2 ps around the register mean
+  at SS, wider than in 1.2.
+
+Make targets of release 1.3 (``mk/spare.mk``, ``mk/metal.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - What it does
+   * - ``make spare-final``, ``make spare-views``,
+       ``make spare-check-floorplan``
+     - the grade laid out afresh with the spare groups, its views, and the
+       floorplan check with the spare rules
+   * - ``make metal-final``, ``make metal-views``, ``make metal-views-update``
+     - the clip flags on the spares, built from the patched RTL copy
+       (``make metal-rtl``) and the taps found in nleq_spare's routed netlist
+       (``make metal-taps``), to the change's final database and GDS, its
+       views, and their copy into ``views/1.3``
+   * - ``make metal-masks``, ``make metal-tap-slack``, ``make metal-classes``
+     - the masks that the change altered, the slack of its taps and new
+       endpoints before and after, and the worst path of each class
+   * - ``make metal-equiv``, ``make metal-metrics``, ``make spare-metrics``
+     - equivalence of the changed netlist with the patched RTL, and the
+       project's own measurements of both layouts of 1.3
+   * - ``make metal-layout-image``
+     - the picture of the changed layout with the spare groups marked
+
+Release 1.2, the 1.25 GHz grade
+-------------------------------
+
+Release 1.2 is 1.1's RTL laid out afresh at 800 ps in 1.0's outline and pins,
+so that either grade fits the same slot. SLVT cells are swapped in on late
+paths within a share planned per unit (``flow/fast/``, ``mk/fast.mk``). Its
+RTL is 1.0's frozen RTL with ``eco/sram_clock_gating.patch`` applied. The
+grade passes the whole sign-off (``SIGNOFF PASS``) and every target that the
+project measures itself in run 029 (``runs/029-fast-signoff.rst``).
+
+.. figure:: images/nleq_fast_layout.png
+   :width: 380px
+   :alt: Routed layout of nleq, the 1.25 GHz grade of release 1.2
+
+   The 1.25 GHz grade at 800 ps
+
+Release 1.2 is commit ``94bff26``, released in run 030
+(``runs/030-release-1.2.rst``). A clean clone of that commit with an empty
+build folder gave ``SIGNOFF PASS`` from ``make signoff`` for release 1.0, for
+the ECO of 1.1 and for the grade (``signoff/nleq_fast.toml``), each with all
+of the project's own measurements met, and
+``signoff run signoff/nleq_fast.toml --release`` passed with nothing open.
+The release holds the grade as signed off in run 029, its views in
+``views/1.2`` with the abstract ``views/nleq.lef``, checked by sign-off
+against the rebuilt ones, and the integration notes' section on release 1.2.
+That abstract is 1.0's file. It leaves the SLVT implant layers
+out of its obstructions, so it does not show that the grade holds SLVT cells
+(the integration notes). Release 1.3's abstract lists them.
+
+Closed for this release:
+
+- The SLVT share is planned from a count of the cells in negative-slack
+  cones of 1.1's layout at 800 ps (design review, G1).
+- The first-stage gate enables have a budget of their own and keep 55.3 ps
+  at SS (G2).
+- Throughput and period together give 2.5 symbols per ns (G3).
+- Ports, pins, their order, the outline and the LEF equal 1.0's, with
+  utilization in the band (G4).
+
+Open or not checked, as the reports say, beside those of 1.0 and 1.1 below:
+
+- The SRAM clock pins arrive 7.7 to 16.2 ps after the registers' mean at SS,
+  each through the leaf net nearest to the mean of the twelve nearest. The
+  SRAM inputs' hold at FF is +11.6 ps.
+- Leakage doubles in the standard cells (0.082 mW at TT at full load), and
+  power, as in 1.0 and 1.1, leaves out glitches.
+- Combiner 1 reached its SLVT cap in the swaps after the clock tree, and the
+  flow's LVT repair closed the rest of its paths. The caps rest on 1.1's
+  layout, not on the grade's.
+- The gate-enable slack at SS (+55.3 ps) comes from the flow's extraction
+  (``make fast-classes``), since sign-off reports the worst path of each
+  corner alone. At TT and FF that path is sign-off's worst (+107.5 and
+  +139.1 ps).
+- The grade's decap capacitance, about 71 pF, is scaled from 1.0's estimate
+  by area.
+
+Make targets of release 1.2 (``mk/fast.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - What it does
+   * - ``make fast-cones``
+     - 1.1's routed layout timed at 800 ps, with the cells in negative-slack
+       cones counted per unit, from which the SLVT caps come
+   * - ``make fast-final``, ``make fast-views``, ``make fast-views-update``
+     - the grade from its synthesis at 800 ps to its final database and GDS,
+       its hand-off views, and the copy of those that differ from 1.0's into
+       ``views/1.2``
+   * - ``make fast-classes``, ``make fast-sram-report``,
+       ``make fast-clock-report``
+     - the grade's worst path of each class, its SRAM clock pins, read paths
+       and input hold, and its clock tree at each corner
+   * - ``make fast-equiv``, ``make fast-metrics``
+     - equivalence of the grade's netlist with the patched RTL, and the
+       project's own measurements of the grade at 800 ps with the block's
+       power targets and the SLVT share per unit
+   * - ``make fast-layout-image``
+     - the picture of the grade's routed layout in ``doc/images``
+
+Release 1.1, SRAM clock gating
+------------------------------
+
+Release 1.1 gates each SRAM clock pin by its own port's accesses, so the
+memories draw power only when they are used. It is made as an ECO on the
+routed database of release 1.0. Seven clock gates, each ahead of a pin buffer
+of its own, are placed beside their macros and routed incrementally, and no
+1.0 cell moves (``eco/``, ``mk/eco.mk``). Its RTL is 1.0's frozen RTL with
+``eco/sram_clock_gating.patch`` applied. The ECO passes the whole sign-off
+(``SIGNOFF PASS``) and every target that the project measures itself in run
+022 (``runs/022-sram-clock-gating-eco.rst``). Its layout picture shows no
+difference from 1.0's at the README's size (run 022), so the README shows
+1.0's picture for both.
+
+Release 1.1 is commit ``e01d857``, released in run 023
+(``runs/023-release-1.1.rst``). A clean clone of that commit with an empty
+build folder gave ``SIGNOFF PASS`` from ``make signoff`` for release 1.0 and
+for the ECO of 1.1 (``signoff/nleq_eco.toml``), with all of the project's own
+measurements met, the block's power targets and the known-state idle among
+them, and ``signoff run signoff/nleq_eco.toml --release`` passed with nothing
+open. The release holds the ECO as built in run 022, the views of
+``views/1.1`` with the abstract ``views/nleq.lef``, checked by sign-off
+against the rebuilt ones, and the integration notes' section on release 1.1.
+
+Closed for this release:
+
+- Each SRAM clock pin is gated by its port's own accesses, behind a pin
+  buffer of its own (design review, E1).
+- Idle power is measured from a known state, with no pin time unknown.
+
+Open or not checked, as the reports say, beside those of 1.0 below (except
+the idle run's unknown share, which the known-state idle replaces):
+
+- Two context clock pins arrive 11.3 and 16.1 ps after the registers' mean
+  at SS, against 8.2 ps at worst in 1.0, because no leaf net near them
+  arrives early enough to cover the gate. The worst SRAM input hold at FF
+  fell from 16.0 to 6.5 ps, with no hold buffer added.
+- The incremental global route of the ECO gives no overflow figure. A fresh
+  global route of the final placement, made after the release
+  (``make eco-congestion``), found no overflowed edge.
+- A gate wired straight onto a macro pin, the failing case of E1, was not
+  built, and its figures are the review's.
+
+Make targets of release 1.1 (``mk/eco.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - What it does
+   * - ``make eco-final``
+     - the patched RTL copy (``make eco-rtl``), its synthesis, and the ECO on
+       1.0's final database, with its repair in both modes, to the ECO's
+       final database and GDS
+   * - ``make eco-views``, ``make eco-views-update``
+     - the hand-off views of 1.1, and the copy of those that differ from
+       1.0's into ``views/1.1``
+   * - ``make eco-sram-report``
+     - each macro clock pin's transition and arrival, the SRAM read paths,
+       input hold and hold-buffer count of 1.0 and 1.1 at SS and FF
+   * - ``make eco-congestion``
+     - a fresh global route of 1.0's and the ECO's final placement, for
+       their overflow
+   * - ``make eco-equiv``, ``make eco-metrics``
+     - equivalence of the ECO's netlist with the patched RTL, and the
+       project's own measurements of 1.1 with the block's power targets
+
+Release 1.0, the base part
+--------------------------
+
+Release 1.0 is the base layout at 888 ps. Its RTL is frozen at commit
+``0db7e21``. It passes the whole sign-off (``SIGNOFF PASS``) and every target
+that the project measures itself in run 020.
+
+Release 1.0 is commit ``b082202``, released in run 021
+(``runs/021-release-1.0.rst``). A clean clone of that commit with an empty
+build folder gave ``SIGNOFF PASS`` from ``make signoff`` with all of the
+project's own measurements met, and ``signoff run signoff/nleq.toml
+--release`` passed with nothing open. The release holds the block as signed
+off in run 020, the hand-off views in ``views/`` (LEF, Liberty at SS, TT and
+FF, SDC of each mode), checked by sign-off against the rebuilt ones, and the
+integration notes (``doc/integration.rst``).
+
+Closed for this release:
+
+- ``scan_en`` is timed as data in the shift mode, and the flow and sign-off
+  read the same constraint files (design review, L1).
+- The block holds decap cells beside its switching loads (L2).
+- The clock tree's upper levels route at double width and spacing (L3).
+- The outline is held to the specification's 17,261 um² by sign-off's goal.
+
+Open or not checked, as the reports say:
+
+- The rule deck ran on sampled windows, 38 of the die's 187 in each of three
+  random draws (the run's own and ``--seed`` 2 and 3 on the build of run
+  020), all clean.
+- The SRAMs have typical-only Liberty views, so their paths at SS and FF,
+  their power and the IR drop are estimates. Their layout is not in the
+  block's GDS. It is merged from the memory's own views at chip assembly.
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the
+  cells' pins and extracted no device.
+- Power leaves out glitches (zero-delay activity) and the decap cells'
+  leakage, and the idle run leaves about 60% of pin time unknown.
+- The decap capacitance is an estimate (the kit gives none), and no dynamic
+  drop analysis was run. The decap covers about 6% of one cycle's step
+  within a 5% droop.
+- One set of RC rules serves every corner.
+- Sign-off holds the clock nets with a rule to the LEF's spacing, not to the
+  rule's, and no crosstalk analysis was run.
+- Equivalence of the netlist with the RTL rests on random cycles for 174 of
+  15,101 compare points.
+- IR drop is fed at the block's M9 pins, not at the SoC's bumps.
+
+Make targets of release 1.0 (``Makefile``, ``mk/checks.mk``,
+``mk/metrics.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - What it does
+   * - ``make final``
+     - the layout flow to the final database and GDS, each stage redone only
+       when the content of its inputs changes, with a scripted ECO stage on
+       the routed database that repairs any late setup, hold, slew or load
+       miss and otherwise passes the database on unchanged
+   * - ``make views``
+     - the hand-off views: GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and
+       SDC per mode
+   * - ``make views-update``
+     - copies the LEF, Liberty and SDC views into ``views/``, where sign-off
+       checks them against the rebuilt ones, and writes the pin table of the
+       integration notes
+   * - ``make clock-report``
+     - the clock tree's insertion delay, skew and pin slew at each corner
+   * - ``make metrics``
+     - the project's own measurements (utilization, SLVT share, gated flops,
+       power ratios, loop length, scan shift)

@@ -172,3 +172,32 @@ metric-scan: $(CELL_MODELS)
 	  $(PYTHON) scripts/scan_result.py --table $(METRICS)/scan/chains.f \
 	    --log $(METRICS)/scan/scan_shift.log --netlist $(SCAN_NETLIST) --out $(METRICS)/scan.csv; \
 	} 2>&1 | tee $(METRICS)/scan.log
+
+# Power breakdown of the workload run
+# The same scripts as the power check, with each instance, each net's load and
+# the flops' clock-only power written out, then grouped.
+BREAKDOWN ?= $(METRICS)/breakdown
+BREAKDOWN_TEST := workload
+.PHONY: power-breakdown
+power-breakdown: $(CELL_MODELS)
+	@mkdir -p $(BREAKDOWN)
+	@rm -f $(BREAKDOWN)/*
+	@{ $(PYTHON) scripts/activity_window.py tests/cases/$(BREAKDOWN_TEST).stim --period-ns $(PERIOD_NS) \
+	    --out $(BREAKDOWN)/$(BREAKDOWN_TEST).window && \
+	  tools/netlist_activity.sh --netlist $(POWER_NETLIST) --test $(BREAKDOWN_TEST) \
+	    --window $(BREAKDOWN)/$(BREAKDOWN_TEST).window --models $(CELL_MODELS) \
+	    --period-ns $(PERIOD_NS) --saif $(BREAKDOWN)/$(BREAKDOWN_TEST).saif && \
+	  $(PYTHON) scripts/saif_pins.py $(POWER_NETLIST) $(BREAKDOWN)/$(BREAKDOWN_TEST).saif \
+	    --out $(BREAKDOWN)/$(BREAKDOWN_TEST).pins.saif --summary $(BREAKDOWN)/$(BREAKDOWN_TEST).pins.txt && \
+	  NETLIST=$(POWER_NETLIST) TOP=nleq LIBERTY="$(TYPICAL_LIBS)" SDC=$(FUNC_SDC) SPEF=$(POWER_SPEF) \
+	    SAIF=$(BREAKDOWN)/$(BREAKDOWN_TEST).pins.saif SCOPE=nleq_tb/dut PERIOD_NS=$(PERIOD_NS) \
+	    REPORT=$(BREAKDOWN)/design.json ANNOTATION=$(BREAKDOWN)/annotation.txt \
+	    INSTANCE_REPORT=$(BREAKDOWN)/instances.json CLOCK_ONLY_REPORT=$(BREAKDOWN)/clock_only.json \
+	    NET_REPORT=$(BREAKDOWN)/nets.csv \
+	    timeout $(TOOL_TIMEOUT) $(STA) -no_init -no_splash -exit scripts/power.tcl && \
+	  $(PYTHON) scripts/power_breakdown.py $(POWER_NETLIST) --liberty $(TYPICAL_LIBS) \
+	    --instances $(BREAKDOWN)/instances.json --clock-only $(BREAKDOWN)/clock_only.json \
+	    --nets $(BREAKDOWN)/nets.csv --saif $(BREAKDOWN)/$(BREAKDOWN_TEST).saif --period-ns $(PERIOD_NS) \
+	    --design-report $(BREAKDOWN)/design.json --out $(BREAKDOWN)/groups.csv \
+	    --registers $(BREAKDOWN)/registers.csv; \
+	} 2>&1 | tee $(BREAKDOWN)/breakdown.log

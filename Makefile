@@ -182,11 +182,14 @@ do-route:
 
 # Timing ECO, which repairs setup, hold, slew and load on the extracted routes,
 # first in the functional mode, then in the shift mode, each in a session of
-# its own. Where nothing misses, 5_eco.odb is a copy of 5_route.odb.
-ECO_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(LAYOUT_COMMON) \
+# its own. Where nothing misses, 5_eco.odb is a copy of its start, the routed
+# database unless a variant puts a stage of its own between them.
+ECO_START ?= 5_route
+ECO_AFTER ?= route
+ECO_INPUTS = $(RESULTS)/$(ECO_START).odb $(RESULTS)/5_route.sdc $(LAYOUT_COMMON) \
   flow/floorplan.mk flow/place.mk flow/cts.mk flow/grt.mk flow/route.mk \
   flow/scripts/dont_use.tcl flow/scripts/eco.tcl
-eco: route
+eco: $(ECO_AFTER)
 	$(call stage,eco,$(ECO_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/5_eco.odb,do-eco)
 
 .PHONY: do-eco
@@ -195,7 +198,7 @@ do-eco:
 	cp $(FUNC_SDC) $(RESULTS)/eco_func.sdc
 	cp $(SHIFT_SDC) $(RESULTS)/eco_shift.sdc
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_func \
-	  ECO_MODE=func ECO_IN=5_route.odb ECO_OUT=5_4_eco_func.odb
+	  ECO_MODE=func ECO_IN=$(ECO_START).odb ECO_OUT=5_4_eco_func.odb
 	grep '^ECO' $(LOGS)/5_4_eco_func.log | tee -a $(STAGE_OUT)/nleq_eco_figures.txt
 	grep -q '^ECO func result' $(LOGS)/5_4_eco_func.log
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_5_eco_shift \

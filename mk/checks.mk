@@ -58,3 +58,10 @@ ci:
 	cat $(CI_DIR)/steps.txt; \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
 	test $$failed -eq 0
+
+# Equivalence of the review draw's surviving mutant and the RTL, from reset
+# The job finds a difference at lane 1's history write data in an idle cycle
+# after a reset in mid-traffic (runs/040-mutant-proof.rst), so this fails.
+.PHONY: mutant-equiv
+mutant-equiv:
+	tools/mutant_equiv.sh --stuck 1 --build build/mutant_equiv

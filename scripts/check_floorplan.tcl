@@ -667,6 +667,87 @@ if {$strap_pitch ne ""} {
   }
 }
 
+# Check an outline of its own in 1.0's slot
+# SLOT_DEF names the final DEF of the layout whose slot the part takes.
+# Settings that CONFIG leaves out mean a layout in that outline itself.
+set slot_def [setting SLOT_DEF]
+if {$slot_def ne ""} {
+  set die_limit [setting DIE_AREA_LIMIT_UM2]
+  set die_area [expr {$die_width * $die_height}]
+  check [expr {$die_limit ne "" && $die_area <= $die_limit}] [format "die area %.1f um2 at most %s um2" $die_area $die_limit]
+
+  # Read the slot's rows and macros
+  set slot_file [file join [file dirname [info script]] .. $slot_def]
+  if {![file readable $slot_file]} {
+    check 0 "cannot read $slot_file"
+  } else {
+    set text [read [open $slot_file]]
+    regexp {UNITS DISTANCE MICRONS (\d+)} $text -> slot_dbu
+    set slot_llx 1e30
+    set slot_urx -1e30
+    foreach {- x count step} [regexp -all -inline -line {^ROW \S+ \S+ (\d+) \d+ \S+ DO (\d+) BY 1 STEP (\d+)} $text] {
+      set slot_llx [expr {min($slot_llx, $x)}]
+      set slot_urx [expr {max($slot_urx, $x + $count * $step)}]
+    }
+    set slot_centre [expr {($slot_llx + $slot_urx) / 2.0 / $slot_dbu}]
+    set slot_llx [expr {$slot_llx / double($slot_dbu)}]
+    set slot_urx [expr {$slot_urx / double($slot_dbu)}]
+    set slot_macros {}
+    foreach {- name master x y orient} [regexp -all -inline -line \
+        {^\s*- (\S+) (fakeram\S*|fakeregfile\S*) .*\+ (?:FIXED|PLACED|LOCKED) \( (-?\d+) (-?\d+) \) (\S+)} $text] {
+      set orient [string map {FN MY FS MX FW MXR90 FE MYR90 N R0 S R180 W R90 E R270} $orient]
+      dict set slot_macros [string map {\\ {}} $name] [list $master [expr {$x / double($slot_dbu)}] $orient]
+    }
+    check [expr {[dict size $slot_macros] == [llength $macros]}] \
+      "[llength $macros] macros as in $slot_def ([dict size $slot_macros] there)"
+
+    # Hold each macro to its place in the slot's arrangement
+    # A macro keeps its orientation and its side, and stands as far from the
+    # core's west edge, its east edge or its centre line, whichever is nearest
+    # in the slot.
+    set centre [expr {($core_llx + $core_urx) / 2.0}]
+    foreach inst $macros {
+      set name [string map {\\ {}} [$inst getName]]
+      if {![dict exists $slot_macros $name]} {
+        check 0 "$name is not in $slot_def"
+        continue
+      }
+      lassign [dict get $slot_macros $name] master slot_x slot_orient
+      set width [um [[$inst getMaster] getWidth]]
+      set box [$inst getBBox]
+      set llx [um [$box xMin]]
+      set anchors [list west [expr {$slot_x - $slot_llx}] east [expr {$slot_urx - $slot_x - $width}] \
+        centre [expr {$slot_x + $width / 2.0 - $slot_centre}]]
+      set anchor west
+      foreach {key value} $anchors {
+        if {abs($value) < abs([dict get $anchors $anchor])} {
+          set anchor $key
+        }
+      }
+      set here [dict create west [expr {$llx - $core_llx}] east [expr {$core_urx - $llx - $width}] \
+        centre [expr {$llx + $width / 2.0 - $centre}]]
+      set offset [expr {[dict get $here $anchor] - [dict get $anchors $anchor]}]
+      check [expr {[$inst getOrient] eq $slot_orient && abs($offset) <= 0.5}] \
+        [format "%s %s as in the slot, %.3f um from the core's %s reference (slot %.3f um)" \
+          $name [$inst getOrient] [dict get $here $anchor] $anchor [dict get $anchors $anchor]]
+    }
+  }
+
+  # Hold the projected utilization to the band
+  # The allowance is the part's own growth from placement to the routed
+  # design, measured on its trial.
+  set band [setting USE_BAND]
+  set growth [setting USE_ALLOWANCE]
+  if {$band eq "" || $growth eq ""} {
+    check 0 "USE_BAND and USE_ALLOWANCE set in $::env(CONFIG)"
+  } else {
+    set projected [expr {100.0 * (($cell_area + $swap_area) * (1.0 + $growth) + $macro_area) / $core_area}]
+    check [expr {abs($projected - $target_use) <= $band}] \
+      [format "projected utilization %.2f%% with the part's allowance of %.1f%% within %.1f +- %s%%" \
+        $projected [expr {100 * $growth}] $target_use $band]
+  }
+}
+
 # Check the flow's routing layers
 # CONFIG lists the settings files in the order that make reads them, so the
 # last one that sets a layer decides it.

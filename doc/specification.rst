@@ -1681,3 +1681,196 @@ lies on M6; the other layers keep 1.0's quarter. Each file pin on M4 ends
 end-of-line spacing fault there; a hook after detailed routing takes out the
 wires of every net within a micron of a fault and routes them again, three
 rounds at most (``flow/c128/drc_repair.tcl``).
+
+Power and area recovery of the base part (release 1.5)
+------------------------------------------------------
+
+Release 1.1 meets every power target with room, but its full-load power sets
+the channel's share of the modem's thermal budget. Release 1.5 recovers power
+and area from it at the same function, clock, modes, ports and targets:
+nleq_lp is 1.1's RTL (the frozen RTL with the SRAM clock-gating patch) with one
+more patch, laid out afresh at 888 ps in an outline of its own. Its standard
+cells must draw at most 93% of 1.1's at full load (the aim is 90%), both
+measured in one run by the same scripts at TT with extracted parasitics and
+the workload's activity on the final netlist. Every other target is the
+specification's, as 1.1 meets it.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` runs the power check's own scripts on the workload
+and writes the power of every instance, the pin and wire load of every net,
+and the flops' power with their data pins held still, which leaves what their
+clock pins draw. The table gives 1.1's routed database (run 041). The clock
+nets' switching power is split between wire and pins by their loads.
+
+============================== ===== ======== =============
+Group                          Cells mW       Toggles/cycle
+============================== ===== ======== =============
+Flops, clock-pin internal      4,845  4.096   clocked
+Clock sink pins (all loads)        -  1.316   clocked
+Clock tree cells                 278  0.807   1.50
+Clock wires                        -  0.675   clocked
+Clock gates                      123  0.107   1.09
+Flops, own (data and output)   4,845  4.685   0.27
+Logic, two combiners          14,691  7.077   0.45 to 0.47
+Logic, update engine           4,712  1.891   0.38
+Logic, two slicers             5,470  2.471   0.44 to 0.45
+Logic, two basis units         3,699  1.880   0.50
+Logic, other units             1,602  0.337   0.01 to 0.46
+Repair buffers                 1,947  2.259   0.31
+Hold buffers, data paths       1,289  0.357   0.21
+Hold buffers, scan paths       1,080  0.157   0.16
+Standard cells                40,312 28.111
+SRAM macros                        5 12.762
+Block                                40.873
+============================== ===== ======== =============
+
+The clock network takes 7.0 mW, a quarter of the cells' power, and the data
+side 21.1 mW. Leakage is 0.043 mW in the cells (0.15%) and 0.645 mW in the
+SRAMs, so threshold swaps buy nothing. Of the flops' 4.1 mW at their clock
+pins, 3.1 mW falls in cycles in which a flop's data does not change, but most
+of it is in datapath registers whose bits change in about half the cycles,
+where no enable can know the data ahead. One register stands out: each
+combiner's coefficient copy (``u_coef_copy.copy_q``, 144 flops) is clocked
+with every beat, 5,879 times in the run, and changes 5.4 times. The update
+engine writes a coefficient in nearly every cycle, but its top 12 bits, which
+the copy holds, change seldom. The two copies draw 0.41 mW of clock power in
+cycles without a change.
+
+Stop margin of the recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power recovery may take a cell down a size only where its worst path keeps a
+stop margin at SS on the flow's timer (design review K1). The margin is the
+largest amount by which the flow's timer reads one of 1.1's worst thousand
+endpoints better than sign-off, plus one hold buffer's delay at SS, so that a
+hold buffer added after recovery cannot take a path under sign-off's zero.
+``make lp-gap`` times 1.1's routed database in the flow's timer, on its own
+extraction, at the endpoints that sign-off's slack table names (run 041):
+
+========================================== ========
+Figure                                     ps
+========================================== ========
+Sign-off, worst and 1,000th endpoint       +33.0, +129.4
+Flow minus sign-off, mean and median       -8.8, -8.8
+Flow minus sign-off, 99th percentile       +10.7
+Flow minus sign-off, largest               +11.9
+Hold buffer delay at SS, median            29.5
+Hold buffer delay at SS, 95th percentile   45.3
+========================================== ========
+
+The flow's timer reads 961 of the 1,000 endpoints worse than sign-off, and 39
+better by 5 to 11.9 ps. The stop margin is 12 ps plus 45 ps, 57 ps.
+
+Levers and their budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lever was tried before nleq_lp was laid out, on 1.1's databases where the
+lever acts on a layout and in trial layouts of 1.1's RTL where it changes the
+netlist (runs 041 and 042). The target of 93% needs 1.97 mW back, the aim of
+90% 2.81 mW.
+
+================================= ======================================= ========
+Lever                             Trial                                   mW
+================================= ======================================= ========
+Scan chains by clock leaf         1.1's placement and tree, stitched       -0.13
+                                  again and hold repaired again: 730 scan
+                                  hold buffers fall to 114 at the tree;
+                                  the fresh layout's 174 scan hold
+                                  buffers draw 0.13 mW less than 1.1's
+                                  1,080
+Coefficient copy enable (RTL)     fresh layout with the patch against      -0.52
+                                  one without: clock pins -0.33, clock
+                                  sink pins -0.09, tree and flops' own
+Post-route recovery by size       1.1's routed database: the router's own  -0.02
+                                  recovery command changed no cell; the
+                                  project's rounds took 1,490 cells a
+                                  size down and 32.9 um² off
+Synthesis with power as the goal  fresh layouts with the enable, with and   -0.29
+                                  without, for 96 um² more cells
+Small xp and x1p cells            fresh layouts with and without, both     -4.05
+                                  with the enable and the power goal
+================================= ======================================= ========
+
+Downsizing buys almost nothing, because 1.1's logic already stands at the
+smallest sizes that the layout allowed (x1, or x2 where x2 is the least), and
+taking a repair buffer down leaves the wire that it drives. SDFHx4 flops,
+which alone take more clock energy, are 91 of 4,845 in 1.1, worth about
+0.05 mW, and the recovery takes them down where their paths allow. The
+clock tree keeps 1.0's settings, since its cells and wires are 1.5 mW and the
+sink pins, which no tree setting reaches, another 1.3 mW. The lever that
+reaches the data side is the cell library: the xp and x1p sizes that 1.0
+barred load their inputs much less than the x1 sizes (NAND2xp5 0.52 fF
+against 1.03 fF for NAND2x1, INVxp67 0.46 fF against 0.64 fF for INVx1), and
+NAND2xp5 is a third smaller than NAND2x1. 1.0 barred them
+because they crowd the routing; the trial layout routed them without a
+violation, and so does nleq_lp.
+
+Recipe
+~~~~~~
+
+The recipe was fixed before the outline was sized (design review K3):
+
+- RTL: 1.1's patched RTL with ``eco/coef_copy_enable.patch``, below.
+- Synthesis: ``tools/synth_lp.tcl``, power as the goal at the workload's port
+  activity (``make lp-activity``), the xp and x1p cells free except the HB
+  delay cells, LVT only.
+- Layout: 1.0's flow with the xp and x1p cells free in repair and the HB
+  cells as hold buffers, the seven SRAM clock gates hung on leaf nets as in
+  release 1.2, the scan chains ordered by clock leaf after the tree, and no
+  threshold swaps.
+- Recovery after routing (``flow/lp/recover.tcl``): rounds at steps of 80,
+  40, 20, 10 and 5 ps above the 57 ps stop margin take every cell whose worst
+  path has the margin and the step to spare one size down, where the smaller
+  size is also narrower; give the first size back on every path under the
+  margin; repair slew and load; route and extract the changes; and give back
+  again what the new wires put under the margin. Hold is then repaired where
+  it misses on the extracted wires, and the timing ECO of 1.0 follows in both
+  modes.
+
+Coefficient copy enable
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``eco/coef_copy_enable.patch``, applied after the SRAM clock-gating patch,
+changes ``nleq_coef_copy`` alone. The copy's clock gate opens when a beat
+enters the window register and the rounded coefficients differ from the copy
+(an OR of the 144 bits of ``rounded ^ copy_q``), and on reset. A load of an
+equal value changes nothing, so the copy holds in every cycle what it holds in
+1.1, and every register keeps its name and its value. The patched RTL is proved
+equal to 1.1's patched RTL through its synthesized netlist (``make
+lp-equiv-rtl``), and passes the locked testbench and sign-off's mutants of
+the patched RTL.
+
+Outline of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+The recipe's trial in 1.0's outline (run 042) held 5,384.0 um² of standard
+cells and taps after routing, at 50.2%, below the band, so nleq_lp gets an
+outline of its own, sized as 1.0's is. The floorplan script adds 3.6% to
+``FLOORPLAN_CELL_AREA`` for the tree and the hold buffers, so the part gives
+it the trial's routed area less that allowance, 5,384.0 / 1.036 = 5,197 um².
+With 1.0's macros (2,574.9 um²):
+
+::
+
+   core area   = (5,197 x 1.036 + 2,574.9) / 0.54  = 14,739 um²
+   core        = 148.770 x 99.090 um  (14,741.6 um², rows and sites snapped)
+   die height  = core + 2.16 um north and south  = 103.410 um
+   die width   = 1.5 x die height, side margins snapped to 0.432 um
+               = core + 3.024 um east and west   = 154.818 um
+   die         = 154.818 x 103.410 um  (16,009.7 um², 1.497 : 1)
+
+The die is 7.2% smaller than 1.0's 17,260.6 um² and fits 1.0's slot. The
+arrangement is 1.0's: the history SRAMs at the west end of the north and
+south edges, pins east, the context SRAMs at the north centre back to back
+and at the south centre, each in 1.0's orientation and as far from the core's
+west edge or centre line as in 1.0. Inputs and reset are on the west edge and
+outputs on the east edge, in 1.0's order, spread over the part's edges
+(``flow/c128/pins.tcl``). The floorplan check holds the part to its die area
+(at most 1.0's), to each macro's orientation and place in 1.0's arrangement
+(read from ``flow/lp/slot_1.0.def``, the outline, rows and macros of 1.0's
+final DEF) and to the band, projecting the placed area by the part's own
+growth of 1.8% from placement to the routed design in the trial. Sign-off
+holds the ports and their order to 1.0's final DEF. A change of the recipe
+sizes the outline again and writes a new LEF.

@@ -301,7 +301,8 @@ check-floorplan: place
 # 1.0 comes first, then the ECO of release 1.1 on its database (mk/eco.mk),
 # then the 1.25 GHz grade of release 1.2 (mk/fast.mk), then release 1.3's
 # spare layout (mk/spare.mk) and the metal-only change on it (mk/metal.mk),
-# and last the 128-context part of release 1.4 (mk/c128.mk).
+# the 128-context part of release 1.4 (mk/c128.mk), and last nleq_lp of
+# release 1.5 (mk/lp.mk).
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
@@ -315,6 +316,7 @@ signoff:
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	$(MAKE) --no-print-directory c128-signoff || status=1; \
+	$(MAKE) --no-print-directory lp-signoff || status=1; \
 	exit $$status
 
 clean-flow:

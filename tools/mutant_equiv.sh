@@ -1,25 +1,32 @@
 #!/bin/bash
-# Equivalence of a basis valid mutant and the RTL
+# Equivalence of a surviving mutant and its RTL, sequential from reset
+# basis-valid: u_basis1.b5_valid of the RTL stuck at 0 or 1 (a review draw of release 1.4)
+# copy-changed: u_combiner0.u_coef_copy.changed of nleq_lp's RTL stuck at 0 or 1
+# copy-enable: u_combiner0.u_coef_copy's (load & changed) of nleq_lp's RTL stuck at 0 or 1
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
+mutant_name=basis-valid
 build=build/mutant_equiv
 stuck=1
 budget=2400
 threads=4
 cpus=$(( $(nproc) - 4 ))-$(( $(nproc) - 1 ))
 design=design.json
-usage="usage: $0 [--build FOLDER] [--stuck 0|1] [--budget SECONDS] [--threads N] [--cpus LIST] [--design DESIGN.json]"
+rtl=rtl
+usage="usage: $0 [--mutant basis-valid|copy-changed|copy-enable] [--build FOLDER] [--stuck 0|1] [--budget SECONDS] [--threads N] [--cpus LIST] [--design DESIGN.json] [--rtl FOLDER]"
 while [ $# -gt 0 ]; do
   case "$1" in
+    --mutant) mutant_name=${2:?--mutant needs a name}; shift 2 ;;
     --build) build=${2:?--build needs a folder}; shift 2 ;;
     --stuck) stuck=${2:?--stuck needs 0 or 1}; shift 2 ;;
     --budget) budget=${2:?--budget needs seconds}; shift 2 ;;
     --threads) threads=${2:?--threads needs a number}; shift 2 ;;
     --cpus) cpus=${2:?--cpus needs a list such as 0-3}; shift 2 ;;
     --design) design=${2:?--design needs a file}; shift 2 ;;
+    --rtl) rtl=${2:?--rtl needs a folder}; shift 2 ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
 done
@@ -27,6 +34,13 @@ if [[ "$stuck" != [01] ]] || [[ ! "$budget" =~ ^[0-9]+$ ]] || [[ ! "$threads" =~
   echo "$usage" >&2
   exit 2
 fi
+case "$mutant_name" in
+  basis-valid) what="u_basis1.b5_valid stuck at $stuck" ;;
+  copy-changed) what="u_combiner0.u_coef_copy.changed stuck at $stuck" ;;
+  copy-enable) what="u_combiner0.u_coef_copy (load & changed) stuck at $stuck" ;;
+  *) echo "$usage" >&2; exit 2 ;;
+esac
+rtl=${rtl%/}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 # Check the tools and inputs
@@ -36,7 +50,8 @@ for tool in gatesyn eqcheck python3 perl taskset timeout realpath; do
     exit 1
   fi
 done
-for file in "$design" tools/synth.tcl tools/equiv_job.yaml constraints/nleq_func.sdc rtl/nleq.v rtl/nleq_basis.v; do
+for file in "$design" tools/synth.tcl tools/equiv_job.yaml constraints/nleq_func.sdc "$rtl/nleq.v" "$rtl/nleq_basis.v" \
+  "$rtl/nleq_combiner.v" "$rtl/nleq_coef_copy.v"; do
   if [ ! -s "$file" ]; then
     echo "FAIL: missing input $file" >&2
     exit 1
@@ -46,71 +61,100 @@ done
 # Work in the real folder, which the equivalence checker needs
 mkdir -p "$build"
 build=$(realpath "$build")
-case_dir=$build/stuck$stuck
-echo "mutant_equiv: u_basis1.b5_valid stuck at $stuck, working in $case_dir"
+case_dir=$build/$mutant_name-stuck$stuck
+echo "mutant_equiv: $what, working in $case_dir"
 echo "mutant_equiv: $threads threads on CPUs $cpus, budget $budget s"
 
 # Copy the RTL
 rm -rf "$case_dir"
 mkdir -p "$case_dir"
-cp -r rtl "$case_dir/rtl"
+cp -r "$rtl" "$case_dir/rtl"
 
-# Write the mutant module for lane 1
-# The register becomes a constant wire, so that it reads as 1 or 0 from power-up,
-# through reset and in every cycle, as a stuck register does.
-mutant=$case_dir/rtl/nleq_basis_mutant.v
-STUCK=$stuck perl -e '
-  my ($source, $target) = @ARGV;
-  local $/;
-  open(my $in, "<", $source) or die "mutant_equiv: cannot read $source\n";
-  my $text = <$in>;
-  close $in;
-  my @edits = (
-    [qr{^// Basis generator lane\n}m, "// Basis generator lane, b5_valid stuck at $ENV{STUCK}\n"],
-    [qr{^module nleq_basis \(\n}m, "module nleq_basis_mutant (\n"],
-    [qr{^    reg        b5_valid;\n}m, "    wire       b5_valid = 1\x27b$ENV{STUCK};\n"],
-    [qr{^        b5_valid <= rst_q & b4_valid;\n}m, ""],
-  );
-  for my $edit (@edits) {
-    my ($pattern, $replacement) = @$edit;
-    my $count = () = $text =~ /$pattern/g;
-    die "mutant_equiv: $pattern matches $count times in $source\n" if $count != 1;
-    $text =~ s/$pattern/$replacement/;
-  }
-  open(my $out, ">", $target) or die "mutant_equiv: cannot write $target\n";
-  print $out $text;
-  close $out;
-' rtl/nleq_basis.v "$mutant"
+# Edit a copy of a file, each pattern matching exactly once
+edit_copy() {
+  local source=$1 target=$2
+  shift 2
+  perl -e '
+    my ($source, $target, @pairs) = @ARGV;
+    local $/;
+    open(my $in, "<", $source) or die "mutant_equiv: cannot read $source\n";
+    my $text = <$in>;
+    close $in;
+    while (@pairs) {
+      my ($pattern, $replacement) = splice(@pairs, 0, 2);
+      $replacement =~ s/\\n/\n/g;
+      my $count = () = $text =~ /$pattern/gm;
+      die "mutant_equiv: $pattern matches $count times in $source\n" if $count != 1;
+      $text =~ s/$pattern/$replacement/m;
+    }
+    open(my $out, ">", $target) or die "mutant_equiv: cannot write $target\n";
+    print $out $text;
+    close $out;
+  ' "$source" "$target" "$@"
+}
 
-# Use it for u_basis1 alone
+# Write the mutant modules and use them for one instance alone
+# A stuck register becomes a constant wire, so that it reads as 1 or 0 from
+# power-up, through reset and in every cycle, as a stuck register does.
 top=$case_dir/rtl/nleq.v
-count=$(grep -c '^  nleq_basis u_basis1 ($' "$top" || true)
-if [ "$count" -ne 1 ]; then
-  echo "FAIL: u_basis1 is instantiated $count times in $top" >&2
-  exit 1
-fi
-sed -i 's/^  nleq_basis u_basis1 ($/  nleq_basis_mutant u_basis1 (/' "$top"
-if [ "$(grep -c '^  nleq_basis u_basis0 ($' "$top")" -ne 1 ]; then
-  echo "FAIL: u_basis0 no longer uses nleq_basis in $top" >&2
-  exit 1
-fi
+case "$mutant_name" in
+  basis-valid)
+    edit_copy "$rtl/nleq_basis.v" "$case_dir/rtl/nleq_basis_mutant.v" \
+      '^// Basis generator lane\n' "// Basis generator lane, b5_valid stuck at $stuck\\n" \
+      '^module nleq_basis \(\n' 'module nleq_basis_mutant (\n' \
+      '^    reg        b5_valid;\n' "    wire       b5_valid = 1'b$stuck;\\n" \
+      '^        b5_valid <= rst_q & b4_valid;\n' ''
+    edit_copy "$top" "$top" \
+      '^  nleq_basis u_basis1 \($' '  nleq_basis_mutant u_basis1 (' \
+      '^  nleq_basis u_basis0 \($' '  nleq_basis u_basis0 ('
+    mutant_files=(nleq_basis_mutant.v)
+    after=nleq_basis.v
+    ;;
+  copy-changed|copy-enable)
+    if [ "$mutant_name" = copy-changed ]; then
+      edit_copy "$rtl/nleq_coef_copy.v" "$case_dir/rtl/nleq_coef_copy_mutant.v" \
+        '^module nleq_coef_copy #\($' 'module nleq_coef_copy_mutant #(' \
+        '^    assign changed = \|\(rounded \^ copy_q\);$' "    assign changed = 1'b$stuck;"
+    else
+      edit_copy "$rtl/nleq_coef_copy.v" "$case_dir/rtl/nleq_coef_copy_mutant.v" \
+        '^module nleq_coef_copy #\($' 'module nleq_coef_copy_mutant #(' \
+        '\.enable\(\(load & changed\) \| ~rst_q\)' ".enable((1'b$stuck) | ~rst_q)"
+    fi
+    edit_copy "$rtl/nleq_combiner.v" "$case_dir/rtl/nleq_combiner_mutant.v" \
+      '^module nleq_combiner #\($' 'module nleq_combiner_mutant #(' \
+      '^    nleq_coef_copy #\(\.WINDOW\(WINDOW\)\) u_coef_copy \($' '    nleq_coef_copy_mutant #(.WINDOW(WINDOW)) u_coef_copy ('
+    edit_copy "$top" "$top" \
+      '^  nleq_combiner #\(\n    \.WINDOW\(WINDOW\)\n  \) u_combiner0 \($' '  nleq_combiner_mutant #(\n    .WINDOW(WINDOW)\n  ) u_combiner0 (' \
+      '^  nleq_combiner #\(\n    \.WINDOW\(WINDOW\)\n  \) u_combiner1 \($' '  nleq_combiner #(\n    .WINDOW(WINDOW)\n  ) u_combiner1 ('
+    mutant_files=(nleq_coef_copy_mutant.v nleq_combiner_mutant.v)
+    after=nleq_combiner.v
+    ;;
+esac
 
 # Show the change against the RTL
-diff rtl/nleq_basis.v "$mutant" | sed 's/^/mutant_equiv: basis: /' || true
-diff rtl/nleq.v "$top" | sed 's/^/mutant_equiv: top: /' || true
+for file in "${mutant_files[@]}"; do
+  diff "$rtl/${file%_mutant.v}.v" "$case_dir/rtl/$file" | sed "s/^/mutant_equiv: $file: /" || true
+done
+diff "$rtl/nleq.v" "$top" | sed 's/^/mutant_equiv: top: /' || true
 
 # List the copy's files in the design's order, the mutant module before the top
-mapfile -t rtl_files < <(python3 - "$design" "$case_dir/rtl" <<'EOF'
+mapfile -t rtl_files < <(python3 - "$design" "$case_dir/rtl" "$rtl" "$after" "${mutant_files[@]}" <<'EOF'
 import json, sys
-copy = sys.argv[2]
-for name in json.load(open(sys.argv[1]))["files"]:
-    if not name.startswith("rtl/"):
-        sys.exit("mutant_equiv: %s lies outside rtl/" % name)
-    print(copy + name[len("rtl"):])
-    if name == "rtl/nleq_basis.v":
-        print(copy + "/nleq_basis_mutant.v")
+design, copy, source, after = sys.argv[1:5]
+mutants = sys.argv[5:]
+for name in json.load(open(design))["files"]:
+    if not name.startswith(source + "/"):
+        sys.exit("mutant_equiv: %s lies outside %s/" % (name, source))
+    print(copy + name[len(source):])
+    if name == source + "/" + after:
+        for mutant in mutants:
+            print(copy + "/" + mutant)
 EOF
 )
+if [ "${#rtl_files[@]}" -eq 0 ]; then
+  echo "FAIL: no RTL files listed from $design" >&2
+  exit 1
+fi
 echo "mutant_equiv: ${#rtl_files[@]} RTL files in the copy"
 
 # Synthesize the copy
@@ -133,14 +177,50 @@ for file in "$synth/nleq.v" "$synth/stages/hints.lec" "$synth/stages/ladder.txt"
 done
 grep -E "^(cells|registers|area)" "$synth/results.txt" | sed 's/^/mutant_equiv: synthesis: /' || true
 
-# Check that only lane 1 lost its b5_valid register
-lane0=$(grep -c -F 'u_basis0.b5_valid$' "$synth/nleq.v" || true)
-lane1=$(grep -c -F 'u_basis1.b5_valid$' "$synth/nleq.v" || true)
-echo "mutant_equiv: b5_valid registers in the netlist: lane 0 $lane0, lane 1 $lane1"
-if [ "$lane0" -eq 0 ] || [ "$lane1" -ne 0 ]; then
-  echo "FAIL: the netlist does not hold the mutant of u_basis1 alone"
-  exit 1
-fi
+# Check that the netlist holds the mutant
+case "$mutant_name" in
+  basis-valid)
+    # Only lane 1 lost its b5_valid register
+    lane0=$(grep -c -F 'u_basis0.b5_valid$' "$synth/nleq.v" || true)
+    lane1=$(grep -c -F 'u_basis1.b5_valid$' "$synth/nleq.v" || true)
+    echo "mutant_equiv: b5_valid registers in the netlist: lane 0 $lane0, lane 1 $lane1"
+    if [ "$lane0" -eq 0 ] || [ "$lane1" -ne 0 ]; then
+      echo "FAIL: the netlist does not hold the mutant of u_basis1 alone"
+      exit 1
+    fi
+    ;;
+  copy-changed|copy-enable)
+    # Both copies keep their registers, and the netlist differs from the
+    # unmutated RTL's in its cell count, since synthesis flattens the modules
+    for lane in 0 1; do
+      count=$(grep -c -F "u_combiner$lane.u_coef_copy.copy_q" "$synth/nleq.v" || true)
+      echo "mutant_equiv: copy registers of combiner $lane in the netlist: $count"
+      if [ "$count" -ne 144 ]; then
+        echo "FAIL: combiner $lane's copy holds $count registers, not 144"
+        exit 1
+      fi
+    done
+    plain=$case_dir/synth_rtl
+    mkdir -p "$plain"
+    mapfile -t plain_files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+    if ! taskset -c "$cpus" gatesyn tools/synth.tcl "$plain" constraints/nleq_func.sdc "${plain_files[@]}" > "$plain/synth.log" 2>&1; then
+      tail -20 "$plain/synth.log"
+      echo "FAIL: synthesis of the unmutated RTL failed (log $plain/synth.log)"
+      exit 1
+    fi
+    mutant_cells=$(awk '$1 == "cells" {print $2}' "$synth/results.txt")
+    plain_cells=$(awk '$1 == "cells" {print $2}' "$plain/results.txt")
+    echo "mutant_equiv: cells of the mutant $mutant_cells, of the unmutated RTL $plain_cells"
+    if [[ ! "$mutant_cells" =~ ^[0-9]+$ ]] || [[ ! "$plain_cells" =~ ^[0-9]+$ ]]; then
+      echo "FAIL: no cell count in $synth/results.txt or $plain/results.txt"
+      exit 1
+    fi
+    if [ "$mutant_cells" -eq "$plain_cells" ]; then
+      echo "FAIL: the mutant's netlist has the unmutated RTL's cell count"
+      exit 1
+    fi
+    ;;
+esac
 
 # Work in the real folder, with the inputs one folder below
 work=$case_dir/equiv
@@ -248,7 +328,7 @@ case "$status" in
 esac
 if [ "$status" -ne 0 ]; then
   tail -20 "$work/eqcheck.out"
-  echo "FAIL: mutant with u_basis1.b5_valid stuck at $stuck, $meaning (log $work/eqcheck.out)"
+  echo "FAIL: mutant with $what, $meaning (log $work/eqcheck.out)"
   exit 1
 fi
 if ! grep -q 'Verdict: EQUIVALENT' "$work/eqcheck.out"; then
@@ -256,4 +336,4 @@ if ! grep -q 'Verdict: EQUIVALENT' "$work/eqcheck.out"; then
   echo "FAIL: no verdict of equivalence in $work/eqcheck.out"
   exit 1
 fi
-echo "PASS: mutant with u_basis1.b5_valid stuck at $stuck proved equal to the RTL at the ports"
+echo "PASS: mutant with $what proved equal to the RTL at the ports"

@@ -7,8 +7,14 @@ if {![info exists ::env(SYNTH_ACTIVITY)] || ![file readable $::env(SYNTH_ACTIVIT
   error "synth: SYNTH_ACTIVITY names no readable port dump"
 }
 rename synthesize kit_synthesize
+# The power goal would also turn register enables into clock gates of its own,
+# with their test enable tied low, so that the registers behind them stop
+# shifting when scan_en is high: the scan shift run on the final netlist found
+# chain 0 broken behind such a gate on u_input_parser.switch_age. Only the
+# RTL's clock gates, each with scan_en as its test enable, are kept.
 proc synthesize {args} {
   read_activity -scope nleq_tb/dut $::env(SYNTH_ACTIVITY)
+  set_clock_gating -off
   kit_synthesize -goal power {*}$args
 }
 

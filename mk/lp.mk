@@ -102,6 +102,21 @@ lp-trial: eco-final
 	$(MAKE) --no-print-directory power-breakdown BREAKDOWN=$(LP_BUILD)/trial/breakdown \
 	  POWER_NETLIST=$(LP_TRIAL_RESULTS)/6_final.v POWER_SPEF=$(LP_TRIAL_RESULTS)/6_final.spef
 
+# The recipe's trial in 1.0's outline, which sizes the part's outline
+# The part's flow, recovery and ECO run in a variant of their own with 1.0's
+# FLOORPLAN_CELL_AREA, so in 1.0's outline, and the routed cells and taps less
+# the floorplan script's allowance of 3.6% give the part's FLOORPLAN_CELL_AREA.
+LP_OUTLINE_BUILD := build/lp_outline
+LP_OUTLINE_VARIANT := lp_outline
+BASE_CELL_AREA = $(shell sed -n 's/^export FLOORPLAN_CELL_AREA = //p' flow/floorplan.mk)
+.PHONY: lp-outline-trial
+lp-outline-trial: lp-activity
+	$(LP_MAKE) FLOW_VARIANT=$(LP_OUTLINE_VARIANT) SYNTH_DIR=$(LP_OUTLINE_BUILD)/synth \
+	  STAMPS=$(LP_OUTLINE_BUILD)/stamps STAGE_OUT=$(LP_OUTLINE_BUILD) VIEWS=$(LP_OUTLINE_BUILD)/views \
+	  FLOORPLAN_CELL_AREA=$(BASE_CELL_AREA) final
+	$(PYTHON) scripts/outline_area.py --figures $(LP_OUTLINE_BUILD)/nleq_final_figures.txt --allowance 0.036 \
+	  --current $(shell sed -n 's/^export FLOORPLAN_CELL_AREA = //p' flow/lp/config.mk)
+
 # Leaf-ordered scan chains on 1.1's placement and tree
 # 1.1's tree and placement are 1.0's, so the trial starts from 1.0's database
 # after the tree and its repair, orders the chains by leaf, repairs hold again

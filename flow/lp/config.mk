@@ -18,8 +18,12 @@ override export DONT_USE_CELLS = ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 # Outline
 # 1.0's 3:2 outline, margins and macro arrangement, sized for the part's cells
 # as 1.0's is (doc/specification.rst, Outline of release 1.5). The die must fit
-# 1.0's slot.
-export FLOORPLAN_CELL_AREA = 5197
+# 1.0's slot. The recipe's trial in 1.0's outline (make lp-outline-trial)
+# routed 5,305.6 um2 of cells and taps, which less the floorplan script's
+# allowance of 3.6% gave 5,121 um2; in that outline the part routed at 54.53%,
+# over the band, and at 5,197 um2 at 53.52%. Utilization falls by about 0.013
+# points per um2 between the two, so 54.0% lies at 5,161 um2.
+export FLOORPLAN_CELL_AREA = 5161
 export DIE_AREA_LIMIT_UM2 = 17260.6
 
 # Placement repair, without threshold swaps
@@ -50,9 +54,10 @@ export RECOVER_STEPS = 80 40 20 10 5
 
 # Floorplan check
 # The part keeps 1.0's arrangement in an outline of its own, held to the
-# outline, rows and macros of 1.0's final DEF (make lp-slot). Its cells grow by
-# 1.8% from placement to the routed design (the recipe's trial), and the
-# routed design must land within half a point of 54%.
+# outline, rows and macros of 1.0's final DEF (make lp-slot). Its cells grew by
+# 2.6% from placement to the routed design in the part's outline of 5,121 um2
+# (5,247.4 to 5,384.5 um2; 1.7% in 1.0's outline), and the routed design must
+# land within half a point of 54%.
 export SLOT_DEF = flow/lp/slot_1.0.def
 export USE_BAND = 0.5
-export USE_ALLOWANCE = 0.018
+export USE_ALLOWANCE = 0.026

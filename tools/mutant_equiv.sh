@@ -16,7 +16,8 @@ threads=4
 cpus=$(( $(nproc) - 4 ))-$(( $(nproc) - 1 ))
 design=design.json
 rtl=rtl
-usage="usage: $0 [--mutant basis-valid|copy-changed|copy-enable] [--build FOLDER] [--stuck 0|1] [--budget SECONDS] [--threads N] [--cpus LIST] [--design DESIGN.json] [--rtl FOLDER]"
+write_design=""
+usage="usage: $0 [--mutant basis-valid|copy-changed|copy-enable] [--build FOLDER] [--stuck 0|1] [--budget SECONDS] [--threads N] [--cpus LIST] [--design DESIGN.json] [--rtl FOLDER] [--write-design OUT.json]"
 while [ $# -gt 0 ]; do
   case "$1" in
     --mutant) mutant_name=${2:?--mutant needs a name}; shift 2 ;;
@@ -27,6 +28,7 @@ while [ $# -gt 0 ]; do
     --cpus) cpus=${2:?--cpus needs a list such as 0-3}; shift 2 ;;
     --design) design=${2:?--design needs a file}; shift 2 ;;
     --rtl) rtl=${2:?--rtl needs a folder}; shift 2 ;;
+    --write-design) write_design=${2:?--write-design needs a file}; shift 2 ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
 done
@@ -156,6 +158,20 @@ if [ "${#rtl_files[@]}" -eq 0 ]; then
   exit 1
 fi
 echo "mutant_equiv: ${#rtl_files[@]} RTL files in the copy"
+
+# Only write the mutant's design file, for a simulation of the copy
+if [ -n "$write_design" ]; then
+  python3 - "$design" "$write_design" "${rtl_files[@]}" <<'EOF'
+import json, os, sys
+design = json.load(open(sys.argv[1]))
+design["files"] = [os.path.relpath(name) for name in sys.argv[3:]]
+with open(sys.argv[2], "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
+EOF
+  echo "mutant_equiv: wrote $write_design for the mutant's copy, without synthesis or proof"
+  exit 0
+fi
 
 # Synthesize the copy
 # The script asks for eight threads, so the run is pinned to the given CPUs.

@@ -36,10 +36,11 @@ model-test:
 # its time. The metal-only change needs the routed spare layout, so CI runs
 # only its testbench. The 128-context part runs its testbench and its flow
 # through placement, with its floorplan check and early sign-off, and so does
-# nleq_lp of release 1.5, whose testbench runs on its patched RTL.
+# nleq_lp of release 1.5, whose testbench runs on its patched RTL, beside the
+# check of its coefficient copies' clocking.
 CI_STEPS := ci-signoff ci-eco model-test four-state place check-floorplan equiv early \
   fast-check-floorplan fast-early ci-metal spare-check-floorplan spare-early \
-  ci-c128 c128-check-floorplan c128-early ci-lp lp-check-floorplan lp-early
+  ci-c128 c128-check-floorplan c128-early ci-lp lp-copy-gate lp-check-floorplan lp-early
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/steps.txt $(CI_DIR)/summary.txt

@@ -117,6 +117,27 @@ lp-outline-trial: lp-activity
 	$(PYTHON) scripts/outline_area.py --figures $(LP_OUTLINE_BUILD)/nleq_final_figures.txt --allowance 0.036 \
 	  --current $(shell sed -n 's/^export FLOORPLAN_CELL_AREA = //p' flow/lp/config.mk)
 
+# The recipe laid out at another cell area, with the breakdown beside 1.1's
+# make lp-area-attempt LP_AREA=5197 rebuilds an earlier attempt's outline in a
+# variant of its own, so that its final database gets the part's breakdown.
+LP_AREA ?=
+LP_AREA_BUILD = build/lp_area_$(LP_AREA)
+LP_AREA_RESULTS = $(BUILD)/results/asap7/nleq/lp_area_$(LP_AREA)
+.PHONY: lp-area-attempt
+lp-area-attempt: lp-activity eco-final
+	@case "$(LP_AREA)" in ''|*[!0-9]*) echo "FAIL: LP_AREA must be a cell area in um2" >&2; exit 1 ;; esac
+	$(LP_MAKE) FLOW_VARIANT=lp_area_$(LP_AREA) SYNTH_DIR=$(LP_AREA_BUILD)/synth \
+	  STAMPS=$(LP_AREA_BUILD)/stamps STAGE_OUT=$(LP_AREA_BUILD) VIEWS=$(LP_AREA_BUILD)/views \
+	  FLOORPLAN_CELL_AREA=$(LP_AREA) final
+	grep -h '^FIGURE \(cell_area_um2\|utilization_pct\|setup_wns_ps\|func_hold_wns_ps\) ' \
+	  $(LP_AREA_BUILD)/nleq_final_figures.txt
+	$(MAKE) --no-print-directory power-breakdown BREAKDOWN=$(LP_AREA_BUILD)/breakdown/1.1 \
+	  POWER_NETLIST=$(ECO_RESULTS)/6_final.v POWER_SPEF=$(ECO_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory power-breakdown BREAKDOWN=$(LP_AREA_BUILD)/breakdown/lp \
+	  POWER_NETLIST=$(LP_AREA_RESULTS)/6_final.v POWER_SPEF=$(LP_AREA_RESULTS)/6_final.spef
+	$(PYTHON) scripts/breakdown_table.py --before $(LP_AREA_BUILD)/breakdown/1.1/groups.csv \
+	  --after $(LP_AREA_BUILD)/breakdown/lp/groups.csv --target-pct 93 --out $(LP_AREA_BUILD)/breakdown/table.txt
+
 # Leaf-ordered scan chains on 1.1's placement and tree
 # 1.1's tree and placement are 1.0's, so the trial starts from 1.0's database
 # after the tree and its repair, orders the chains by leaf, repairs hold again
@@ -189,6 +210,35 @@ lp-metrics: lp-final
 	  METRICS_LAYOUT=$(LP_RESULTS)/6_final.odb METRICS_NETLIST=$(LP_RESULTS)/6_final.v \
 	  METRICS_SPEF=$(LP_RESULTS)/6_final.spef SCAN_ORDER=$(LP_RESULTS)/scan_chains_leaf.txt POWER_TARGETS=block
 
+# Coefficient copy clocking on the part's RTL, and the runs that it catches
+# The locked bench cannot tell the copy's enable from 1.1's, since the copy
+# holds the same values, so sign-off's mutants of that enable survive. The
+# monitor judges the clocking itself, and must fail on 1.1's RTL and on both
+# surviving mutants (u_combiner0's changed, and its load & changed, at 1).
+LP_COPY_MUTANTS := copy-changed copy-enable
+.PHONY: lp-copy-gate lp-copy-gate-bad lp-mutant-equiv
+lp-copy-gate: lp-rtl
+	tools/copy_gate_check.sh --design $(LP_DESIGN) --work $(LP_BUILD)/copy_gate/lp
+
+lp-copy-gate-bad: lp-rtl eco-rtl
+	tools/copy_gate_check.sh --design $(ECO_DESIGN) --work $(LP_BUILD)/copy_gate/eco --expect fail
+	for mutant in $(LP_COPY_MUTANTS); do \
+	  tools/mutant_equiv.sh --mutant $$mutant --stuck 1 --rtl $(LP_RTL) --design $(LP_DESIGN) \
+	    --build $(LP_BUILD)/mutant_sim --write-design $(LP_BUILD)/mutant_sim/$$mutant-stuck1.json && \
+	  tools/copy_gate_check.sh --design $(LP_BUILD)/mutant_sim/$$mutant-stuck1.json \
+	    --work $(LP_BUILD)/copy_gate/$$mutant-stuck1 --expect fail || exit 1; \
+	done
+
+# Proofs of the two surviving mutants against the part's RTL, from reset
+# Only a proof passes; run 044 records what they gave.
+lp-mutant-equiv: lp-rtl
+	status=0; \
+	for mutant in $(LP_COPY_MUTANTS); do \
+	  tools/mutant_equiv.sh --mutant $$mutant --stuck 1 --rtl $(LP_RTL) --design $(LP_DESIGN) \
+	    --build $(LP_BUILD)/mutant_equiv || status=1; \
+	done; \
+	exit $$status
+
 # Four-state reset run of the part's RTL
 lp-four-state: lp-rtl
 	$(FOUR_STATE_SCRIPT) --rtl $(LP_RTL) --design $(LP_DESIGN)
@@ -244,6 +294,8 @@ lp-signoff:
 	$(MAKE) --no-print-directory lp-equiv || status=1; \
 	$(MAKE) --no-print-directory lp-sram-report || status=1; \
 	$(MAKE) --no-print-directory lp-four-state || status=1; \
+	$(MAKE) --no-print-directory lp-copy-gate || status=1; \
+	$(MAKE) --no-print-directory lp-copy-gate-bad || status=1; \
 	$(MAKE) --no-print-directory lp-metrics || status=1; \
 	$(MAKE) --no-print-directory lp-breakdown || status=1; \
 	exit $$status

@@ -52,6 +52,19 @@ nleq_fast,setup_slack_ns,0.021992
 nleq_fast,synth_cells,36094
 nleq_fast,timed_endpoints,25456
 nleq_fast,wire_length_um,256065
+nleq_lp,bench_symbols_per_cycle,2
+nleq_lp,cell_area_um2,5242.84
+nleq_lp,core_area_um2,14674.8
+nleq_lp,die_area_um2,15940.1
+nleq_lp,excepted_endpoints,0
+nleq_lp,exceptions,1
+nleq_lp,hold_slack_ns,0.009438
+nleq_lp,period_ns,0.888
+nleq_lp,power_mw,53.3778
+nleq_lp,setup_slack_ns,0.039964
+nleq_lp,synth_cells,40202
+nleq_lp,timed_endpoints,25456
+nleq_lp,wire_length_um,244367
 nleq_metal,bench_symbols_per_cycle,2
 nleq_metal,cell_area_um2,5991.69
 nleq_metal,core_area_um2,15853.9

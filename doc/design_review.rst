@@ -28,7 +28,11 @@ run 035. The plan of release 1.4, a 128-context part on register files in an
 outline of its own, was reviewed from the requirements, the plan and the
 register files' views, and gave two findings (J1 and J2), covered by the
 part's first placement (run 036), its sign-off (run 038) and the release run
-039.
+039. The plan of release 1.5, power and area recovery of the base part, gave four
+findings (K1 to K4), covered by the breakdown and trials on 1.1's databases
+(run 041), nleq_lp's layouts (runs 042 and 043) and its sign-off (run 044). Two more
+findings on release 1.4 as it landed (F3 and F4) concern the README and a
+surviving mutant.
 
 .. list-table::
    :header-rows: 1
@@ -376,6 +380,91 @@ part's first placement (run 036), its sign-off (run 038) and the release run
        55.56 um²), the floorplan check's spare rules, the outline derivation
        in the specification and the routed utilization in sign-off
      - passed, runs 036 and 038
+   * - K1
+     - Recovery down to +10 ps on the flow's timer leaves thousands of
+       endpoints near +10 ps. Sign-off's extraction reads about 6% more wire
+       delay, resized cells are legalized and routed after the timer's last
+       look, and a hold buffer of 23 to 42 ps at SS then takes an endpoint
+       under +37 ps past zero. A downsized flop can break a slew limit that
+       only hold repair follows.
+     - high
+     - The stop margin is the flow-to-sign-off gap measured endpoint by
+       endpoint on 1.1's worst thousand endpoints plus one hold buffer's
+       delay at SS. Slew and load are repaired after recovery, then hold, the
+       design is timed on extracted wires, and a downsize that leaves a path
+       under the margin is undone.
+     - the gap on 1.1's database (largest 11.9 ps, hold buffer 45.3 ps at the
+       95th percentile, margin 57 ps), nleq_lp's recovery rounds and its
+       sign-off timing, slew and capacitance
+     - passed, runs 041 and 044: stop margin 57 ps, every recovery round
+       timed on extracted wires, sign-off setup +40.0 ps at SS and hold
+       +9.4 ps at FF, no slew or capacitance item open
+   * - K2
+     - The 93% target needs about 2.0 mW. SDFHx1 to x3 take the same clock
+       energy, so the plan's flop lever was wrong, and no lever reached the
+       flops' clock share; 1.1 to 1.9 mW would have had to come from
+       downsizing and area synthesis of carry-save trees with little slack.
+     - medium
+     - The flop lever is limited to x4. A finer enable where the breakdown
+       shows flops clocked without a change of data is named, as an RTL
+       patch proved equal to 1.1's. A trial budgets each lever in mW before
+       the first layout.
+     - the breakdown of 1.1 and the lever trials, the budget in the
+       specification, and nleq_lp's power against 1.1's in one run
+     - passed, runs 041, 042 and 044: standard cells 23.133 mW at full load,
+       82.3% of 1.1's 28.111 mW in one run, against at most 93%
+   * - K3
+     - The band of half a point around 54% is narrower than the area swing
+       between recipes: the leaf order alone removes 36 to 45 um², area
+       synthesis on the control logic about 118 um², so a later recipe would
+       leave the band in a fixed outline.
+     - medium
+     - The recipe is fixed before the outline is sized, a change of recipe
+       sizes the outline again and writes a new LEF, and the floorplan check
+       holds each attempt to the band.
+     - the outline derivation in the specification, the floorplan check's
+       band rule on nleq_lp's placement, and the routed utilization
+     - passed, runs 042, 043 and 044: outline from the recipe's trial,
+       sized again when the recipe changed (die 15,940.1 um²), routed
+       utilization 53.68%
+   * - K4
+     - The plan credited the leaf order with 1.2's drop from 2,369 to 1,748
+       hold buffers, which mixes it with 800 ps, SLVT and a new tree, and
+       judged nleq_lp by one total, so a shortfall could not be traced to a
+       lever.
+     - low
+     - The leaf order is measured on 1.1's own placement and tree, and every
+       attempt's final database gets the same breakdown as 1.1's in the same
+       run, with the change in each group.
+     - the leaf-order trial on 1.1's database, and the breakdown of each
+       layout in its record
+     - passed, runs 041 to 044: the leaf order on 1.1's own database takes
+       scan-path hold buffers from 730 to 114 at the tree; each trial and
+       attempt has its breakdown beside 1.1's
+   * - F3
+     - The README held about 33,000 characters, four layout pictures and
+       every release's notes, where the specification asks for a short
+       README that opens with the design, one small picture and a table of
+       targets against results.
+     - low
+     - Each release's notes and open points move to the release notes
+       (``doc/releases.rst``); the README keeps the design, one small
+       picture, the targets of the base part and the newest release with
+       their runs, how to build and check, the tools pointer and one line per
+       release.
+     - the README's length and contents
+     - passed: the README holds about 8,500 characters and one picture,
+       and names each release's commit and run
+   * - F4
+     - The surviving mutant of a review draw, ``u_basis1.b5_valid`` stuck at
+       1, rests on reasoning alone.
+     - low
+     - The mutant is put to the project's equivalence job from reset; if the
+       proof is undecided, the survivor stays listed.
+     - ``make mutant-equiv``
+     - not proved: the job finds a difference at lane 1's history write data
+       in an idle cycle after a reset in mid-traffic (run 040); the survivor
+       stays listed
 
 The review also recomputed and found sound the port budgets (285, 463 and
 418 ps), the input path to the first-stage clock gates with the gates beside

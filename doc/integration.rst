@@ -801,3 +801,155 @@ release 1.0's estimate by area), which the utilization leaves out, as in
 earlier releases; the step from idle to full load that the grid must carry is
 about 39.3 mW, about release 1.1's, so keep the SoC's decap close to the
 block's M9 pins as for release 1.1.
+
+Release 1.5: the base part at lower power
+-----------------------------------------
+
+Release 1.5 adds nleq_lp, release 1.1's function laid out afresh for power and
+area (specification, Power and area recovery of the base part). It has
+release 1.1's ports, modes, latencies and constraint files at 888 ps, and the
+same behaviour at its ports cycle by cycle; only the coefficient copies of the
+two combiners are clocked less often, when their value changes. ``make
+lp-views`` builds its views into ``build/lp/views/``, and ``views/1.5/`` keeps
+the abstract, written whole, the Liberty views at SS, TT and FF and the SDC
+views of both modes. Every figure of release 1.5 in this section comes from
+run 044.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The part fits release 1.0's slot: its die is 154.548 x 103.140 um (15,940.1
+um², 3:2) against 161.028 x 107.190 um (17,260.6 um²), 7.7% smaller. The core
+is 148.500 x 98.820 um, 3.024 um inside the die on the east and west and
+2.16 um on the north and south. The macros keep release 1.0's arrangement and
+orientation, and the pins keep release 1.0's ports, layers, sides and order
+along each edge (sign-off holds them to 1.0's final DEF), at positions of the
+part's own: inputs and reset on the west edge, outputs on the east, on M4,
+and the supplies on M9 over the whole block. Where the SoC places the block in
+release 1.0's slot, the pins do not stand where 1.0's do; route to the
+positions of this table.
+
+.. include:: pins_1.5.rst
+
+Power of release 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+Power at TT, measured as for release 1.1 at 888 ps with the testbench's runs
+on the final netlist and its extracted parasitics, in mW, against release 1.1
+(run 022, and the same netlist again in run 044's breakdown). The SRAM
+figures come from the macros' typical Liberty view and are estimates, and the
+leakage figures are those of the full-load run. Energy per symbol is the
+full-load power over the full load's 2.25 G symbols per second (2 symbols in
+each 888 ps cycle).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Load
+     - Cells 1.5
+     - SRAMs 1.5
+     - Block 1.5
+     - Block 1.5, share
+     - Cells 1.1
+     - Block 1.1
+   * - full load
+     - 23.133
+     - 12.762
+     - 35.894
+     - 100%
+     - 28.111
+     - 40.873
+   * - quarter load
+     - 6.720
+     - 3.703
+     - 10.423
+     - 29.0%
+     - 7.930
+     - 11.633
+   * - idle from a known state
+     - 0.938
+     - 0.644
+     - 1.582
+     - 4.4%
+     - 0.850
+     - 1.495
+   * - leakage at full load
+     - 0.029
+     - 0.645
+     - 0.673
+     -
+     - 0.043
+     - 0.688
+   * - energy per symbol at full load, pJ
+     - 10.28
+     - 5.67
+     - 15.95
+     -
+     - 12.49
+     - 18.17
+
+The standard cells draw 82.3% of release 1.1's at full load and the block
+87.8%. Where the power went, by group, in mW at full load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Group
+     - 1.1
+     - 1.5
+     - Change
+   * - logic of the combiners
+     - 7.077
+     - 5.274
+     - -1.803
+   * - logic of the update engine, slicers, basis and window
+     - 6.462
+     - 4.563
+     - -1.899
+   * - flops' clock pins (internal)
+     - 4.096
+     - 3.774
+     - -0.322
+   * - flops' own power
+     - 4.685
+     - 4.505
+     - -0.181
+   * - clock tree cells, gates, wires and sink pins
+     - 2.905
+     - 2.788
+     - -0.117
+   * - repair buffers
+     - 2.259
+     - 1.972
+     - -0.287
+   * - hold buffers, data and scan paths
+     - 0.514
+     - 0.193
+     - -0.321
+   * - other logic
+     - 0.117
+     - 0.064
+     - -0.053
+   * - standard cells
+     - 28.111
+     - 23.133
+     - -4.978
+
+The logic draws less because it is built of the smaller xp and x1p cells,
+which load their inputs about half as much, and the copies' clock pins because
+each copy is now clocked 320 times in the workload rather than at every beat
+(``make lp-copy-gate``, on the RTL). At idle from a known state the cells draw
+0.09 mW more than release 1.1's, which run 044 did not trace to a group; the
+block stays at 4.4% of its full load. The static IR drop in sign-off is 1.15% on VDD and 1.01% on VSS with
+release 1.1's macro figures. The step from idle to full load that the grid
+must carry falls from about 39.4 mW to about 34.3 mW, so keep the SoC's decap
+close to the block's M9 pins as for release 1.1.
+
+Everything else in the notes on release 1.1 holds for nleq_lp, with these
+differences: the netlist, the GDS, the SPEF and the Liberty views are the
+part's own (use ``views/1.5/``); the scan chains keep 8 chains of 605 and 606
+flops but are ordered by clock-tree leaf, so their order differs from 1.1's;
+and the port registers arrive within 6.7 ps of their mean at SS (11.1 ps in
+release 1.1).

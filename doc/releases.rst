@@ -1,14 +1,15 @@
 Releases
 ========
 
-SUMATRA-NLEQ is released as six layouts of one design. Release 1.0 is the base
-layout at 888 ps, and release 1.1 gates its SRAM clocks by an ECO on that
+SUMATRA-NLEQ is released as seven layouts of one design. Release 1.0 is the
+base layout at 888 ps, and release 1.1 gates its SRAM clocks by an ECO on that
 layout. Release 1.2 is the 1.25 GHz grade at 800 ps in the same outline and
 pins. Release 1.3 lays the grade out again with spare cells (nleq_spare) and
 adds two status bits in metal alone on those spares (nleq_metal). Release 1.4
-adds nleq_c128, a part with 128 dwell contexts in an outline of its own. Each
-release keeps the earlier ones buildable, and at release 1.4 ``make signoff``
-builds and checks all six from a clean checkout (run 039).
+adds nleq_c128, a part with 128 dwell contexts in an outline of its own.
+Release 1.5 adds nleq_lp, release 1.1's function laid out afresh for power and
+area. Each release keeps the earlier ones buildable, and at release 1.5 ``make
+signoff`` builds and checks all seven from a clean checkout (run 045).
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +21,12 @@ builds and checks all six from a clean checkout (run 039).
      - Commit
      - Release run
      - Sign-off
+   * - 1.5
+     - nleq_lp (``signoff/nleq_lp.toml``)
+     - 888 ps
+     - named after run 045
+     - 045
+     - signed off in run 044
    * - 1.4
      - nleq_c128 (``signoff/nleq_c128.toml``)
      - 888 ps
@@ -63,11 +70,13 @@ Targets and results
 
 Each figure below comes from the sign-off command's report or from the
 project's own measurements on the routed design (``make eco-metrics``,
-``make fast-metrics``, ``make metal-metrics``, ``make c128-metrics``). Release
+``make fast-metrics``, ``make metal-metrics``, ``make c128-metrics``,
+``make lp-metrics``). Release
 1.1's figures come from run 022 (``runs/022-sram-clock-gating-eco.rst``),
 1.2's from run 029 (``runs/029-fast-signoff.rst``), 1.3's from run 034
-(``runs/034-metal-signoff.rst``) and 1.4's from run 038
-(``runs/038-c128-signoff.rst``). Run 034 measured nleq_metal, whose figures
+(``runs/034-metal-signoff.rst``), 1.4's from run 038
+(``runs/038-c128-signoff.rst``) and 1.5's from run 044
+(``runs/044-lp-signoff.rst``). Run 034 measured nleq_metal, whose figures
 equal nleq_spare's in run 032 except where the change shows. Where release
 1.0's figure differs from 1.1's, run 020's figure is given in parentheses.
 Figures that rest on the SRAMs' typical-only views are estimates. The grade's
@@ -76,7 +85,7 @@ every other target is the same.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 17 14 14 14 15 8
+   :widths: 16 15 12 12 12 12 13 8
 
    * - Target
      - Specification
@@ -84,6 +93,7 @@ every other target is the same.
      - 1.2, run 029
      - 1.3, run 034
      - 1.4, run 038
+     - 1.5, run 044
      - Measured by
    * - Clock at SS (0.63 V, 100 C), setup
      - 888 ps (1.2 and 1.3: 800 ps), 25 ps uncertainty
@@ -91,6 +101,7 @@ every other target is the same.
      - +22.0 ps
      - +29.0 ps
      - +38.0 ps
+     - +40.0 ps
      - sign-off
    * - Hold at FF and SS, both modes
      - 8 ps uncertainty
@@ -98,10 +109,12 @@ every other target is the same.
      - +7.5 ps, at an input register
      - +7.5 ps, on a scan path
      - +7.6 ps, at an input register
+     - +9.4 ps, on a scan path
      - sign-off
    * - Port budgets
      - in 578 ps, out 400 ps, reset and scan 445 ps (1.2 and 1.3: 520, 360,
        400 ps)
+     - met
      - met
      - met
      - met
@@ -115,6 +128,8 @@ every other target is the same.
      - setup +8.791 ns, hold +7.5 ps
      - setup +8.693 ns, hold +18.0 ps (the flow's report of the final
        database)
+     - setup +8.277 ns (sign-off), hold +16.5 ps (the flow's report of the
+       final database)
      - sign-off
    * - Port registers from the mean clock arrival
      - 30 ps
@@ -122,12 +137,14 @@ every other target is the same.
      - 14.7 ps
      - 18.6 ps
      - 11.3 ps
+     - 6.7 ps
      - sign-off
    * - Throughput at full load
      - 2 symbols per cycle
      - 2.0
      - 2.0 (2.5 symbols per ns)
      - 2.0 (2.5 symbols per ns)
+     - 2.0
      - 2.0
      - testbench
    * - Outline
@@ -138,9 +155,11 @@ every other target is the same.
      - the same outline and pins as 1.0, 54.44% with 58.6 um² of spare cells
      - 148.122 x 98.820 um (14,637.4 um², goal at most 15,100), 53.84%
        with 55.6 um² of spare cells
+     - 154.548 x 103.140 um (15,940.1 um², goal at most 17,261), 53.68%
      - sign-off, own script
    * - Routing layers
      - signals M1 to M7, power on M8 and M9
+     - met
      - met
      - met
      - met
@@ -153,6 +172,7 @@ every other target is the same.
      - 1.49%, macros at 4.44 and 3.33 mW (estimate)
      - 1.15% and 1.27%, files at 4 and 3 mW (estimate), at most 0.52%
        over a file
+     - 1.15% and 1.01% (estimate)
      - sign-off
    * - SLVT share of cells
      - 28%
@@ -160,9 +180,11 @@ every other target is the same.
      - 9.76% (at most 19.3% in a unit)
      - 9.52% (at most 19.9% in a unit)
      - 0%
+     - 0%
      - own script
    * - Adaptation loop
      - 14 cycles
+     - 12 cycles
      - 12 cycles
      - 12 cycles
      - 12 cycles
@@ -174,6 +196,7 @@ every other target is the same.
      - 98.0%
      - 96.5%, with 78 ungated spare flops
      - 96.4%, with 74 ungated spare flops
+     - 98.0%
      - own script
    * - Idle power, standard cells
      - 15% of full load
@@ -181,6 +204,7 @@ every other target is the same.
      - 2.8% (0.90 of 32.20 mW)
      - 3.9% (1.26 of 32.61 mW)
      - 3.6% (1.02 of 28.25 mW)
+     - 4.0% (0.92 of 23.13 mW)
      - own script
    * - Quarter-load power, standard cells
      - 40% of full load
@@ -188,6 +212,7 @@ every other target is the same.
      - 28.0% (9.03 of 32.20 mW)
      - 28.8% (9.41 of 32.61 mW)
      - 28.6% (8.09 of 28.25 mW)
+     - 29.1% (6.72 of 23.13 mW)
      - own script
    * - Idle power of the block, SRAMs included, from a known state
      - 15% of full load
@@ -195,6 +220,7 @@ every other target is the same.
      - 3.4% (1.60 of 46.30 mW, estimate)
      - 4.2% (1.96 of 46.71 mW, estimate)
      - 4.1% (1.68 of 41.01 mW, estimate)
+     - 4.4% (1.58 of 35.89 mW, estimate)
      - own script
    * - Quarter-load power of the block, SRAMs included
      - 40% of full load
@@ -202,10 +228,12 @@ every other target is the same.
      - 28.2% (13.07 of 46.30 mW, estimate)
      - 28.8% (13.45 of 46.71 mW, estimate)
      - 28.8% (11.80 of 41.01 mW, estimate)
+     - 29.0% (10.42 of 35.89 mW, estimate)
      - own script
    * - SRAM power at idle
      - below 1 mW
      - 0.64 mW (21.85, estimate)
+     - 0.64 mW (estimate)
      - 0.64 mW (estimate)
      - 0.64 mW (estimate)
      - 0.64 mW (estimate)
@@ -216,6 +244,7 @@ every other target is the same.
      - 0.000%
      - 0.000%
      - 0.000%
+     - 0.000%
      - own script
    * - Scan
      - full scan, shift at 100 MHz
@@ -223,6 +252,7 @@ every other target is the same.
      - 8 chains of 605 to 606 flops shift
      - 8 chains of 615 to 616 flops shift
      - 8 chains of 599 to 600 flops shift
+     - 8 chains of 605 to 606 flops shift
      - sign-off, own script
    * - DRC, LVS, routing
      - no error beyond a stock block's
@@ -230,6 +260,8 @@ every other target is the same.
      - 0 router and 0 deck violations, no global-route overflow
      - 0 router and 0 deck violations, no global-route overflow
      - 0 router and 0 deck violations, no global-route overflow
+     - 0 router and 0 deck violations; global route 24 edges over the
+       adjusted capacity, none short of tracks
      - sign-off
    * - Change of function in metal alone (1.3)
      - no cell added, removed, moved or resized, and M1, V7, M8, V8 and M9
@@ -240,7 +272,16 @@ every other target is the same.
        ones not (own comparison), sign-off's item layer/M1 open as a fault
        of the tool
      -
+     -
      - sign-off, own script
+   * - Standard-cell power at full load (1.5)
+     - at most 93% of 1.1's (aim 90%), both in one run
+     - 28.111 mW
+     -
+     -
+     -
+     - 82.3% (23.133 of 28.111 mW)
+     - own script
 
 How the figures were measured
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,6 +307,120 @@ Static IR drop is fed at the block's M9 pins, not at the SoC's bumps. The rule
 deck ran on 38 of the die's 187 windows, drawn at random. ASAP7 has no LVS
 deck, so sign-off traced the GDS's metal to the cells' pins. The block is
 flat, so there is no hierarchy to time flat.
+
+Release 1.5, power and area recovery of the base part
+-----------------------------------------------------
+
+Release 1.5 adds nleq_lp, release 1.1's function, clock, modes and ports at
+888 ps, laid out afresh with its standard-cell power at full load recovered
+to 82.3% of release 1.1's (23.133 against 28.111 mW, both measured in one
+run; the target is at most 93%, the aim 90%). It is release 1.1's RTL with
+one more patch, ``eco/coef_copy_enable.patch``, which clocks each
+combiner's coefficient copy only where its rounded value changes, proved
+equal to release 1.1's RTL. Synthesis takes power as its goal at the
+workload's activity with the small xp and x1p cells free; the layout orders
+the scan chains by clock-tree leaf and takes cells down a size after routing
+where a path keeps 57 ps, the flow-to-sign-off gap plus one hold buffer
+(``flow/lp/``, ``mk/lp.mk``; the specification, Power and area recovery of
+the base part). Its outline keeps 1.0's arrangement at 15,940.1 um² against
+17,260.6 um². nleq_lp passes the whole sign-off and every one of the
+project's own measurements in run 044 (``runs/044-lp-signoff.rst``).
+
+.. figure:: images/nleq_lp_layout.png
+   :width: 350px
+   :alt: Routed layout of nleq_lp, the low-power base part of release 1.5
+
+   nleq_lp at 888 ps
+
+Release 1.5 is released in run 045 (``runs/045-release-1.5.rst``), and this
+section names its commit once that run has passed.
+
+Closed for this release:
+
+- The power breakdown of release 1.1 by group, the slack gap between the
+  flow's timer and sign-off (largest 11.9 ps), and the stop margin of 57 ps
+  (design review K1, run 041).
+- Each lever budgeted in mW before the first layout: the leaf order
+  -0.13, the copy enable -0.52, recovery -0.02, synthesis for power -0.29 and
+  the small cells -4.05 (K2 and K4, runs 041 and 042).
+- The outline sized from the recipe's trial, and sized again when the recipe
+  changed (K3, runs 042 and 043).
+- A short README, with each release's notes here (F3).
+- The project's equivalence job on the surviving basis mutant of release 1.4
+  (F4, run 040): not proved, and the survivor stays listed.
+
+Open or not checked, as the reports say, beside those of 1.0 to 1.4 below:
+
+- Sign-off's draw of mutants on the patched RTL leaves two control mutants
+  alive, ``u_combiner0.u_coef_copy.changed`` and its ``load & changed`` each
+  stuck at 1. Both make combiner 0's copy load as in release 1.1, which no
+  port can tell. The project's monitor of the copies' clocking (``make
+  lp-copy-gate``) catches both and fails on release 1.1's RTL. The project's
+  equivalence job did not decide the first within 2,400 s (run 044), so that
+  they are equal at the ports rests on the proof of the patched RTL against
+  release 1.1's, which covers both copies at once, and on reading the RTL.
+- Synthesis with power as its goal also made clock gates of its own with
+  their test enable tied low, which broke chain 0 in attempt 1; sign-off
+  passed that database, and only the project's scan shift run caught it. The
+  recipe now keeps synthesis from making them (run 043).
+- The three attempts in the recipe's outlines routed between 53.52% and
+  54.53% for 76 um² of outline, so the band of half a point holds this
+  layout, not every draw of the netlist. The final global route leaves 24
+  edges over their adjusted capacity, none short of tracks (1.1: none), and
+  the router finished without a violation.
+- The clock tree keeps release 1.0's settings; sink clustering, buffer sizes
+  and gate placement were not tried, and the small cells were not tried
+  without synthesis for power, so those two levers were not measured apart.
+  Trials T1 to T3 of run 042 ran in a working copy and are not rebuilt by
+  make; attempts 2 and 3 are rebuilt by ``make lp-area-attempt``.
+- The power figures leave out glitches, as in every release.
+
+Make targets of release 1.5 (``mk/lp.mk``, with ``power-breakdown`` and
+``mutant-equiv`` in ``mk/metrics.mk`` and ``mk/checks.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Command
+     - What it does
+   * - ``make power-breakdown``, ``make lp-gap``, ``make lp-trial``,
+       ``make lp-leaf-trial``
+     - 1.1's power by group, the flow-to-sign-off slack gap on its worst
+       thousand endpoints, the recovery trial on its routed database and the
+       leaf-order trial on its tree (run 041)
+   * - ``make lp-outline-trial``, ``make lp-area-attempt LP_AREA=N``,
+       ``make lp-slot``
+     - the recipe laid out in 1.0's outline with the cell area that sizes
+       the part's outline, the recipe laid out at another cell area with the
+       breakdown beside 1.1's, and 1.0's outline, rows and macros kept in
+       ``flow/lp/slot_1.0.def`` for the floorplan check
+   * - ``make lp-rtl``, ``make lp-activity``, ``make lp-final``,
+       ``make lp-views``, ``make lp-views-update``
+     - the patched copy of the RTL, the workload's port activity that
+       synthesis prices, the part's synthesis and layout with its recovery
+       stage to the final database and GDS, its views, and their copy into
+       ``views/1.5`` with the pin table ``doc/pins_1.5.rst``
+   * - ``make lp-check-floorplan``, ``make lp-early``
+     - the part's floorplan check (die area, macro places and orientation
+       against 1.0's, band, pins, chains, layers) and the early sign-off check
+       of the placed design
+   * - ``make lp-equiv-rtl``, ``make lp-equiv``, ``make lp-copy-gate``,
+       ``make lp-copy-gate-bad``, ``make lp-mutant-equiv``
+     - the patched RTL, through its synthesized netlist, proved equal to
+       1.1's patched RTL; the routed netlist proved equal to the part's RTL;
+       the copies' clocking on the part's RTL, and the same monitor failing
+       on 1.1's RTL and both surviving mutants; the proofs of those mutants
+   * - ``make lp-sram-report``, ``make lp-classes``, ``make lp-congestion``,
+       ``make lp-four-state``, ``make lp-metrics``, ``make lp-breakdown``
+     - SRAM clock pins, read paths and input hold; the worst path per class;
+       a fresh global route of 1.1's and the part's placements; the
+       four-state reset run; the part's own measurements with the block's
+       power targets; and the breakdown of 1.1 and the part in one run,
+       which fails above 93%
+   * - ``make lp-layout-image``, ``make lp-signoff``
+     - the picture of the part's layout, and its whole sign-off with every
+       measurement above
 
 Release 1.4, the 128-context part
 ---------------------------------
@@ -322,7 +477,12 @@ Open or not checked, as the reports say, beside those of 1.0 to 1.3 below:
   which differ under the mutant whenever lane 0 is idle, but the mutant runs
   leave assertions out. A case with random gaps between beats (900 beats,
   gaps of 0 to 9 cycles) passed on it in a scratch run, and no case was
-  added. Sign-off's own draw caught 30 of 30 and 20 of 20.
+  added. Sign-off's own draw caught 30 of 30 and 20 of 20. A later proof
+  from reset with the project's equivalence job (run 040) did not prove the
+  mutant equal to the RTL: after a reset in mid-traffic, B5 holds a dropped
+  beat, the mutant loads it into B6, and lane 1's history write data then
+  differs in idle cycles in which the memory is not written. That the ports
+  stay equal rests on reading the RTL, and the survivor stays listed.
 - The register files' views are typical only, with the 256x64 SRAM's
   figures, so their paths at SS and FF, their power and the IR drop are
   estimates, and their layout is not in the GDS. The bench runs their model

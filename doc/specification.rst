@@ -1815,7 +1815,8 @@ The recipe was fixed before the outline was sized (design review K3):
 - RTL: 1.1's patched RTL with ``eco/coef_copy_enable.patch``, below.
 - Synthesis: ``tools/synth_lp.tcl``, power as the goal at the workload's port
   activity (``make lp-activity``), the xp and x1p cells free except the HB
-  delay cells, LVT only.
+  delay cells, LVT only, and no clock gates but the RTL's, each with
+  ``scan_en`` as its test enable (since run 043).
 - Layout: 1.0's flow with the xp and x1p cells free in repair and the HB
   cells as hold buffers, the seven SRAM clock gates hung on leaf nets as in
   release 1.2, the scan chains ordered by clock leaf after the tree, and no
@@ -1840,37 +1841,47 @@ equal value changes nothing, so the copy holds in every cycle what it holds in
 1.1, and every register keeps its name and its value. The patched RTL is proved
 equal to 1.1's patched RTL through its synthesized netlist (``make
 lp-equiv-rtl``), and passes the locked testbench and sign-off's mutants of
-the patched RTL.
+the patched RTL. The locked testbench cannot tell the enable from 1.1's,
+since the copies hold the same values, so a monitor of each copy's clocking
+(``make lp-copy-gate``) checks it: outside reset a copy is clocked only in
+cycles in which its value changes, and takes the rounded coefficients at
+every beat at which they differ from it.
 
 Outline of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The recipe's trial in 1.0's outline (run 042) held 5,384.0 um² of standard
-cells and taps after routing, at 50.2%, below the band, so nleq_lp gets an
-outline of its own, sized as 1.0's is. The floorplan script adds 3.6% to
-``FLOORPLAN_CELL_AREA`` for the tree and the hold buffers, so the part gives
-it the trial's routed area less that allowance, 5,384.0 / 1.036 = 5,197 um².
-With 1.0's macros (2,574.9 um²):
+The recipe's first trial in 1.0's outline (run 042) held 5,384.0 um² of
+standard cells and taps after routing, at 50.2%, below the band, so nleq_lp
+gets an outline of its own, sized as 1.0's is. The floorplan script adds 3.6%
+to ``FLOORPLAN_CELL_AREA`` for the tree and the hold buffers, so the part
+gives it a trial's routed area less that allowance. The recipe then changed
+(synthesis makes no clock gates of its own, run 043), and the outline was
+sized again: the changed recipe's trial in 1.0's outline (``make
+lp-outline-trial``) routed 5,305.6 um², so 5,121 um², and the part routed in
+that outline at 54.53%, 0.03 points over the band, against 53.52% at 5,197
+um². Utilization falls by about 0.013 points per um² between the two, which
+puts 54.0% at 5,161 um². With 1.0's macros (2,574.9 um²):
 
 ::
 
-   core area   = (5,197 x 1.036 + 2,574.9) / 0.54  = 14,739 um²
-   core        = 148.770 x 99.090 um  (14,741.6 um², rows and sites snapped)
-   die height  = core + 2.16 um north and south  = 103.410 um
+   core area   = (5,161 x 1.036 + 2,574.9) / 0.54  = 14,670 um²
+   core        = 148.500 x 98.820 um  (14,674.8 um², rows and sites snapped)
+   die height  = core + 2.16 um north and south  = 103.140 um
    die width   = 1.5 x die height, side margins snapped to 0.432 um
-               = core + 3.024 um east and west   = 154.818 um
-   die         = 154.818 x 103.410 um  (16,009.7 um², 1.497 : 1)
+               = core + 3.024 um east and west   = 154.548 um
+   die         = 154.548 x 103.140 um  (15,940.1 um², 1.498 : 1)
 
-The die is 7.2% smaller than 1.0's 17,260.6 um² and fits 1.0's slot. The
-arrangement is 1.0's: the history SRAMs at the west end of the north and
-south edges, pins east, the context SRAMs at the north centre back to back
-and at the south centre, each in 1.0's orientation and as far from the core's
-west edge or centre line as in 1.0. Inputs and reset are on the west edge and
-outputs on the east edge, in 1.0's order, spread over the part's edges
-(``flow/c128/pins.tcl``). The floorplan check holds the part to its die area
-(at most 1.0's), to each macro's orientation and place in 1.0's arrangement
-(read from ``flow/lp/slot_1.0.def``, the outline, rows and macros of 1.0's
-final DEF) and to the band, projecting the placed area by the part's own
-growth of 1.8% from placement to the routed design in the trial. Sign-off
+The part routes there at 53.68% (run 044). The die is 7.7% smaller than 1.0's
+17,260.6 um² and fits 1.0's slot. The arrangement is 1.0's: the history SRAMs
+at the west end of the north and south edges, pins east, the context SRAMs at
+the north centre back to back and at the south centre, each in 1.0's
+orientation and as far from the core's west edge or centre line as in 1.0.
+Inputs and reset are on the west edge and outputs on the east edge, in 1.0's
+order, spread over the part's edges (``flow/c128/pins.tcl``). The floorplan
+check holds the part to its die area (at most 1.0's), to each macro's
+orientation and place in 1.0's arrangement (read from
+``flow/lp/slot_1.0.def``, the outline, rows and macros of 1.0's final DEF)
+and to the band, projecting the placed area by 2.6%, the growth from
+placement to the routed design seen in the outline of 5,121 um². Sign-off
 holds the ports and their order to 1.0's final DEF. A change of the recipe
 sizes the outline again and writes a new LEF.

@@ -239,6 +239,23 @@ lp-mutant-equiv: lp-rtl
 	done; \
 	exit $$status
 
+# Global-route congestion of 1.1's and the part's final placements
+# Each is routed globally afresh in a session that writes nothing back, as
+# make eco-congestion does.
+.PHONY: lp-congestion
+lp-congestion: eco-final lp-final
+	mkdir -p $(LP_BUILD)/congestion
+	for design in $(ECO_VARIANT) $(LP_VARIANT); do \
+	  ODB=$(BUILD)/results/asap7/nleq/$$design/6_final.odb REPORT=$(LP_BUILD)/congestion/$$design.rpt \
+	    MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	    $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/scripts/congestion_report.tcl \
+	    > $(LP_BUILD)/congestion/$$design.log \
+	    || { tail -5 $(LP_BUILD)/congestion/$$design.log; exit 1; }; \
+	  total=$$(grep -E '^Total ' $(LP_BUILD)/congestion/$$design.log) \
+	    || { echo "FAIL: no congestion total in $(LP_BUILD)/congestion/$$design.log"; exit 1; }; \
+	  echo "$$design: $$total"; \
+	done
+
 # Four-state reset run of the part's RTL
 lp-four-state: lp-rtl
 	$(FOUR_STATE_SCRIPT) --rtl $(LP_RTL) --design $(LP_DESIGN)

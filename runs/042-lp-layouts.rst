@@ -124,7 +124,10 @@ Standard cells at TT      28.111 mW  23.139 mW
 
    PASS: standard cells at full load 23.139 mW, 82.3% of 28.111 mW, target at most 93%
 
-The attempt went on to sign-off (run 043).
+The attempt went on to sign-off, which passed, but the project's scan shift
+run on its final netlist failed on chain 0, behind a clock gate that
+synthesis had added with its test enable tied low. Run 043 records the cause,
+the changed recipe, the outline sized again and attempts 2 to 4.
 
 Not run
 -------

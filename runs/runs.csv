@@ -38,3 +38,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 037,2026-12-21,f4206b5,route,29.5,0.0,9.5,0,0,53.84,41735,nleq_c128 layout runs: pin channels 3 um; combiner 1 region; outline raised from 5653 to 5732 um2 (54.52% was over the band); router repair hook at file pins; M6 reserve 0.20 from global route on clears 3 overflowed M6 edges
 038,2026-12-21,c8ea08b,signoff,38.0,0.0,7.6,0,0,53.84,39762,nleq_c128 sign-off: SIGNOFF PASS (31 checks) after a first run at 7342f8d failed on rebuilt frozen and record (views not committed; 1.0 not built; no record row); own measurements all met; equivalence at 256 contexts with 1.3 and of the routed netlist; IR 1.15% VDD and 1.27% VSS; block power 41.01 mW with 28.8% at quarter load and 4.1% at known idle
 039,2026-12-21,555ba2d,release,38.0,0.0,7.6,0,0,53.84,39762,release 1.4: make signoff from a clean clone beside the lock gives SIGNOFF PASS for 1.0 1.1 1.2 nleq_spare and nleq_c128 and SIGNOFF OPEN for nleq_metal (frozen layer/M1 tool row); own measurements all met; --release of nleq_c128 passes with nothing open; DEFs of 1.0 1.1 and nleq_c128 equal the working build's; CI 16 passed
+040,2026-12-21,663087f-dirty,proof,,,,,,,,F4: the project's equivalence job from reset on u_basis1.b5_valid stuck at 1 gives NOT-EQUIVALENT at lane 1's history write data after a reset in mid-traffic (stuck at 0 refuted too); survivor stays listed
+041,2026-12-21,b0e5906,breakdown,24.0,0.0,6.5,,,54.03,40312,1.1's power by group (cells 28.111 mW; copies clocked 99.9% of cycles without a change); flow-to-sign-off gap largest 11.9 ps and hold buffer 45.3 ps at the 95th percentile give a 57 ps stop margin; recovery on 1.1 -0.022 mW; leaf order 730 to 114 scan hold buffers
+042,2026-12-21,b0e5906,route,26.7,0.0,9.2,,0,53.90,44353,nleq_lp trials T0 to T3 in 1.0's outline budget the levers (leaf -0.13 enable -0.52 recovery -0.02 power goal -0.29 small cells -4.05 mW); outline sized at 5197 um2; attempt 1 82.3% of 1.1's cells and SIGNOFF PASS but its scan shift later failed on chain 0
+043,2026-12-21,7529cf9,route,30.8,0.0,9.1,,,53.68,45411,synthesis made a clock gate with its test enable tied low; without it attempt 2 routed at 53.52% in the old outline; outline trial gives 5121 um2 and attempt 3 54.53% (over the band); attempt 4 at 5161 um2 routes at 53.68% in 15940.1 um2
+044,2026-12-21,7529cf9,signoff,40.0,0.0,9.4,24,0,53.68,43382,nleq_lp sign-off: SIGNOFF PASS (30 checks) with --record; own measurements all met; cells 23.133 mW 82.3% of 1.1's 28.111 mW in one run; block 35.894 mW; die 15940.1 um2; two control mutants of the copy enable survive and the copy clocking monitor catches both

@@ -1,10 +1,10 @@
 SUMATRA-NLEQ design review
 ==========================
 
-The architecture was reviewed before any design work by readers who had only
-the requirements and the architecture description. They worked concrete cases
-through it cycle by cycle, recomputed its budgets, and reported only faults
-that they could show with a failing case (R1 to R13). A second review of the
+The architecture was reviewed before any design work from the requirements
+and the architecture description alone. The review worked concrete cases
+through it cycle by cycle, recomputed its budgets, and kept only faults that
+it could show with a failing case (R1 to R13). A second review of the
 same kind found two more cases (S1 and S2). A reading of the constraints,
 flow scripts, run records and layout picture as they stood after the first
 sign-off found three more (L1 to L3), in the layout rather than the
@@ -28,11 +28,11 @@ run 035. The plan of release 1.4, a 128-context part on register files in an
 outline of its own, was reviewed from the requirements, the plan and the
 register files' views, and gave two findings (J1 and J2), covered by the
 part's first placement (run 036), its sign-off (run 038) and the release run
-039. The plan of release 1.5, power and area recovery of the base part, gave four
-findings (K1 to K4), covered by the breakdown and trials on 1.1's databases
-(run 041), nleq_lp's layouts (runs 042 and 043) and its sign-off (run 044). Two more
-findings on release 1.4 as it landed (F3 and F4) concern the README and a
-surviving mutant.
+039. The plan of release 1.5, power and area recovery of the base part, gave
+four findings (K1 to K4), covered by the breakdown and trials on 1.1's
+databases (run 041), nleq_lp's layouts (runs 042 and 043), its sign-off (run
+044) and the release run 045. Two more findings on release 1.4 as it landed
+(F3 and F4) concern the README and a surviving mutant.
 
 .. list-table::
    :header-rows: 1

@@ -24,9 +24,9 @@ signoff`` builds and checks all seven from a clean checkout (run 045).
    * - 1.5
      - nleq_lp (``signoff/nleq_lp.toml``)
      - 888 ps
-     - named after run 045
+     - ``e6094c8``
      - 045
-     - signed off in run 044
+     - signed off
    * - 1.4
      - nleq_c128 (``signoff/nleq_c128.toml``)
      - 888 ps
@@ -332,8 +332,19 @@ project's own measurements in run 044 (``runs/044-lp-signoff.rst``).
 
    nleq_lp at 888 ps
 
-Release 1.5 is released in run 045 (``runs/045-release-1.5.rst``), and this
-section names its commit once that run has passed.
+Release 1.5 is commit ``e6094c8``, released in run 045
+(``runs/045-release-1.5.rst``). A clean clone of that commit beside the
+locked copies, with an empty build folder, gave ``SIGNOFF PASS`` from ``make
+signoff`` for release 1.0, the ECO of 1.1, the 1.25 GHz grade, nleq_spare,
+nleq_c128 and nleq_lp. It gave ``SIGNOFF OPEN`` for nleq_metal, whose one
+open item is still frozen layer/M1, a fault of the tool. The project's own
+measurements passed for all seven, and sign-off judged the lock in each run.
+``signoff run signoff/nleq_lp.toml --release`` passed with nothing open, and
+the final DEFs of all seven equal those of the earlier runs byte for byte.
+The release holds nleq_lp as signed off in run 044, its views in
+``views/1.5``, checked by sign-off against the rebuilt ones, and the
+integration notes' section on release 1.5. Later commits add documents and
+records only.
 
 Closed for this release:
 
@@ -353,10 +364,11 @@ Open or not checked, as the reports say, beside those of 1.0 to 1.4 below:
 
 - Sign-off's draw of mutants on the patched RTL leaves two control mutants
   alive, ``u_combiner0.u_coef_copy.changed`` and its ``load & changed`` each
-  stuck at 1. Both make combiner 0's copy load as in release 1.1, which no
-  port can tell. The project's monitor of the copies' clocking (``make
-  lp-copy-gate``) catches both and fails on release 1.1's RTL. The project's
-  equivalence job did not decide the first within 2,400 s (run 044), so that
+  stuck at 1. They make combiner 0's copy load at every beat, as in release
+  1.1, or in every cycle, which the ports do not show in the bench. The
+  project's monitor of the copies' clocking (``make lp-copy-gate``) catches
+  both and fails on release 1.1's RTL (``make lp-copy-gate-bad``). The project's
+  equivalence job decided neither within its 2,400 s (run 044), so that
   they are equal at the ports rests on the proof of the patched RTL against
   release 1.1's, which covers both copies at once, and on reading the RTL.
 - Synthesis with power as its goal also made clock gates of its own with

@@ -180,9 +180,9 @@ mutants; both survivors are in the new enable of ``nleq_coef_copy``::
    note: survivor 101 (control): nleq_coef_copy.v:42: 'load & changed' stuck at 1, in the logic of u_combiner0.u_coef_copy.u_gate_copy.enable
    note: survivor 107 (control): nleq_coef_copy.v:41: u_combiner0.u_coef_copy.changed stuck at 1
 
-With either, combiner 0's copy loads at every beat or in every cycle, and
-holds the same values as without the mutant, as in 1.1. The locked bench
-compares ports, so it cannot see them. The project's monitor of the copies'
+With the first, combiner 0's copy loads in every cycle; with the second, at
+every beat, as in 1.1. The locked bench compares ports and saw no
+difference in either. The project's monitor of the copies'
 clocking (``tests/copy_gate_monitor.sv``, ``make lp-copy-gate`` and ``make
 lp-copy-gate-bad``) checks what the enable is for. On the workload:
 
@@ -202,18 +202,20 @@ The mutants' copies of the RTL are written by ``tools/mutant_equiv.sh
 --write-design``, which holds the net at the constant in ``u_combiner0``
 alone. The project's equivalence job then tried to prove each mutant equal to
 the part's RTL from reset (``make lp-mutant-equiv``, 4 threads, budget
-2,400 s)::
+2,400 s), and did not decide either::
 
-   u_combiner0.u_coef_copy.changed stuck at 1: INCONCLUSIVE (exit 2): budget-exhausted, no relation between the registers was found (2,138 s)
-   u_combiner0.u_coef_copy (load & changed) stuck at 1: INCONCLUSIVE (exit 2): budget-exhausted, no relation between the registers was found (1,642 s)
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 2132 s; no-proof no relation between the registers was found
+   FAIL: mutant with u_combiner0.u_coef_copy.changed stuck at 1, no answer
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1645 s; no-proof no relation between the registers was found; the reset leaves registers unset, so it may hold ...
+   FAIL: mutant with u_combiner0.u_coef_copy (load & changed) stuck at 1, no answer
 
 Both diagnoses point at combiner 0's copy gate, whose input differs, and
-leave the copy's registers without a partner. In the second run the checker
-added that the reset leaves registers unset, so the relation might hold if
-it chose their values after the reset; the project's job does not set that.
-The script of the second run was edited while it ran and stopped with a
-syntax error after the checker's verdict, so its own pass or fail line is
-missing; the verdict above is the checker's last line.
+leave the copy's registers without a partner. For the second the checker
+adds that the reset leaves registers unset, so the relation might hold if it
+chose their values after the reset; the project's job does not set that. A
+first run of each at ``5f7e6c0``, beside the sign-off, ended the same way
+(2,138 s and 1,642 s); the runs above are ``make lp-mutant-equiv`` at
+``e6094c8``, beside the release run.
 
 A sanity mutant, ``changed`` stuck at 0, which never loads the copy after
 reset, was refuted at ``m_axis_tdata[10]`` in about 80 s. That the survivors

@@ -1704,27 +1704,27 @@ and the flops' power with their data pins held still, which leaves what their
 clock pins draw. The table gives 1.1's routed database (run 041). The clock
 nets' switching power is split between wire and pins by their loads.
 
-============================== ===== ======== =============
-Group                          Cells mW       Toggles/cycle
-============================== ===== ======== =============
-Flops, clock-pin internal      4,845  4.096   clocked
-Clock sink pins (all loads)        -  1.316   clocked
-Clock tree cells                 278  0.807   1.50
-Clock wires                        -  0.675   clocked
-Clock gates                      123  0.107   1.09
-Flops, own (data and output)   4,845  4.685   0.27
-Logic, two combiners          14,691  7.077   0.45 to 0.47
-Logic, update engine           4,712  1.891   0.38
-Logic, two slicers             5,470  2.471   0.44 to 0.45
-Logic, two basis units         3,699  1.880   0.50
-Logic, other units             1,602  0.337   0.01 to 0.46
-Repair buffers                 1,947  2.259   0.31
-Hold buffers, data paths       1,289  0.357   0.21
-Hold buffers, scan paths       1,080  0.157   0.16
-Standard cells                40,312 28.111
-SRAM macros                        5 12.762
-Block                                40.873
-============================== ===== ======== =============
+=============================== ====== ======== =============
+Group                           Cells  mW       Toggles/cycle
+=============================== ====== ======== =============
+Flops, clock-pin internal        4,845    4.096 clocked
+Clock sink pins (all loads)          -    1.316 clocked
+Clock tree cells                   278    0.807 1.50
+Clock wires                          -    0.675 clocked
+Clock gates                        123    0.107 1.09
+Flops, own (data and output)     4,845    4.685 0.27
+Logic, two combiners            14,691    7.077 0.45 to 0.47
+Logic, update engine             4,712    1.891 0.38
+Logic, two slicers               5,470    2.471 0.44 to 0.45
+Logic, two basis units           3,699    1.880 0.50
+Logic, other units               1,602    0.337 0.01 to 0.46
+Repair buffers                   1,947    2.259 0.31
+Hold buffers, data paths         1,289    0.357 0.21
+Hold buffers, scan paths         1,080    0.157 0.16
+Standard cells                  40,312   28.111
+SRAM macros                          5   12.762
+Block                                    40.873
+=============================== ====== ======== =============
 
 The clock network takes 7.0 mW, a quarter of the cells' power, and the data
 side 21.1 mW. Leakage is 0.043 mW in the cells (0.15%) and 0.645 mW in the

@@ -453,7 +453,7 @@ databases (run 041), nleq_lp's layouts (runs 042 and 043), its sign-off (run
        their runs, how to build and check, the tools pointer and one line per
        release.
      - the README's length and contents
-     - passed: the README holds about 8,500 characters and one picture,
+     - passed: the README holds about 9,600 characters and one picture,
        and names each release's commit and run
    * - F4
      - The surviving mutant of a review draw, ``u_basis1.b5_valid`` stuck at

@@ -34,6 +34,17 @@ in the synthesis script), so the only clock gates are the RTL's, each with
 ``scan_en`` as its test enable. Attempt 1's sign-off result stands in run
 042; its database is not the part.
 
+In the same measurement run, the proof of attempt 1's synthesized netlist
+against 1.1's patched RTL (``make lp-equiv-rtl``) also failed, undecided::
+
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 836 s
+   FAIL: the netlist is not proven equal to the RTL
+
+It ran beside a mutant proof on four other CPUs. Without the inferred gate,
+the same job proved attempt 4's netlist in 117 s (run 044), so the extra gate,
+whose registers had no partner in the RTL, is the likely cause; the job was
+not run on attempt 1 again.
+
 Attempt 2: the same outline
 ---------------------------
 

@@ -6,7 +6,10 @@ Attempt 4 of run 043, its views, and then its whole sign-off with
 measurements (``make lp-signoff SIGNOFF_ARGS=--record``), at commit
 ``7529cf9``. Release 1.1's figures beside it come from a whole sign-off of
 ``signoff/nleq_eco.toml`` into a folder of its own at ``2a070cc``, from the
-same machine and sign-off version, and from ``make lp-breakdown``,
+same machine and sign-off version (a first try at it stopped with errors on
+its size and rebuilt items, since 1.1's synthesized netlist and views had not
+been built in this build folder; ``make eco-synth eco-views`` built them and
+the second try passed), and from ``make lp-breakdown``,
 ``make lp-congestion``, ``make lp-classes`` and ``make c128-classes-1.1``,
 which time or measure both databases with the same scripts. The monitor of the
 coefficient copies and the proofs of the surviving mutants ran at

@@ -29,6 +29,7 @@ do-trial-start:
 	mkdir -p $(TRIAL_BUILD)/start
 	ODB_IN=$(SPARE_RESULTS)/6_final.odb ODB_OUT=$(TRIAL_BUILD)/start.odb DEF_OUT=$(TRIAL_BUILD)/start.def \
 	  REPORT=$(TRIAL_BUILD)/landings_report.txt LANDINGS=$(TRIAL_BUILD)/landings.txt SPARE_PATTERN='spare_*' \
+	  LANDING_RIP=1 LANDING_ALLOW_MISSING=1 \
 	  WORK=$(TRIAL_BUILD)/start \
 	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/trial/landings.tcl > $(TRIAL_BUILD)/start.log 2>&1 \
 	  || { tail -5 $(TRIAL_BUILD)/start.log; cat $(TRIAL_BUILD)/landings_report.txt; exit 1; }
@@ -91,3 +92,15 @@ trial-landings-bad: trial-start
 	! $(PYTHON) scripts/landing_check.py $(SPARE_RESULTS)/6_final.def $(TRIAL_BUILD)/landings.txt \
 	  > $(TRIAL_BUILD)/landings_bad.txt
 	tail -1 $(TRIAL_BUILD)/landings_bad.txt
+
+# Setup slack at SS through each tap and at each new endpoint after the change,
+# on the extracted wires, beside nleq_spare's (make metal-tap-slack's script)
+.PHONY: trial-tap-slack
+trial-tap-slack: trial-final
+	mkdir -p $(TRIAL_BUILD)/taps
+	ODB=$(TRIAL_RESULTS)/6_final.odb SPEF=$(TRIAL_RESULTS)/6_final.spef \
+	  SDC=$(FAST_SDC) TAPS=$(METAL_BUILD)/taps.txt ENDPOINTS='$(METAL_ENDPOINTS)' \
+	  LAYOUT_DIR=$(abspath flow) REPORT=$(TRIAL_BUILD)/taps/trial.txt \
+	  $(OPENROAD_EXE) -exit flow/metal/tap_slack.tcl > $(TRIAL_BUILD)/taps/trial.log \
+	  || { tail -5 $(TRIAL_BUILD)/taps/trial.log; exit 1; }
+	cat $(TRIAL_BUILD)/taps/trial.txt

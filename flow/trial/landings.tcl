@@ -559,7 +559,10 @@ proc land_group {group} {
       # The V2 cut and M3 piece of the try stay while the router wires the
       # nets that were pushed aside, so that none takes the site; they go after
       wire_write $net $pieces
-      dict set landing_only [$net getName] [pieces_of [landing_piece $x $y $site]]
+      # Without the try's V2 cut the landing keeps the M2 that its pad had,
+      # so that its line end stays where the rule check saw it
+      set reach [expr {$x eq "-" ? $site : ($site > $x ? $site + 5 : $site - 5)}]
+      dict set landing_only [$net getName] [expr {$x eq "-" ? {} : [list [landing_piece $x $y $reach]]}]
       dict lappend entries $group "$group [$net getName] [$inst getName] [[$iterm getMTerm] getName] output $x $y $site -"
       dict lappend sites $site [list [expr {$y - 60}] [expr {$y + 60}]]
       if {$x ne "-"} { dict lappend lengths_of $group [landing_length $x $site] }

@@ -409,11 +409,8 @@ class Index:
                     elif shape[5].startswith("#obs") or shape[5].startswith("#pin"):
                         # a cell's own shapes: the router's check sets no corner rule to them
                         bad = False
-                    elif layer in ("M2", "M3"):
-                        bad = dx * dx + dy * dy < corner * corner
                     else:
-                        # on M4 and above the router's rule check measures
-                        # corners in a square
+                        # the router's rule check measures corners in a square
                         bad = dx < corner and dy < corner
                     if bad and shape not in found:
                         found.append(shape)

@@ -55,6 +55,7 @@ def run_state(layer, x, y, run, cut, way):
 WIDE_SPACING = {"M4": (24, 72), "M5": (24, 72), "M6": (32, 72)}
 NEAR_END = 500
 RESERVE = 100
+RESERVED = " (kept)"
 HEURISTIC_WEIGHT = 1.5
 DEBUG = bool(os.environ.get("BRANCH_DEBUG"))
 VIA_COST = 120
@@ -383,7 +384,8 @@ class Index:
         for bx in range((x1 - reach) // BUCKET, (x2 + reach) // BUCKET + 1):
             for by in range((y1 - reach) // BUCKET, (y2 + reach) // BUCKET + 1):
                 for shape in self.buckets.get((layer, bx, by), ()):
-                    if net is not None and shape[5] == net:
+                    # a net passes its own metal and its own kept sites
+                    if net is not None and (shape[5] == net or shape[5] == net + RESERVED):
                         continue
                     dx = max(shape[1] - x2, x1 - shape[3])
                     dy = max(shape[2] - y2, y1 - shape[4])
@@ -734,7 +736,7 @@ def main():
         # for its own net, so that other branches leave a way in
         for net, sites in net_sites.items():
             for x, y in sites:
-                shapes.append(("M3", x - 9, y - RESERVE, x + 9, y + RESERVE, net))
+                shapes.append(("M3", x - 9, y - RESERVE, x + 9, y + RESERVE, net + RESERVED))
         base_wires = {net: list(elements) for net, elements in net_wires.items()}
         order = list(range(len(requests)))
         for attempt in range(1, 31):

@@ -32,7 +32,13 @@ part's first placement (run 036), its sign-off (run 038) and the release run
 four findings (K1 to K4), covered by the breakdown and trials on 1.1's
 databases (run 041), nleq_lp's layouts (runs 042 and 043), its sign-off (run
 044) and the release run 045. Two more findings on release 1.4 as it landed
-(F3 and F4) concern the README and a surviving mutant.
+(F3 and F4) concern the README and a surviving mutant. The plan of release
+1.6, an ECO-ready nleq_lp and a metal-only change that holds M1 and V1, was
+reviewed from the requirements, the plan and sign-off's manual for the frozen
+item, and gave five findings (M1 to M5); the first step, a trial of the
+change's method on release 1.3's layout, is to cover M3 and M4 and had not
+reached its judgement in run 046, and the two parts that cover M1, M2 and M5
+are not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -441,6 +447,67 @@ databases (run 041), nleq_lp's layouts (runs 042 and 043), its sign-off (run
      - passed, runs 041 to 044: the leaf order on 1.1's own database takes
        scan-path hold buffers from 730 to 114 at the tree; each trial and
        attempt has its breakdown beside 1.1's
+   * - M1
+     - Recovery takes paths down to the 57 ps stop margin, and a metal change
+       can resize nothing, while a tap adds about 2.2 fF and the clip flag two
+       or three spare gate levels after it: 30 to 80 ps that recovery would
+       not leave.
+     - high
+     - Recovery leaves the tapped nets' drivers and the cells on their paths
+       at their synthesized and repaired size; the tap cost measured on
+       nleq_metal's database is the reserve; each tapped net's and new
+       endpoint's slack is given before and after; a setup miss takes another
+       choice of spares or taps.
+     - nleq_lp_spare's record; nleq_lp_metal's sign-off timing at SS
+     - open: nleq_lp_spare is not built yet
+   * - M2
+     - Recovery, slew and hold repair legalize after routing and can move a
+       spare cell by a site, taking its pin off its landing's VIA12.
+     - medium
+     - Spare cells are placed fixed; landings and tie wires are written before
+       detailed routing; a check of the project's own holds the final DEF to
+       one V1 cut per spare pin, a landing of the M2 least area with a free V2
+       site, and the tie as a star, and is seen to fail once.
+     - the landing check on nleq_lp_spare's final DEF, in make signoff
+     - open: the check (``scripts/landing_check.py``) passes on the trial's
+       start and final layouts and fails on nleq_spare's layout, which has no
+       landings (run 046); nleq_lp_spare is not built yet
+   * - M3
+     - Judging the trial by the frozen item alone would pass a cut that left
+       an M2 piece under the least area, or a tie chained along one track
+       that floats the inputs beyond a cut.
+     - medium
+     - The trial counts only with the router's rule check and sign-off's
+       routing and rule-deck checks passing too; the tie is a star from its
+       trunks through one V2 cut and M3 piece per pin; a D pin's old branch is
+       cut at its V2 cut; the trial includes the status word's D pins.
+     - the trial's record (frozen, rule check, routing and deck checks)
+     - open: the whole trial stopped before its judgement (run 046); a
+       scratch trial on four groups passed frozen with M1 and V1 held and
+       routing, and the deck did not run on it
+   * - M4
+     - A trial of one or two nets would not show what the router does at the
+       size of the whole change: a detailed route of a changed design can
+       reroute nets whole and move their access vias.
+     - medium
+     - The trial makes release 1.3's whole change with branches written by
+       script on free tracks; the router's incremental mode serves only if it
+       keeps every unchanged wire.
+     - the trial's record; nets_rerouted and the frozen items
+     - open: in run 046 the router's incremental mode moved access vias (33
+       V1 cuts new and 33 gone on four groups) and was dropped; the scripted
+       branches joined 33 of the change's 35 pins with no V1 cut new or gone,
+       and found no branch for status bit 18's D pin
+   * - M5
+     - No exit was named for a hold or setup miss of the change, or for a
+       failed landing check on nleq_lp_spare.
+     - medium
+     - A hold miss takes a spare BUFx2 or a pair of spare inverters, a setup
+       miss another choice of spares or taps; if none closes, or the landing
+       check fails, the change is made as an all-layer ECO on nleq_lp_spare
+       with the reason in the README.
+     - nleq_lp_metal's sign-off hold at FF; the release notes
+     - open: nleq_lp_metal is not built yet
    * - F3
      - The README held about 33,000 characters, four layout pictures and
        every release's notes, where the specification asks for a short

@@ -308,6 +308,36 @@ deck ran on 38 of the die's 187 windows, drawn at random. ASAP7 has no LVS
 deck, so sign-off traced the GDS's metal to the cells' pins. The block is
 flat, so there is no hierarchy to time flat.
 
+Release 1.6, in progress: an ECO-ready nleq_lp and a metal change that holds M1
+-------------------------------------------------------------------------------
+
+Release 1.6 is to build nleq_lp again with spare groups whose every pin has
+its V1 cut and M2 landing in the base layers (nleq_lp_spare), and to make
+release 1.3's change on them in metal that leaves every V1 cut and M1 shape in
+place (nleq_lp_metal), so that it signs off with M1 and V1 held. Neither part
+is built yet. Its first step, a trial of the method on release 1.3's layout
+(``make trial``, ``mk/trial.mk``, run 046), stands as follows:
+
+- Landings: 1,322 of nleq_spare's 1,326 free spare pins have their landing
+  and each tie is a star from M4 trunks; the router's rule check finds
+  nothing, and the landing check (``scripts/landing_check.py``) passes on it
+  and fails on nleq_spare's own layout. Four scan-flop D pins found no place.
+- The router's incremental mode does not keep the landings: it threw away
+  those not yet joined to their nets and wired the pins through new access
+  vias (33 V1 cuts new and 33 gone on four groups), so the change writes its
+  own branches on free tracks (``scripts/branch_route.py``).
+- Those branches joined 33 of the change's 35 pins with no V1 cut new or gone
+  and no other net touched (``scripts/wire_compare.py``), but found no branch
+  for status bit 18's D pin, whose flop stands about 14 um west and 5 um
+  north of its spare gate.
+  The trial therefore has no judgement yet.
+- A scratch trial of the same method on four groups passed sign-off's frozen
+  item with M1 and V1 held, and its routing check. The rule deck did not run
+  on it.
+
+nleq_metal keeps its open row in ``tb/pending``: release 1.3's change added
+V1 cuts, which the frozen item counts, and the trial does not change that.
+
 Release 1.5, power and area recovery of the base part
 -----------------------------------------------------
 

@@ -133,6 +133,19 @@ that moves no V1 cut passes the frozen items for M1 and V1 as sign-off reads
 them, while a landing that keeps its place may change net. It is not the
 trial that the plan asks for, and it is recorded here as such.
 
+Own checks seen to fail
+-----------------------
+
+- ``scripts/landing_check.py`` fails on nleq_spare's layout, which has no
+  landings (3,342 faults), and failed on an earlier start whose rerouted nets
+  had run M3 over three free output sites (since fixed: the sites are held
+  while the router runs).
+- ``scripts/wire_compare.py`` failed on a scratch change in which the router
+  had rerouted a net that lost a pin (its new wires lay outside its old ones),
+  and fails on a missing file.
+- ``scripts/branch_route.py`` fails the run when a request finds no branch, as
+  it did for bit 18.
+
 Not done in this trial
 ----------------------
 

@@ -316,7 +316,8 @@ its V1 cut and M2 landing in the base layers (nleq_lp_spare), and to make
 release 1.3's change on them in metal that leaves every V1 cut and M1 shape in
 place (nleq_lp_metal), so that it signs off with M1 and V1 held. Neither part
 is built yet. Its first step, a trial of the method on release 1.3's layout
-(``make trial``, ``mk/trial.mk``, run 046), stands as follows:
+(``make trial``, ``mk/trial.mk``, run 046 at commit ``16e4ba5``), stands as
+follows:
 
 - Landings: 1,322 of nleq_spare's 1,326 free spare pins have their landing
   and each tie is a star from M4 trunks; the router's rule check finds

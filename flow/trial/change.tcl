@@ -2,7 +2,10 @@
 #
 # The change is mapped as flow/metal/metal_eco.tcl maps it: the same gates, on
 # free spares chosen by type and then by distance, with each tap the copy of
-# its net nearest to the spare. It is wired differently:
+# its net nearest to the spare; each status bit's two gates are taken near
+# that bit's register, where release 1.3 took both bits' near bit 17's (bit
+# 18's branch found no way over the 14 um between them). It is wired
+# differently:
 # - a freed input keeps its V1 cut and landing, which join the tapped net's
 #   wire, and its V2 cut and M3 piece to the tie's trunk go;
 # - a spare output keeps its one-pin net, which the new logic reads;
@@ -154,7 +157,9 @@ foreach tap {sum15_i+ sum16_i+ sum15_q+ sum16_q+ update_write+} {
 }
 set update_point [list [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 0 }]] / [llength $points]}] \
   [expr {[tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / [llength $points]}]]
-set readback_point [inst_location [find_register {u_output.g_readback[0].word[17]$_DFF_P_}]]
+# Each status bit's gates go near the register that they feed
+set bit17_point [inst_location [find_register {u_output.g_readback[0].word[17]$_DFF_P_}]]
+set bit18_point [inst_location [find_register {u_output.g_readback[0].word[18]$_DFF_P_}]]
 
 # The two flags on one group's flops
 set clipped [take_spare SDFHx1 $update_point]
@@ -179,17 +184,17 @@ set gates {
   select      AOI22xp5 update   {A1 switch_b6+ A2 clipped/QN B1 switch_b6- B2 previous/QN}
   previous_n  NAND2xp5 update   {A reset_q+ B select}
   previous_d  INVx2    update   {A previous_n}
-  sample17_n  INVx2    readback {A old_status17+}
-  status17    OAI22xp5 readback {A1 status_readback_b6- A2 clipped/QN B1 sample17_n B2 sample17_n}
-  sample18_n  INVx2    readback {A old_status18+}
-  status18    OAI22xp5 readback {A1 status_readback_b6- A2 previous/QN B1 sample18_n B2 sample18_n}
+  sample17_n  INVx2    bit17    {A old_status17+}
+  status17    OAI22xp5 bit17    {A1 status_readback_b6- A2 clipped/QN B1 sample17_n B2 sample17_n}
+  sample18_n  INVx2    bit18    {A old_status18+}
+  status18    OAI22xp5 bit18    {A1 status_readback_b6- A2 previous/QN B1 sample18_n B2 sample18_n}
 }
 
 # Choose the spares and the taps; each gate's output keeps its landed net
 set outputs {}
 set chosen {}
 foreach {name cell place inputs} $gates {
-  set point [expr {$place eq "update" ? $update_point : $readback_point}]
+  set point [set ${place}_point]
   set inst [take_spare $cell $point]
   set here [inst_location $inst]
   set connections {}
@@ -374,6 +379,29 @@ proc append_pieces {net pieces} {
     set kind [expr {[dict exists $cut_nets [$old getName]] ? "cutpin" : "pin"}]
     puts $requests "$kind [$net getName] [$inst getName] $pin $sources"
   }
+  # Join the tied pins that found no landing to their tie
+  # Their groups' ties are otherwise open, so each gets a branch from its own
+  # M2 bar, as a functional D pin does.
+  foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set key "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {$net eq "NULL" || ![string match spare_*_tie [$net getName]] || [dict exists $landings $key]
+          || [string match TIELO* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set sources [bar_sites $iterm]
+      if {![llength $sources]} {
+        error "change: $key has neither a landing nor an M2 bar"
+      }
+      puts $report "unlanded $key joins [$net getName] by a branch"
+      puts $requests "pin [$net getName] [$inst getName] [[$iterm getMTerm] getName] $sources"
+    }
+  }
+
   # Every landed output's V2 site: the change reads some, and the branches
   # leave all free
   foreach key [lsort [dict keys $landings]] {

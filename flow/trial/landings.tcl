@@ -18,7 +18,8 @@
 # moved fails the run. The landings are written outside any incremental
 # session of the router, so that it holds them as they are.
 #
-# Inputs (environment): ODB_IN, ODB_OUT, DEF_OUT, REPORT; LANDINGS, the file
+# Inputs (environment): ODB_IN, ODB_OUT, DEF_OUT (all three unset where the
+# script runs on the design that a flow step has loaded), REPORT; LANDINGS, the file
 # that lists every landing for the later change; SPARE_PATTERN, the spares'
 # names; WORK, a folder for the rule checks' reports; LANDING_RIP, 1 to let a
 # landing push signal nets aside, 0 to place pieces only where nothing is in
@@ -28,7 +29,9 @@
 
 source [file join [file dirname [info script]] wire_edit.tcl]
 
-read_db $::env(ODB_IN)
+if {[info exists ::env(ODB_IN)]} {
+  read_db $::env(ODB_IN)
+}
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 foreach name {M1 M2 M3 M4} {
@@ -709,10 +712,15 @@ set total [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
 puts "LANDING rule check violations $total"
 
-write_db $::env(ODB_OUT)
-write_def $::env(DEF_OUT)
+if {[info exists ::env(ODB_OUT)]} {
+  write_db $::env(ODB_OUT)
+  write_def $::env(DEF_OUT)
+}
 if {($missing > 0 && !$::env(LANDING_ALLOW_MISSING)) || $total > 0 || $moved > 0} {
   puts "LANDING result incomplete"
+  if {![info exists ::env(ODB_OUT)]} {
+    error "landings: incomplete, see $::env(REPORT)"
+  }
   exit 1
 }
 puts "LANDING result complete"

@@ -733,9 +733,14 @@ def main():
             values = [int(v) for v in parts[4:]]
             requests.append((len(requests), net, inst, pin, list(zip(values[::2], values[1::2]))))
         # Each landed output's V2 site and the M3 above and below it are kept
-        # for its own net, so that other branches leave a way in
+        # for its own net, so that other branches leave a way in. An output
+        # whose landing already holds its V2 cut and M3 piece needs no room
+        # kept: a branch can end on that piece.
         for net, sites in net_sites.items():
             for x, y in sites:
+                if any(element[0] == "via" and element[1] == "VIA23" and element[3:5] == (x, y)
+                       for element in net_wires.get(net, ())):
+                    continue
                 shapes.append(("M3", x - 9, y - RESERVE, x + 9, y + RESERVE, net + RESERVED))
         base_wires = {net: list(elements) for net, elements in net_wires.items()}
         order = list(range(len(requests)))

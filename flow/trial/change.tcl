@@ -146,7 +146,12 @@ proc take_spare {type point} {
 
 # Places of the change, as release 1.3 chose them
 set points {}
-foreach tap {sum15_i+ sum16_i+ sum15_q+ sum16_q+ update_write+} {
+# The overflow comes from sum bits 15 and 16 where the netlist has both
+# (release 1.3's form), else from the carry into bit 15 (CHANGE_FORM carry)
+set form [expr {[info exists ::env(CHANGE_FORM)] ? $::env(CHANGE_FORM) : "sum"}]
+set place_taps [expr {$form eq "carry" ? {carry15_i+ carry15_q+ update_write+} \
+  : {sum15_i+ sum16_i+ sum15_q+ sum16_q+ update_write+}}]
+foreach tap $place_taps {
   foreach net [dict get $taps $tap] {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -175,10 +180,30 @@ if {$previous eq ""} {
 }
 dict set free SDFHx1 [lsearch -all -inline -not -exact [dict get $free SDFHx1] $previous]
 
-set gates {
-  overflow_i  XOR2xp5  update   {A sum15_i B sum16_i}
-  overflow_q  XOR2xp5  update   {A sum15_q B sum16_q}
-  clip_n      OAI22xp5 update   {A1 overflow_i A2 overflow_q B1 update_write+ B2 update_write+}
+# The clip condition, clip_n low where an update overflows in either lane
+if {$form eq "carry"} {
+  # The overflow is the carry into bit 15 selecting between both signs set
+  # (kill) and both clear (generate)
+  set gates {
+    generate_i   NOR2xp33 update {A early15_i- B delta15_i-}
+    kill_i       INVx2    update {A kill15_i-}
+    carry_n_i    INVx2    update {A carry15_i+}
+    overflow_n_i AOI22xp5 update {A1 carry15_i+ A2 kill_i B1 carry_n_i B2 generate_i}
+    generate_q   NOR2xp33 update {A early15_q- B delta15_q-}
+    kill_q       INVx2    update {A kill15_q-}
+    carry_n_q    INVx2    update {A carry15_q+}
+    overflow_n_q AOI22xp5 update {A1 carry15_q+ A2 kill_q B1 carry_n_q B2 generate_q}
+    overflow     NAND2xp5 update {A overflow_n_i B overflow_n_q}
+    clip_n       NAND2xp5 update {A overflow B update_write+}
+  }
+} else {
+  set gates {
+    overflow_i  XOR2xp5  update   {A sum15_i B sum16_i}
+    overflow_q  XOR2xp5  update   {A sum15_q B sum16_q}
+    clip_n      OAI22xp5 update   {A1 overflow_i A2 overflow_q B1 update_write+ B2 update_write+}
+  }
+}
+append gates {
   hold_n      NAND2xp5 update   {A reset_q+ B switch_b6-}
   clipped_d   AOI22xp5 update   {A1 clipped/QN A2 clip_n B1 hold_n B2 hold_n}
   select      AOI22xp5 update   {A1 switch_b6+ A2 clipped/QN B1 switch_b6- B2 previous/QN}

@@ -70,7 +70,8 @@ do-trial-final:
 # tapped net keeps all it had, and the V1 cuts that changed are listed
 trial-wires: trial-final
 	$(PYTHON) scripts/wire_compare.py $(TRIAL_BUILD)/start.def $(TRIAL_RESULTS)/6_final.def \
-	  --moved $$(cat $(TRIAL_BUILD)/change/cut_nets.txt) --out $(TRIAL_BUILD)/wires.txt
+	  --moved $$(cat $(TRIAL_BUILD)/change/cut_nets.txt $(TRIAL_BUILD)/change/joined_nets.txt) \
+	  --out $(TRIAL_BUILD)/wires.txt
 
 # Sign-off's frozen item with M1 and V1 held, with the routing, antenna and
 # rule-deck checks, in a folder of its own

@@ -12,7 +12,8 @@ every net by what happened to its pins, and checks that:
 - a net that only lost pins gained no wire or via (what it has lies within
   what it had);
 - no net both gained and lost pins, unless it is named with --moved (a net
-  that lost a D pin and gained a tap; its wires are counted, not judged).
+  that lost a D pin and gained a tap, or a tie that gained a branch to a pin
+  that had no landing; its wires are counted, not judged).
 
 It also lists every V1 cut (the VIA12 vias) that is new, gone, or kept in its
 place on another net, which is how a change of the V1 and M1 masks shows up.
@@ -203,6 +204,12 @@ def main():
         pins_new, wires_new = final[name]
         gained = pins_new - pins_old
         lost = pins_old - pins_new
+        if name in args.moved:
+            counts["moved"] += 1
+            say(f"wire_compare: net {name} gained {' '.join(sorted(gained)) or 'no pin'} and lost "
+                f"{' '.join(sorted(lost)) or 'no pin'} (named as moved: {len(wires_old - wires_new)} elements gone, "
+                f"{len(wires_new - wires_old)} new)")
+            continue
         if not gained and not lost:
             counts["same pins"] += 1
             if wires_old != wires_new:

@@ -210,15 +210,17 @@ do-eco:
 # Final database, DEF, netlist and the merged GDS
 # The finish steps start from the ECO's database. Without metal fill the flow's
 # own first finish step only copies 5_route.odb, so that copy is made here.
-FINAL_INPUTS = $(RESULTS)/5_eco.odb $(RESULTS)/5_route.sdc $(LAYOUT_COMMON) \
+FINAL_START ?= 5_eco
+FINAL_AFTER ?= eco
+FINAL_INPUTS = $(RESULTS)/$(FINAL_START).odb $(RESULTS)/5_route.sdc $(LAYOUT_COMMON) \
   flow/floorplan.mk flow/place.mk flow/cts.mk flow/grt.mk flow/route.mk flow/finish.mk
-final: eco
+final: $(FINAL_AFTER)
 	$(call stage,final,$(FINAL_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds,do-final)
 gds: final
 
 .PHONY: do-final
 do-final:
-	cp $(RESULTS)/5_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/$(FINAL_START).odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 	$(ORFS) do-gds
 	$(call save_stage,6_final,final)

@@ -56,7 +56,7 @@ lp-synth lp-floorplan lp-place lp-cts lp-grt lp-route lp-recover lp-eco lp-final
 # Power recovery on the routed database, ahead of the timing ECO
 RECOVER_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(LAYOUT_COMMON) \
   flow/floorplan.mk flow/place.mk flow/cts.mk flow/grt.mk flow/route.mk \
-  flow/scripts/dont_use.tcl flow/lp/recover.tcl
+  flow/scripts/dont_use.tcl flow/lp/recover.tcl $(RECOVER_TAPS)
 .PHONY: recover do-recover
 recover: route
 	$(call stage,recover,$(RECOVER_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/5_recover.odb,do-recover)
@@ -65,7 +65,7 @@ do-recover:
 	rm -f $(RESULTS)/5_recover.odb $(STAGE_OUT)/nleq_recover_figures.txt
 	cp $(FUNC_SDC) $(RESULTS)/recover_func.sdc
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/lp/recover.tcl) RUN_LOG_NAME_STEM=5_3_recover \
-	  RECOVER_IN=5_route.odb RECOVER_OUT=5_recover.odb
+	  RECOVER_IN=5_route.odb RECOVER_OUT=5_recover.odb RECOVER_TAPS=$(if $(RECOVER_TAPS),$(abspath $(RECOVER_TAPS)))
 	grep '^RECOVER' $(LOGS)/5_3_recover.log | tee $(STAGE_OUT)/nleq_recover_figures.txt
 	grep -q '^RECOVER result' $(LOGS)/5_3_recover.log
 	$(call save_stage,5_recover,recover)

@@ -153,6 +153,18 @@ def equal_constant(bits, constant):
     return result
 
 
+def carries(early, delta):
+    # Carry into each bit of the 16-bit sum, and out of its top bit
+    carry = 0
+    out = []
+    for bit in range(16):
+        a, b = early[bit], delta[bit]
+        out.append(carry)
+        carry = (a & b) | (a & carry) | (b & carry)
+    out.append(carry)
+    return out
+
+
 def sum_bits(early, delta):
     # Bits 15 and 16 of the 17-bit signed sum, bit by bit over the vectors
     carry = 0
@@ -162,6 +174,19 @@ def sum_bits(early, delta):
         sums.append(a ^ b ^ carry)
         carry = (a & b) | (a & carry) | (b & carry)
     return sums[15], early[15] ^ delta[15] ^ carry
+
+
+def carry_references(registers):
+    # Overflow as a select on the carry into bit 15, for netlists without sum bit 15
+    found = {}
+    for lane in "iq":
+        early = word(registers, f"u_update.early_{lane}", 16)
+        delta = word(registers, f"u_update.delta_{lane}", 16)
+        found[f"carry15_{lane}"] = carries(early, delta)[15]
+        found[f"early15_{lane}"] = early[15]
+        found[f"delta15_{lane}"] = delta[15]
+        found[f"kill15_{lane}"] = ~(early[15] | delta[15]) & MASK
+    return found
 
 
 def references(registers):
@@ -198,8 +223,13 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--pins", nargs="*", default=[], help="tap names as NAME=INSTANCE/PIN, taken by structure")
+    parser.add_argument("--form", choices=["sum", "carry"], default="sum",
+                        help="taps of the overflow: sum bits 15 and 16, or the carry into bit 15")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    optional = set(OPTIONAL)
+    if arguments.form == "carry":
+        optional |= {"sum15_i", "sum16_i", "sum15_q", "sum16_q"}
 
     cells = read_liberty(arguments.liberty, log=lambda text: None)
     netlist = read_verilog(arguments.netlist)
@@ -210,7 +240,10 @@ def main():
     found = {}
     for seed in (1, 2):
         values, registers = simulate(netlist, cells, connectivity, seed)
-        for name, reference in references(registers).items():
+        wanted = references(registers)
+        if arguments.form == "carry":
+            wanted.update(carry_references(registers))
+        for name, reference in wanted.items():
             complement = ~reference & MASK
             if reference in (0, MASK):
                 fail(f"{name} is constant over the random states")
@@ -225,7 +258,7 @@ def main():
                 lines.append(f"{name} {polarity} {' '.join(nets)}")
         count = len(found[name])
         print(f"find_taps: {name}: {count} nets", flush=True)
-        if not found[name] and name not in OPTIONAL:
+        if not found[name] and name not in optional:
             fail(f"no net carries {name} or its complement")
 
     # Take the pins named by structure

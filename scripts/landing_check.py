@@ -12,7 +12,7 @@ layout's DEF, and checks for every spare pin:
   piece from there to a trunk, where a VIA34 meets it; no other tied pin's
   landing touches its landing (the tie is a star);
 - while an output is still unused: no cut of V2 and no M3 of another net at
-  its V2 site (the site is free).
+  its V2 site (the site is free, or holds the output's own V2 cut and M3).
 
 A scan flop's D pin has its V1 cut inside the cell; its landing is its own M2
 bar, and only the tie's V2 and M3 piece are checked. A missing file, a line
@@ -116,6 +116,8 @@ def main():
         elif kind == "output" and net == landed_net and len(nets[net][0]) == 1:
             counts["free outputs"] += 1
             for name, element in by_layer["V2"]:
+                if name == net:
+                    continue
                 if abs(element[2] - site) < 18 + V2_SPACING and abs(element[3] - y) < 18 + V2_SPACING:
                     problems.append(f"a V2 cut of {name} at {element[2]} {element[3]} takes its site")
             for name, element in by_layer["M3"]:

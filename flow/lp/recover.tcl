@@ -220,6 +220,44 @@ set before [time_routed_design before]
 set start_cells [note_cells $block]
 set next [smaller_sizes]
 
+# Keep the taps of a later metal change at size
+# A metal change can resize nothing, so the driver of each net that it may tap
+# and every cell on the worst setup path through that driver keep their size.
+set kept {}
+if {[info exists ::env(RECOVER_TAPS)] && $::env(RECOVER_TAPS) ne ""} {
+  set tap_count 0
+  set handle [open $::env(RECOVER_TAPS)]
+  while {[gets $handle line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} {
+      continue
+    }
+    foreach name [lrange $line 2 end] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "recover: no tapped net $name"
+      }
+      incr tap_count
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        dict set kept [[$iterm getInst] getName] 1
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        foreach path [find_timing_paths -through $pin -path_delay max -corner slow -group_path_count 1] {
+          foreach point [get_property $path points] {
+            set inst [sta::sta_to_db_inst [get_property [get_property $point pin] instance]]
+            if {$inst ne "NULL"} {
+              dict set kept [$inst getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  close $handle
+  puts "RECOVER kept at size [dict size $kept] cells on the paths of $tap_count tapped nets"
+}
+
 # Count the cells whose worst path has more slack than the margin
 set above 0
 set sizable 0
@@ -259,7 +297,7 @@ foreach step $::env(RECOVER_STEPS) {
   set taken {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![dict exists $next [$master getName]] || [$inst isDoNotTouch]
+    if {![dict exists $next [$master getName]] || [$inst isDoNotTouch] || [dict exists $kept [$inst getName]]
         || [regexp {^(clkbuf|clkload|sram_clock|hold)} [$inst getName]]} {
       continue
     }

@@ -1,0 +1,193 @@
+# Release 1.6: nleq_lp's recipe with landed spare groups (nleq_lp_spare)
+
+# The part's patched RTL and synthesis laid out afresh with release 1.3's
+# spare groups, fixed in place and landed before detailed routing. Recovery
+# keeps the drivers of the nets that a metal change may tap at their size.
+LP_SPARE_BUILD := build/lp_spare
+LP_SPARE_VARIANT := lp_spare
+LP_SPARE_RESULTS := $(BUILD)/results/asap7/nleq/$(LP_SPARE_VARIANT)
+LP_SPARE_LOGS := $(BUILD)/logs/asap7/nleq/$(LP_SPARE_VARIANT)
+LP_SPARE_DESIGN := $(LP_SPARE_BUILD)/design.json
+LP_SPARE_TAPS := $(LP_SPARE_BUILD)/taps_route.txt
+LP_SPARE_SCRIPTS = $(LP_SCRIPTS) flow/spare/spare_cells.tcl flow/scripts/scan_stitch.tcl \
+  $(sort $(wildcard flow/lp_spare/*.tcl)) flow/trial/landings.tcl flow/trial/wire_edit.tcl
+LP_SPARE_MAKE = $(MAKE) --no-print-directory \
+  DESIGN_JSON=$(LP_SPARE_DESIGN) FLOW_VARIANT=$(LP_SPARE_VARIANT) \
+  LAYOUT_CONFIG=flow/lp_spare/config.mk \
+  LAYOUT_FILES="flow/config.mk flow/lp/config.mk flow/lp_spare/config.mk $(LP_SPARE_SCRIPTS)" \
+  SYNTH_DIR=$(LP_SPARE_BUILD)/synth STAMPS=$(LP_SPARE_BUILD)/stamps STAGE_OUT=$(LP_SPARE_BUILD) \
+  VIEWS=$(LP_SPARE_BUILD)/views PLACE_REPAIR_TCL=flow/fast/place_repair.tcl ECO_START=5_recover ECO_AFTER=recover \
+  SYNTH_TCL=tools/synth_lp.tcl SYNTH_EXTRA="tools/synth.tcl $(LP_ACTIVITY)" SYNTH_ACTIVITY=$(LP_ACTIVITY) \
+  SYNTH_NETLIST_FILES=$(abspath $(LP_SPARE_BUILD)/synth/nleq.v) RECOVER_TAPS=$(LP_SPARE_TAPS) \
+  FINAL_START=5_landed FINAL_AFTER=land
+
+.PHONY: lp-spare-land lp-spare-design lp-spare-synth lp-spare-floorplan lp-spare-place lp-spare-cts lp-spare-grt \
+  lp-spare-route lp-spare-taps lp-spare-recover lp-spare-eco lp-spare-final lp-spare-views \
+  lp-spare-check-floorplan lp-spare-early
+
+# Design description: nleq_lp's patched RTL with the part's settings
+lp-spare-design: lp-activity
+	$(call stage,lp-spare-design,$(LP_DESIGN) flow/lp_spare/config.mk scripts/eco_design.py,,$(LP_SPARE_DESIGN),do-lp-spare-design)
+
+.PHONY: do-lp-spare-design
+do-lp-spare-design:
+	mkdir -p $(LP_SPARE_BUILD)
+	$(PYTHON) scripts/eco_design.py design.json --rtl $(LP_RTL) --out $(LP_SPARE_DESIGN) \
+	  --flow-config flow/lp_spare/config.mk
+
+# Run a stage of the part's layout
+lp-spare-synth lp-spare-floorplan lp-spare-place lp-spare-cts lp-spare-grt lp-spare-route \
+  lp-spare-check-floorplan: lp-spare-design
+	$(LP_SPARE_MAKE) $(patsubst lp-spare-%,%,$@)
+
+lp-spare-recover lp-spare-eco lp-spare-land lp-spare-final lp-spare-views: lp-spare-taps
+	$(LP_SPARE_MAKE) $(patsubst lp-spare-%,%,$@)
+
+# Nets of the routed design that a metal change may tap, found by their function
+# The part's synthesis builds no net for sum bit 15, so the overflow is taken
+# from the carry into bit 15 and the sign bits.
+lp-spare-taps: lp-spare-route
+	$(call stage,lp-spare-taps,$(LP_SPARE_RESULTS)/5_route.odb scripts/find_taps.py scripts/gate_netlist.py \
+	  flow/scripts/write_netlist.tcl,$(TAP_PINS),$(LP_SPARE_TAPS),do-lp-spare-taps)
+
+.PHONY: do-lp-spare-taps
+do-lp-spare-taps:
+	ODB=$(LP_SPARE_RESULTS)/5_route.odb NETLIST=$(LP_SPARE_BUILD)/route.v \
+	  $(OPENROAD_EXE) -exit flow/scripts/write_netlist.tcl > $(LP_SPARE_BUILD)/route_netlist.log \
+	  || { tail -5 $(LP_SPARE_BUILD)/route_netlist.log; exit 1; }
+	$(PYTHON) scripts/find_taps.py $(LP_SPARE_BUILD)/route.v --form carry --liberty $(TAP_LIBS) \
+	  --pins $(TAP_PINS) --out $(LP_SPARE_TAPS)
+
+# Land again the groups whose wires a later router run moved
+# Recovery and the timing ECO route changed nets incrementally, and the router
+# may move a tie or a landing to make way. Those groups are landed again on
+# the ECO's database, pushing signal nets aside, which the router then wires
+# again; groups that it moves in turn are landed again, up to three passes.
+LAND_INPUTS = $(RESULTS)/5_eco.odb $(RESULTS)/spare_landings.txt $(LAYOUT_COMMON) scripts/landing_check.py \
+  scripts/wire_compare.py
+.PHONY: land do-land
+land: eco
+	$(call stage,land,$(LAND_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/5_landed.odb $(RESULTS)/spare_landings_final.txt,do-land)
+
+do-land:
+	rm -rf $(RESULTS)/5_landed.odb $(RESULTS)/landing_repair
+	mkdir -p $(RESULTS)/landing_repair
+	ODB=$(RESULTS)/5_eco.odb DEF=$(RESULTS)/landing_repair/5_eco.def $(OPENROAD_EXE) -exit flow/scripts/write_def.tcl \
+	  > $(RESULTS)/landing_repair/write_def.log
+	$(PYTHON) scripts/landing_check.py $(RESULTS)/landing_repair/5_eco.def $(RESULTS)/spare_landings.txt \
+	  --out $(RESULTS)/landing_repair/before.txt || true
+	groups=$$(sed -n 's/^landing_check: FAULT: spare_\([0-9]*\)_.*/\1/p' $(RESULTS)/landing_repair/before.txt | sort -un | tr '\n' ' '); \
+	echo "land: groups to land again: $${groups:-none}"; \
+	if [ -z "$$groups" ]; then \
+	  cp $(RESULTS)/5_eco.odb $(RESULTS)/5_landed.odb; \
+	  cp $(RESULTS)/spare_landings.txt $(RESULTS)/spare_landings_final.txt; \
+	else \
+	  ODB_IN=$(RESULTS)/5_eco.odb ODB_OUT=$(RESULTS)/5_landed.odb DEF_OUT=$(RESULTS)/landing_repair/5_landed.def \
+	    REPORT=$(REPORTS)/spare_landings_repair.txt LANDINGS=$(RESULTS)/spare_landings_final.txt \
+	    LANDINGS_IN=$(RESULTS)/spare_landings.txt LANDING_GROUPS="$$groups" LANDING_RIP=1 LANDING_KEEP_SITE=1 \
+	    LANDING_ALLOW_MISSING=0 SPARE_PATTERN='spare_*' \
+	    WORK=$(RESULTS)/landing_repair \
+	    $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/trial/landings.tcl > $(LOGS)/5_6_land.log 2>&1 \
+	    || { tail -5 $(LOGS)/5_6_land.log; exit 1; }; \
+	  grep '^LANDING' $(LOGS)/5_6_land.log | grep -v trunks; \
+	fi
+
+# Hold the placed constraints and taps to the limits
+lp-spare-early: lp-spare-place
+	signoff run signoff/nleq_lp_spare.toml --early $(LP_SPARE_BUILD)/nleq_place.def \
+	  --out build/signoff/lp-spare-early -j 4
+
+# Landings of the final DEF, and the check's failure on nleq_lp's DEF
+.PHONY: lp-spare-landings lp-spare-landings-bad
+lp-spare-landings: lp-spare-final
+	$(PYTHON) scripts/landing_check.py $(LP_SPARE_RESULTS)/6_final.def $(LP_SPARE_RESULTS)/spare_landings_final.txt \
+	  --out $(LP_SPARE_BUILD)/landings.txt
+
+lp-spare-landings-bad: lp-spare-final lp-final
+	! $(PYTHON) scripts/landing_check.py $(LP_RESULTS)/6_final.def $(LP_SPARE_RESULTS)/spare_landings_final.txt \
+	  > $(LP_SPARE_BUILD)/landings_bad.txt
+	tail -1 $(LP_SPARE_BUILD)/landings_bad.txt
+
+.PHONY: lp-spare-equiv lp-spare-sram-report lp-spare-clock-report lp-spare-four-state lp-spare-metrics \
+  lp-spare-breakdown lp-spare-layout-image lp-spare-classes lp-spare-signoff
+
+# Prove the routed netlist, with scan_en low, equal to the part's RTL
+# The spare flops have no partner in the RTL.
+lp-spare-equiv: lp-spare-final
+	$(EQUIV_SCRIPT) --odb $(LP_SPARE_RESULTS)/6_final.odb --stages $(LP_SPARE_BUILD)/synth/stages \
+	  --design $(LP_SPARE_DESIGN) --out $(LP_SPARE_BUILD)/equiv
+
+# SRAM clock pins, read paths and input hold, each corner in a session of its own
+lp-spare-sram-report: lp-spare-final
+	mkdir -p $(LP_SPARE_BUILD)/sram
+	for corner in $(SRAM_REPORT_CORNERS); do \
+	  ODB=$(LP_SPARE_RESULTS)/6_final.odb CORNER=$$corner SDC=$(FUNC_SDC) REPORT=$(LP_SPARE_BUILD)/sram/$$corner.txt \
+	    $(OPENROAD_EXE) -exit flow/scripts/sram_clock_report.tcl > $(LP_SPARE_BUILD)/sram/$$corner.log \
+	    || { tail -5 $(LP_SPARE_BUILD)/sram/$$corner.log; exit 1; }; \
+	done
+	cat $(foreach corner,$(SRAM_REPORT_CORNERS),$(LP_SPARE_BUILD)/sram/$(corner).txt)
+
+# Clock tree figures
+lp-spare-clock-report: lp-spare-final
+	$(LP_SPARE_MAKE) clock-report
+
+# Worst path of each class on the routed layout
+lp-spare-classes: lp-spare-final
+	mkdir -p $(LP_SPARE_BUILD)/cones
+	ODB=$(LP_SPARE_RESULTS)/6_final.odb SPEF=$(LP_SPARE_RESULTS)/6_final.spef SDC=$(FUNC_SDC) \
+	  REPORT=$(LP_SPARE_BUILD)/cones/lp_spare_888.txt \
+	  $(OPENROAD_EXE) -threads $(NUM_CORES) -exit flow/scripts/slack_cones.tcl > $(LP_SPARE_BUILD)/cones/lp_spare_888.log \
+	  || { tail -5 $(LP_SPARE_BUILD)/cones/lp_spare_888.log; exit 1; }
+	grep -q '^CONES result written' $(LP_SPARE_BUILD)/cones/lp_spare_888.log
+	cat $(LP_SPARE_BUILD)/cones/lp_spare_888.txt
+
+# Four-state reset run of the part's RTL
+lp-spare-four-state: lp-spare-design
+	$(FOUR_STATE_SCRIPT) --rtl $(LP_RTL) --design $(LP_SPARE_DESIGN)
+
+# Measured targets at 888 ps, with the block's power targets
+lp-spare-metrics: lp-spare-final
+	$(MAKE) --no-print-directory metrics METRICS=$(LP_SPARE_BUILD)/metrics \
+	  METRICS_LAYOUT=$(LP_SPARE_RESULTS)/6_final.odb METRICS_NETLIST=$(LP_SPARE_RESULTS)/6_final.v \
+	  METRICS_SPEF=$(LP_SPARE_RESULTS)/6_final.spef SCAN_ORDER=$(LP_SPARE_RESULTS)/scan_chains_leaf.txt \
+	  POWER_TARGETS=block
+
+# Power breakdown of 1.1's, nleq_lp's and the part's routed layouts in one run
+lp-spare-breakdown: eco-final lp-final lp-spare-final
+	$(MAKE) --no-print-directory power-breakdown BREAKDOWN=$(LP_SPARE_BUILD)/breakdown/1.1 \
+	  POWER_NETLIST=$(ECO_RESULTS)/6_final.v POWER_SPEF=$(ECO_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory power-breakdown BREAKDOWN=$(LP_SPARE_BUILD)/breakdown/lp \
+	  POWER_NETLIST=$(LP_RESULTS)/6_final.v POWER_SPEF=$(LP_RESULTS)/6_final.spef
+	$(MAKE) --no-print-directory power-breakdown BREAKDOWN=$(LP_SPARE_BUILD)/breakdown/lp_spare \
+	  POWER_NETLIST=$(LP_SPARE_RESULTS)/6_final.v POWER_SPEF=$(LP_SPARE_RESULTS)/6_final.spef
+	$(PYTHON) scripts/breakdown_table.py --before $(LP_SPARE_BUILD)/breakdown/1.1/groups.csv \
+	  --after $(LP_SPARE_BUILD)/breakdown/lp/groups.csv --target-pct 93 --out $(LP_SPARE_BUILD)/breakdown/lp.txt
+	$(PYTHON) scripts/breakdown_table.py --before $(LP_SPARE_BUILD)/breakdown/1.1/groups.csv \
+	  --after $(LP_SPARE_BUILD)/breakdown/lp_spare/groups.csv --target-pct 93 \
+	  --out $(LP_SPARE_BUILD)/breakdown/lp_spare.txt
+
+# Picture of the routed layout with the spare groups marked, drawn from the GDS
+lp-spare-layout-image: lp-spare-final
+	mkdir -p doc/images
+	$(KLAYOUT_PYTHON) scripts/mark_spares.py --gds $(LP_SPARE_RESULTS)/6_final.gds \
+	  --def $(LP_SPARE_RESULTS)/6_final.def --layers $(ASAP7)/KLayout/asap7.lyp \
+	  --image doc/images/nleq_lp_spare_layout.png --width 800
+
+# Sign-off of the part and the project's own measurements
+# Sign-off holds the part's ports, pins and outline to nleq_lp's final DEF, so
+# nleq_lp's layout is built first.
+lp-spare-signoff:
+	$(MAKE) --no-print-directory lp-final lp-spare-final lp-spare-views
+	status=0; \
+	$(MAKE) --no-print-directory lp-spare-check-floorplan || status=1; \
+	signoff run signoff/nleq_lp_spare.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory lp-spare-landings || status=1; \
+	$(MAKE) --no-print-directory lp-spare-landings-bad || status=1; \
+	$(MAKE) --no-print-directory lp-spare-equiv || status=1; \
+	$(MAKE) --no-print-directory lp-spare-sram-report || status=1; \
+	$(MAKE) --no-print-directory lp-spare-four-state || status=1; \
+	$(MAKE) --no-print-directory lp-copy-gate || status=1; \
+	$(MAKE) --no-print-directory lp-spare-metrics || status=1; \
+	$(MAKE) --no-print-directory lp-spare-breakdown || status=1; \
+	exit $$status
+

@@ -128,8 +128,7 @@ every other target is the same.
      - setup +8.791 ns, hold +7.5 ps
      - setup +8.693 ns, hold +18.0 ps (the flow's report of the final
        database)
-     - setup +8.277 ns (sign-off), hold +16.5 ps (the flow's report of the
-       final database)
+     - setup +8.277 ns, hold +39.6 ps
      - sign-off
    * - Port registers from the mean clock arrival
      - 30 ps

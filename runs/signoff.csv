@@ -65,6 +65,19 @@ nleq_lp,setup_slack_ns,0.039964
 nleq_lp,synth_cells,40202
 nleq_lp,timed_endpoints,25456
 nleq_lp,wire_length_um,244367
+nleq_lp_spare,bench_symbols_per_cycle,2
+nleq_lp_spare,cell_area_um2,5294.65
+nleq_lp_spare,core_area_um2,14674.8
+nleq_lp_spare,die_area_um2,15940.1
+nleq_lp_spare,excepted_endpoints,0
+nleq_lp_spare,exceptions,1
+nleq_lp_spare,hold_slack_ns,0.0087
+nleq_lp_spare,period_ns,0.888
+nleq_lp_spare,power_mw,53.4352
+nleq_lp_spare,setup_slack_ns,0.036955
+nleq_lp_spare,synth_cells,40202
+nleq_lp_spare,timed_endpoints,25696
+nleq_lp_spare,wire_length_um,245483
 nleq_metal,bench_symbols_per_cycle,2
 nleq_metal,cell_area_um2,5991.69
 nleq_metal,core_area_um2,15853.9

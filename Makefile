@@ -303,8 +303,9 @@ check-floorplan: place
 # 1.0 comes first, then the ECO of release 1.1 on its database (mk/eco.mk),
 # then the 1.25 GHz grade of release 1.2 (mk/fast.mk), then release 1.3's
 # spare layout (mk/spare.mk) and the metal-only change on it (mk/metal.mk),
-# the 128-context part of release 1.4 (mk/c128.mk), and last nleq_lp of
-# release 1.5 (mk/lp.mk).
+# the 128-context part of release 1.4 (mk/c128.mk), nleq_lp of release 1.5
+# (mk/lp.mk), and last release 1.6's nleq_lp_spare (mk/lp_spare.mk) and the
+# metal-only change on it (mk/lp_metal.mk).
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
@@ -319,6 +320,8 @@ signoff:
 	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	$(MAKE) --no-print-directory c128-signoff || status=1; \
 	$(MAKE) --no-print-directory lp-signoff || status=1; \
+	$(MAKE) --no-print-directory lp-spare-signoff || status=1; \
+	$(MAKE) --no-print-directory lp-metal-signoff || status=1; \
 	exit $$status
 
 clean-flow:

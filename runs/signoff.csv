@@ -65,6 +65,19 @@ nleq_lp,setup_slack_ns,0.039964
 nleq_lp,synth_cells,40202
 nleq_lp,timed_endpoints,25456
 nleq_lp,wire_length_um,244367
+nleq_lp_metal,bench_symbols_per_cycle,2
+nleq_lp_metal,cell_area_um2,5294.65
+nleq_lp_metal,core_area_um2,14674.8
+nleq_lp_metal,die_area_um2,15940.1
+nleq_lp_metal,excepted_endpoints,0
+nleq_lp_metal,exceptions,1
+nleq_lp_metal,hold_slack_ns,0.0087
+nleq_lp_metal,period_ns,0.888
+nleq_lp_metal,power_mw,53.4412
+nleq_lp_metal,setup_slack_ns,0.036313
+nleq_lp_metal,synth_cells,40194
+nleq_lp_metal,timed_endpoints,25700
+nleq_lp_metal,wire_length_um,245877
 nleq_lp_spare,bench_symbols_per_cycle,2
 nleq_lp_spare,cell_area_um2,5294.65
 nleq_lp_spare,core_area_um2,14674.8

@@ -55,6 +55,8 @@ def run_state(layer, x, y, run, cut, way):
 WIDE_SPACING = {"M4": (24, 72), "M5": (24, 72), "M6": (32, 72)}
 NEAR_END = 500
 RESERVE = 100
+PIN_RESERVE = 14
+FAILED_ROOM = 150
 RESERVED = " (kept)"
 HEURISTIC_WEIGHT = 1.5
 DEBUG = bool(os.environ.get("BRANCH_DEBUG"))
@@ -87,7 +89,7 @@ def read_lef_vias(path):
     return vias
 
 
-def read_lef_macros(paths, layers=("M2", "M3")):
+def read_lef_macros(paths, layers=("M2", "M3", "M4", "M5", "M6")):
     """Shapes of each macro's pins and obstructions on some layers, in nm."""
     macros = {}
     for path in paths:
@@ -562,6 +564,8 @@ class Router:
             if expanded > 1500000:
                 break
             end = goal(node)
+            if end and end[0] == "via" and not self.end_clear(node, came, end[1]):
+                end = None
             if end:
                 return self.pieces(node, came, end, starts)
             for nxt, step in self.neighbours(node, window, extra, net):
@@ -573,6 +577,23 @@ class Router:
                     came[nxt] = node
                     heapq.heappush(frontier, (total + weight * heuristic(nxt), total, nxt))
         raise RouteError(f"{net}: no branch found from {sources} ({expanded} nodes)")
+
+    def end_clear(self, node, came, via):
+        """The last cut, onto the net's wire, keeps the cut spacing to the
+        path's own cuts of the same layer."""
+        cut = CUT_OF[via]
+        spacing = CUT_SPACING[cut] + 24
+        x, y = node[1], node[2]
+        walk = node
+        while walk is not None and came.get(walk) is not None:
+            before = came[walk]
+            if before[0] != walk[0]:
+                pair = tuple(sorted([before[0], walk[0]], key=lambda l: int(l[1:])))
+                if CUT_OF[VIA_OF[pair]] == cut and (x, y) != (walk[1], walk[2]):
+                    if abs(walk[1] - x) < spacing and abs(walk[2] - y) < spacing:
+                        return False
+            walk = before
+        return True
 
     def clear_of_path(self, node, nxt, came):
         """A new via keeps the cut spacing to the path's own earlier cuts."""
@@ -742,11 +763,38 @@ def main():
                        for element in net_wires.get(net, ())):
                     continue
                 shapes.append(("M3", x - 9, y - RESERVE, x + 9, y + RESERVE, net + RESERVED))
+        # The M3 pad of a V2 cut on every pin's sites is kept for that pin's
+        # net, so that a branch routed earlier keeps its spacing to each later
+        # pin's way out of its landing
+        for _, net, _, _, sources in requests:
+            for x, y in sources:
+                shapes.append(("M3", x - 9, y - PIN_RESERVE, x + 9, y + PIN_RESERVE, net + RESERVED))
         base_wires = {net: list(elements) for net, elements in net_wires.items()}
-        order = list(range(len(requests)))
+        # Short branches go first: they have few ways to their nets, and the
+        # long ones can go round them
+        landed = defaultdict(set)
+        for _, net, _, _, sources in requests:
+            landed[net] |= set(sources)
+
+        def reach(request):
+            _, net, _, _, sources = request
+            segs = [(e[1], min(e[2], e[4]), min(e[3], e[5]), max(e[2], e[4]), max(e[3], e[5]))
+                    for e in net_wires.get(net, []) if e[0] == "seg" and e[1] in ("M2", "M3", "M4", "M5", "M6")
+                    and not (e[1] == "M2" and any(min(e[2], e[4]) <= x <= max(e[2], e[4]) and e[3] == y
+                                                  for x, y in landed[net]))]
+            sites = net_sites.get(net, [])
+            if not segs and not sites:
+                return 0
+            x, y = nearest_targets(sources, segs, sites)
+            return abs(x - sources[0][0]) + abs(y - sources[0][1])
+        order = sorted(range(len(requests)), key=lambda number: (reach(requests[number]), number))
+        # A request that fails keeps the M3 above and below its V2 sites for
+        # its own net in every later attempt, so that the branches that
+        # boxed it in go round
+        kept_room = []
         for attempt in range(1, 31):
             index = Index()
-            for shape in shapes:
+            for shape in shapes + kept_room:
                 index.add(shape)
             router.index = index
             wires = {net: list(elements) for net, elements in base_wires.items()}
@@ -759,6 +807,9 @@ def main():
                     raise RouteError(f"{failure} (routed first)")
                 print(f"branch_route: attempt {attempt}: {failure}; that request goes first")
                 order.insert(0, order.pop(first))
+                _, net, _, _, sources = requests[failure.request]
+                for x, y in sources:
+                    kept_room.append(("M3", x - 9, y - FAILED_ROOM, x + 9, y + FAILED_ROOM, net + RESERVED))
                 # the request's index in the original list
         else:
             raise RouteError("no order of the requests routed them all in 30 attempts")

@@ -65,25 +65,37 @@ def flop_output(cell, pin, state):
 
 
 # Simulate every combinational cell from random register, macro and port values
-def simulate(netlist, cells, connectivity, seed):
+def simulate(netlist, cells, connectivity, seed, bias=None):
     generator = random.Random(seed)
+
+    # Draw state bits, each 1 with a probability of one half, or of 1/32 or
+    # 31/32 where a bias is given, so that wide comparisons also come out true
+    def draw():
+        if bias is None:
+            return generator.getrandbits(WIDTH)
+        word = generator.getrandbits(WIDTH)
+        for _ in range(4):
+            other = generator.getrandbits(WIDTH)
+            word = word & other if bias == "low" else word | other
+        return word
+
     values = {}
     registers = {}
     for net, drivers in connectivity.drivers.items():
         for instance, pin in drivers:
             if instance is None:
-                values[net] = generator.getrandbits(WIDTH)
+                values[net] = draw()
     order = []
     for instance in connectivity.instances:
         cell = cells[instance.cell]
         if cell.ff is not None or cell.latch or cell.clock_gate or cell.is_macro():
-            state = generator.getrandbits(WIDTH)
+            state = draw()
             registers[instance.name] = state
             for pin in cell.outputs:
                 net = connectivity.net_of(instance, pin)
                 if net is None:
                     continue
-                values[net] = flop_output(cell, pin, state) if cell.ff is not None else generator.getrandbits(WIDTH)
+                values[net] = flop_output(cell, pin, state) if cell.ff is not None else draw()
         else:
             order.append(instance)
     for net in ("1'b0",):
@@ -218,11 +230,47 @@ def references(registers):
     }
 
 
+class Reading(dict):
+    """Register values that note which registers were read."""
+
+    def __init__(self, values):
+        super().__init__(values)
+        self.read = set()
+
+    def __getitem__(self, key):
+        self.read.add(key)
+        return super().__getitem__(key)
+
+
+def cone_registers(connectivity, cells, net, memo):
+    """Registers, macros and ports in a net's combinational fan-in."""
+    if net in memo:
+        return memo[net]
+    memo[net] = set()
+    found = set()
+    for instance, pin in connectivity.drivers.get(net, []):
+        if instance is None:
+            found.add(net)
+            continue
+        cell = cells[instance.cell]
+        if cell.ff is not None or cell.latch or cell.clock_gate or cell.is_macro():
+            found.add(instance.name)
+            continue
+        for input_pin in cell.inputs:
+            source = connectivity.net_of(instance, input_pin)
+            if source is not None:
+                found |= cone_registers(connectivity, cells, source, memo)
+    memo[net] = found
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="find the nets that carry the change's taps")
     parser.add_argument("netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--pins", nargs="*", default=[], help="tap names as NAME=INSTANCE/PIN, taken by structure")
+    parser.add_argument("--strict", action="store_true",
+                        help="also draw biased states, and keep only nets whose registers the reference reads")
     parser.add_argument("--form", choices=["sum", "carry"], default="sum",
                         help="taps of the overflow: sum bits 15 and 16, or the carry into bit 15")
     parser.add_argument("--out", required=True)
@@ -237,19 +285,44 @@ def main():
     print(f"find_taps: {len(connectivity.instances)} cells simulated over {WIDTH} random states", flush=True)
 
     # Match each reference, true or complemented, over two independent runs
+    # A net that differs from a signal only where two wide fields are equal
+    # (a switch to the context already active) matches it on states drawn at
+    # even odds; the biased draws catch it
     found = {}
-    for seed in (1, 2):
-        values, registers = simulate(netlist, cells, connectivity, seed)
-        wanted = references(registers)
+    runs = [(1, None), (2, None)]
+    if arguments.strict:
+        runs += [(3, "low"), (4, "high"), (5, "low"), (6, "high")]
+    for seed, bias in runs:
+        values, registers = simulate(netlist, cells, connectivity, seed, bias)
+        reading = Reading(registers)
+        wanted = references(reading)
         if arguments.form == "carry":
-            wanted.update(carry_references(registers))
+            wanted.update(carry_references(reading))
+        read = reading.read
         for name, reference in wanted.items():
             complement = ~reference & MASK
             if reference in (0, MASK):
+                if bias is not None:
+                    continue
                 fail(f"{name} is constant over the random states")
             nets = {(net, "+") for net, value in values.items() if value == reference}
             nets |= {(net, "-") for net, value in values.items() if value == complement}
             found[name] = nets if name not in found else found[name] & nets
+    # A net whose cone reads a register that no reference reads only looks
+    # equal on the drawn states
+    if arguments.strict:
+        memo = {}
+        for name in found:
+            kept = set()
+            for net, sign in found[name]:
+                extra = cone_registers(connectivity, cells, net, memo) - read
+                extra = {item for item in extra if item in registers}
+                if extra:
+                    print(f"find_taps: {name}: {net} left out, its cone reads {sorted(extra)[0]} and "
+                          f"{len(extra) - 1} more registers that the reference does not", flush=True)
+                else:
+                    kept.add((net, sign))
+            found[name] = kept
     lines = ["# tap polarity nets", "# + carries the function, - its complement"]
     for name in sorted(found):
         for polarity in "+-":

@@ -127,20 +127,54 @@ dict for {type insts} $free {
   puts "CHANGE free $type [llength $insts]"
 }
 
-proc take_spare {type point} {
-  global free
-  if {![dict exists $free $type] || ![llength [dict get $free $type]]} {
-    error "change: no free $type spare"
-  }
+# Take the free spare nearest a point, of one of the types given
+# A cell whose twin in the other row of its group is taken already counts
+# 2 um farther: their pins' V2 sites share M3 tracks, and two branches of
+# other nets can then block each other's way out.
+# Spares named in CHANGE_AVOID are not taken: freeing one of them left a
+# fault that no branch caused, so another choice of spares is made.
+# A group gives at most CHANGE_GROUP_CAP gates to the change (default six),
+# so that the pins that its branches must reach are not crowded into a few
+# rows under full tracks.
+set ::group_cap [expr {[info exists ::env(CHANGE_GROUP_CAP)] ? $::env(CHANGE_GROUP_CAP) : 6}]
+set taken_spares {}
+set group_use {}
+proc take_spare {types point} {
+  global free taken_spares group_use
   set best ""
-  foreach inst [dict get $free $type] {
-    set here [distance [inst_location $inst] $point]
-    if {$best eq "" || $here < $best_distance} {
-      set best $inst
-      set best_distance $here
+  foreach type [split $types /] {
+    if {![dict exists $free $type]} {
+      continue
+    }
+    foreach inst [dict get $free $type] {
+      if {[info exists ::env(CHANGE_AVOID)] && [$inst getName] in $::env(CHANGE_AVOID)} {
+        continue
+      }
+      set group [lindex [split [$inst getName] _] 1]
+      if {$type ne "SDFHx1" && [dict exists $group_use $group] && [dict get $group_use $group] >= $::group_cap} {
+        continue
+      }
+      set here [distance [inst_location $inst] $point]
+      set twin [regsub {_([01])$} [$inst getName] {_[expr {1 - \1}]}]
+      set twin [subst $twin]
+      if {$twin in $taken_spares} {
+        incr here [ord::microns_to_dbu 2]
+      }
+      if {$best eq "" || $here < $best_distance} {
+        set best $inst
+        set best_type $type
+        set best_distance $here
+      }
     }
   }
-  dict set free $type [lsearch -all -inline -not -exact [dict get $free $type] $best]
+  if {$best eq ""} {
+    error "change: no free $types spare"
+  }
+  dict set free $best_type [lsearch -all -inline -not -exact [dict get $free $best_type] $best]
+  lappend taken_spares [$best getName]
+  if {$best_type ne "SDFHx1"} {
+    dict incr group_use [lindex [split [$best getName] _] 1]
+  }
   return $best
 }
 
@@ -181,18 +215,25 @@ if {$previous eq ""} {
 dict set free SDFHx1 [lsearch -all -inline -not -exact [dict get $free SDFHx1] $previous]
 
 # The clip condition, clip_n low where an update overflows in either lane
+# A cell named as AOI22xp5/OAI22xp5 is a select, taken from either type.
 if {$form eq "carry"} {
   # The overflow is the carry into bit 15 selecting between both signs set
-  # (kill) and both clear (generate)
-  set gates {
-    generate_i   NOR2xp33 update {A early15_i- B delta15_i-}
-    kill_i       INVx2    update {A kill15_i-}
-    carry_n_i    INVx2    update {A carry15_i+}
-    overflow_n_i AOI22xp5 update {A1 carry15_i+ A2 kill_i B1 carry_n_i B2 generate_i}
-    generate_q   NOR2xp33 update {A early15_q- B delta15_q-}
-    kill_q       INVx2    update {A kill15_q-}
-    carry_n_q    INVx2    update {A carry15_q+}
-    overflow_n_q AOI22xp5 update {A1 carry15_q+ A2 kill_q B1 carry_n_q B2 generate_q}
+  # (kill) and both clear (generate). A kill term that the netlist has only
+  # in complement takes an inverter. The generate term is taken beside the
+  # carry, the late signal, and reads the sign registers, which are early.
+  set gates {}
+  foreach lane {i q} {
+    set kill kill15_${lane}+
+    if {![dict exists $taps $kill]} {
+      set kill kill_$lane
+      lappend gates $kill INVx2 update [list A kill15_${lane}-]
+    }
+    lappend gates generate_$lane NOR2xp33 carry15_${lane}+ [list A early15_${lane}- B delta15_${lane}-] \
+      carry_n_$lane INVx2 update [list A carry15_${lane}+] \
+      overflow_n_$lane AOI22xp5/OAI22xp5 update \
+      [list A1 carry15_${lane}+ A2 $kill B1 carry_n_$lane B2 generate_$lane]
+  }
+  append gates {
     overflow     NAND2xp5 update {A overflow_n_i B overflow_n_q}
     clip_n       NAND2xp5 update {A overflow B update_write+}
   }
@@ -206,7 +247,7 @@ if {$form eq "carry"} {
 append gates {
   hold_n      NAND2xp5 update   {A reset_q+ B switch_b6-}
   clipped_d   AOI22xp5 update   {A1 clipped/QN A2 clip_n B1 hold_n B2 hold_n}
-  select      AOI22xp5 update   {A1 switch_b6+ A2 clipped/QN B1 switch_b6- B2 previous/QN}
+  select      AOI22xp5/OAI22xp5 update {A1 switch_b6+ A2 clipped/QN B1 switch_b6- B2 previous/QN}
   previous_n  NAND2xp5 update   {A reset_q+ B select}
   previous_d  INVx2    update   {A previous_n}
   sample17_n  INVx2    bit17    {A old_status17+}
@@ -215,12 +256,87 @@ append gates {
   status18    OAI22xp5 bit18    {A1 status_readback_b6- A2 previous/QN B1 sample18_n B2 sample18_n}
 }
 
+# Place of the driver of a tapped signal that has one copy
+# A signal with several copies is tapped at the copy nearest the spare, so
+# its copies say nothing of where the spare should be.
+proc tap_point {keys} {
+  global taps
+  set nets {}
+  foreach key $keys {
+    if {[dict exists $taps $key]} {
+      lappend nets {*}[dict get $taps $key]
+    }
+  }
+  if {[llength $nets] != 1} {
+    return {}
+  }
+  foreach iterm [[lindex $nets 0] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_location $iterm]
+    }
+  }
+  return {}
+}
+
+# Registers that a gate's output feeds
+set flop_point [inst_location $clipped]
+set feeds [dict create clipped_d $flop_point previous_d $flop_point status17 $bit17_point status18 $bit18_point]
+
 # Choose the spares and the taps; each gate's output keeps its landed net
+# A gate is taken near the mean place of what it reads and what it feeds:
+# the spares already chosen, the flag flops, the registers and the drivers
+# of the tapped signals.
 set outputs {}
 set chosen {}
+set spare_of {}
+# Take the spares of the clip path first, beside the flag flops, so that the
+# cap on each group pushes the other gates out and not these (CHANGE_FIRST)
+set first_spares {}
+if {[info exists ::env(CHANGE_FIRST)]} {
+  foreach {name cell place inputs} $gates {
+    if {$name in $::env(CHANGE_FIRST)} {
+      dict set first_spares $name [take_spare $cell $flop_point]
+    }
+  }
+}
+
 foreach {name cell place inputs} $gates {
-  set point [set ${place}_point]
-  set inst [take_spare $cell $point]
+  set places {}
+  foreach {pin source} $inputs {
+    if {[dict exists $spare_of $source]} {
+      lappend places [inst_location [dict get $spare_of $source]]
+    } elseif {$source in {clipped/QN previous/QN}} {
+      lappend places $flop_point
+    } elseif {[regexp {^sum1[56]_[iq]$} $source]} {
+      lappend places [tap_point [list $source+ $source-]]
+    } else {
+      lappend places [tap_point [list $source]]
+    }
+  }
+  if {[dict exists $feeds $name]} {
+    lappend places [dict get $feeds $name]
+  }
+  set places [lsearch -all -inline -not -exact $places {}]
+  if {[info exists ${place}_point]} {
+    set point [set ${place}_point]
+  } else {
+    set point [tap_point [list $place]]
+    set places {}
+  }
+  if {[llength $places]} {
+    set point [list [expr {[tcl::mathop::+ {*}[lmap p $places { lindex $p 0 }]] / [llength $places]}] \
+      [expr {[tcl::mathop::+ {*}[lmap p $places { lindex $p 1 }]] / [llength $places]}]]
+  }
+  if {[dict exists $first_spares $name]} {
+    set inst [dict get $first_spares $name]
+  } else {
+    set inst [take_spare $cell $point]
+  }
+  # A select, written as an AOI22 on (s, a, s_n, b), is the same function as
+  # an OAI22 on (s_n, a, s, b)
+  if {[string match OAI22* [[$inst getMaster] getName]] && [string match AOI22*/OAI22* $cell]} {
+    set inputs [dict replace $inputs A1 [dict get $inputs B1] B1 [dict get $inputs A1]]
+  }
   set here [inst_location $inst]
   set connections {}
   set tapped {}
@@ -281,6 +397,7 @@ foreach {name cell place inputs} $gates {
     error "change: [$inst getName] has no landed output net"
   }
   dict set outputs $name $output
+  dict set spare_of $name $inst
   dict set chosen $name [list $inst $connections]
   lassign $here x y
   puts $report "gate $name [$inst getName] at [microns $x] [microns $y] um, output [$output getName]"
@@ -351,6 +468,7 @@ proc append_pieces {net pieces} {
   puts $requests "# site NET X Y: the V2 site of a landed output, kept free for its net"
   puts $requests "# generated by flow/trial/change.tcl"
   set cut_nets {}
+  set joined_nets {}
   foreach move $moves {
     lassign $move inst pin net
     set iterm [$inst findITerm $pin]
@@ -423,6 +541,7 @@ proc append_pieces {net pieces} {
         error "change: $key has neither a landing nor an M2 bar"
       }
       puts $report "unlanded $key joins [$net getName] by a branch"
+      dict set joined_nets [$net getName] 1
       puts $requests "pin [$net getName] [$inst getName] [[$iterm getMTerm] getName] $sources"
     }
   }
@@ -438,6 +557,9 @@ proc append_pieces {net pieces} {
   close $requests
   set handle [open [file join $::env(WORK) cut_nets.txt] w]
   puts $handle [lsort [dict keys $cut_nets]]
+  close $handle
+  set handle [open [file join $::env(WORK) joined_nets.txt] w]
+  puts $handle [lsort [dict keys $joined_nets]]
   close $handle
 
   # The register map for the equivalence check

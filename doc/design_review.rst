@@ -35,10 +35,11 @@ databases (run 041), nleq_lp's layouts (runs 042 and 043), its sign-off (run
 (F3 and F4) concern the README and a surviving mutant. The plan of release
 1.6, an ECO-ready nleq_lp and a metal-only change that holds M1 and V1, was
 reviewed from the requirements, the plan and sign-off's manual for the frozen
-item, and gave five findings (M1 to M5); the first step, a trial of the
-change's method on release 1.3's layout, is to cover M3 and M4 and had not
-reached its judgement in run 046, and the two parts that cover M1, M2 and M5
-are not built yet.
+item, and gave five findings (M1 to M5), covered by the trial of the
+change's method on release 1.3's layout (runs 046 and 047), nleq_lp_spare's
+layout and sign-off (run 048), nleq_lp_metal's change and sign-off (run 049)
+and the release run 050. Two more findings on release 1.5 as it landed (F5 and
+F6) concern a README figure and nleq_lp's clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +460,10 @@ are not built yet.
        endpoint's slack is given before and after; a setup miss takes another
        choice of spares or taps.
      - nleq_lp_spare's record; nleq_lp_metal's sign-off timing at SS
-     - open: nleq_lp_spare is not built yet
+     - passed, runs 048 and 049: recovery kept 152 cells on the paths of 40
+       tapped nets at size; the reserve is release 1.3's tap cost of 2.8 to
+       18.9 ps; after the change the worst tap keeps +27.1 ps and the new
+       endpoints +78.2 ps or more on the flow's timer
    * - M2
      - Recovery, slew and hold repair legalize after routing and can move a
        spare cell by a site, taking its pin off its landing's VIA12.
@@ -469,9 +473,11 @@ are not built yet.
        one V1 cut per spare pin, a landing of the M2 least area with a free V2
        site, and the tie as a star, and is seen to fail once.
      - the landing check on nleq_lp_spare's final DEF, in make signoff
-     - open: the check (``scripts/landing_check.py``) passes on the trial's
-       start and final layouts and fails on nleq_spare's layout, which has no
-       landings (run 046); nleq_lp_spare is not built yet
+     - passed, runs 046 to 048: the spares are placed fixed and landed after
+       global routing; a last stage lands again a group that a later router
+       run moved (group 2); the check (``scripts/landing_check.py``) passes
+       on nleq_lp_spare's and nleq_lp_metal's final DEFs and fails on
+       nleq_lp's and nleq_spare's
    * - M3
      - Judging the trial by the frozen item alone would pass a cut that left
        an M2 piece under the least area, or a tie chained along one track
@@ -482,9 +488,8 @@ are not built yet.
        trunks through one V2 cut and M3 piece per pin; a D pin's old branch is
        cut at its V2 cut; the trial includes the status word's D pins.
      - the trial's record (frozen, rule check, routing and deck checks)
-     - open: the whole trial stopped before its judgement (run 046); a
-       scratch trial on four groups passed frozen with M1 and V1 held and
-       routing, and the deck did not run on it
+     - passed, run 047: the whole trial passed frozen with M1 and V1 held,
+       the router's rule check, sign-off's routing check and the rule deck
    * - M4
      - A trial of one or two nets would not show what the router does at the
        size of the whole change: a detailed route of a changed design can
@@ -494,10 +499,10 @@ are not built yet.
        script on free tracks; the router's incremental mode serves only if it
        keeps every unchanged wire.
      - the trial's record; nets_rerouted and the frozen items
-     - open: in run 046 the router's incremental mode moved access vias (33
-       V1 cuts new and 33 gone on four groups) and was dropped; the scripted
-       branches joined 33 of the change's 35 pins with no V1 cut new or gone,
-       and found no branch for status bit 18's D pin
+     - passed, runs 046 and 047: the router's incremental mode moved access
+       vias (33 V1 cuts new and 33 gone on four groups) and was dropped; the
+       scripted branches joined every pin of the change with no V1 cut new
+       or gone, and nets_rerouted counts only the change's nets
    * - M5
      - No exit was named for a hold or setup miss of the change, or for a
        failed landing check on nleq_lp_spare.
@@ -507,7 +512,9 @@ are not built yet.
        check fails, the change is made as an all-layer ECO on nleq_lp_spare
        with the reason in the README.
      - nleq_lp_metal's sign-off hold at FF; the release notes
-     - open: nleq_lp_metal is not built yet
+     - passed, run 049: a setup miss of 64.3 ps and a fault left by one
+       freed spare each took another choice of spares; the change closes in
+       both modes without a cell change, so no all-layer ECO was made
    * - F3
      - The README held about 33,000 characters, four layout pictures and
        every release's notes, where the specification asks for a short
@@ -532,6 +539,28 @@ are not built yet.
      - not proved: the job finds a difference at lane 1's history write data
        in an idle cycle after a reset in mid-traffic (run 040); the survivor
        stays listed
+   * - F5
+     - The README's 1.5 figure for ``scan_en`` in the shift mode was marked
+       as the flow's report in a row that sign-off measures.
+     - low
+     - The figure is taken from sign-off's timing report, as 1.1's is.
+     - the README and the release notes
+     - passed, run 048: setup +8.277 ns and hold +39.6 ps at SS from
+       sign-off's timing report of the shift mode
+   * - F6
+     - nleq_lp's clock tree is 34 ps deeper at SS than 1.1's, with 423 tree
+       cells against 278, and the cause was not analysed.
+     - medium
+     - The tree is traced from its own reports; a setting taken over from
+       1.0 that causes it is set for nleq_lp_spare from the analysis, with
+       insertion delay, port-register skew, tree cells and clock power
+       before and after.
+     - nleq_lp_spare's record
+     - passed, run 048: the tree had no cell list of its own and took the HB
+       delay cells and single-load buffers that the part frees for repair;
+       with 1.0's buffers named, the mean arrival is 203.2 against 235.1 ps
+       and the tree has 311 cells against 423, while the port registers
+       spread to 32.4 ps (budget 44.4 ps)
 
 The review also recomputed and found sound the port budgets (285, 463 and
 418 ps), the input path to the first-stage clock gates with the gates beside

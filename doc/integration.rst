@@ -953,3 +953,148 @@ part's own (use ``views/1.5/``); the scan chains keep 8 chains of 605 and 606
 flops but are ordered by clock-tree leaf, so their order differs from 1.1's;
 and the port registers arrive within 6.7 ps of their mean at SS (11.1 ps in
 release 1.1).
+
+Release 1.6: the base part ready for metal changes
+--------------------------------------------------
+
+Release 1.6 adds nleq_lp_spare, nleq_lp with 40 spare groups whose every pin
+is landed in the base layers, and nleq_lp_metal, release 1.3's clip flags
+(status bits 17 and 18, see Release 1.3) made on those spares in metal alone.
+Both keep nleq_lp's ports, pins, outline, modes and constraint files at 888
+ps, and nleq_lp's abstract: the LEF that ``make lp-metal-views`` writes equals
+``views/1.5/nleq.lef``. ``views/1.6/`` keeps nleq_lp_metal's Liberty views at
+SS, TT and FF, its SDC views of both modes, its abstract and its routed
+netlist. Figures of nleq_lp_spare come from run 048 and of nleq_lp_metal
+from run 049.
+
+This section is a guide to the next metal change on nleq_lp_spare.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each group holds two SDFHx1 scan flops, two NAND2xp5, two NOR2xp33, two
+INVx2, an AOI22xp5, an OAI22xp5, an XOR2xp5, a BUFx2 and the TIELOx1 that holds
+their inputs low, in two rows (520 cells, 60.07 um²).
+``build/flow/results/asap7/nleq/lp_spare/spare_groups.txt`` lists each
+group's place. 24 groups stand on a 25 um grid over the standard-cell area
+and 16 beside the logic that changes most often:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Beside
+     - Groups
+     - At (um, lower left)
+   * - the update engine's I and Q accumulates
+     - 0 and 1, 2 and 3
+     - (54.0, 48.1), (61.6, 50.8)
+   * - the update write enable
+     - 4 and 5
+     - (45.9, 59.1)
+   * - the coefficient registers
+     - 6 and 7
+     - (83.4, 48.1)
+   * - the configuration pipeline
+     - 8 and 9
+     - (113.6, 44.6)
+   * - the status and readback registers
+     - 10, 11
+     - (116.6, 47.8), (123.9, 52.1)
+   * - the output registers
+     - 12 and 13
+     - (143.9, 57.0)
+   * - the slicers
+     - 14, 15
+     - (113.5, 70.7), (128.0, 73.7)
+
+The spare flops are on the scan chains and on the ungated clock; order the
+chains as ``scan_chains_leaf.txt`` of the part's results gives them. Every
+spare cell is placed fixed.
+
+Landings
+~~~~~~~~
+
+Every spare pin has one V1 cut and an M2 landing of its own, 46 to 154 nm of
+M2, with a V2 site on an M3 track (a scan flop's D pin uses its own M2 bar).
+Each tie is a star: a V2 cut and an M3 piece from each tied pin's landing to
+one of up to three M4 trunks over the group. Each unused output sits on a
+one-pin net named after its cell and pin, and keeps a V2 cut and a short M3
+piece on its site. ``spare_landings_final.txt`` of the part's results lists
+every landing (group, net, instance, pin, V1 place, V2 site, trunk), and
+``make lp-spare-landings`` holds a DEF to it.
+
+Making a change
+~~~~~~~~~~~~~~~
+
+1. Write the change as a patch of the RTL and its tests, and synthesize the
+   patched RTL as the equivalence reference (``make lp-metal-synth``).
+2. Find the nets that carry the change's inputs in the routed netlist by their
+   function (``scripts/find_taps.py``). A signal that synthesis did not build
+   as a net has to be made from others, as the clip flags' overflow is made
+   from the carry into bit 15.
+3. Map the gates onto free spares (``flow/trial/change.tcl``): each gate near
+   what it reads and feeds, the late path's gates first, at most four gates
+   of a group (``CHANGE_GROUP_CAP``), and each tap the copy of its net nearest
+   the spare. Freeing an input takes away its V2 cut and M3 piece to the
+   trunk; its landing joins the tapped net. A D pin that takes a new net
+   loses the V2 cut by which its old net reached it.
+4. Route the branches on free tracks (``scripts/change_route.sh``): each
+   branch runs from the pin's V2 site to the net's own wire on M2 to M5. The
+   router's rule check runs after each try, and a fault's area is kept out of
+   in the next. A fault that no branch caused takes another choice of spares
+   (``CHANGE_AVOID``).
+5. Check the result: ``make lp-metal-wires`` (no V1 cut new or gone, every
+   tapped net keeps its wires, no other net changed), ``make
+   lp-metal-landings``, ``make lp-metal-masks``, ``make lp-metal-tap-slack``,
+   then sign-off with the frozen table of ``signoff/nleq_lp_metal.toml``.
+
+A change made so may alter M2 to M7 and V2 to V6 only. The base layers, M1,
+V1, V7, M8, V8 and M9 stay those of nleq_lp_spare, and no cell is added,
+removed, moved or resized. nleq_lp_metal changed M2 to M5 and V2 to V4.
+
+Timing of the taps
+~~~~~~~~~~~~~~~~~~
+
+Recovery left the drivers of 40 nets that the clip flags may tap, and the 152
+cells on their worst paths, at their synthesized and repaired size. A tap
+costs its driver's paths slack: 2.8 to 18.9 ps in release 1.3, and 43 ps on
+the Q lane's carry here, which its branch and two gates load. After the change
+the worst tap keeps +27.1 ps and the new endpoints +78.2 ps or more at SS on
+the flow's timer (run 049). A later change that taps other nets has no such
+reserve.
+
+Power of release 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+Standard cells at TT at full load, in mW, with release 1.1's and nleq_lp's
+layouts in the same run (``make lp-spare-breakdown``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Standard cells
+     - Share of 1.1's
+     - Block at full load
+   * - release 1.1
+     - 28.111
+     - 100%
+     - 40.873
+   * - nleq_lp
+     - 23.133
+     - 82.3%
+     - 35.894
+   * - nleq_lp_spare
+     - 23.189
+     - 82.5%
+     - 35.950
+
+The spares add 0.056 mW at full load, most of it at the 80 spare flops'
+clock pins. nleq_lp_spare's standard cells draw 29.5% of full load at quarter
+load and 4.7% at idle from a known state; 96.4% of its flops are behind clock
+gates, since the spare flops are not. Its static IR drop is 1.15% on VDD and
+1.01% on VSS, and its port registers arrive within 32.4 ps of their mean at
+SS, against 6.7 ps in nleq_lp, because its tree is built from release 1.0's
+buffers (tree insertion 203.2 against 235.1 ps).

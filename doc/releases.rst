@@ -71,12 +71,13 @@ Targets and results
 Each figure below comes from the sign-off command's report or from the
 project's own measurements on the routed design (``make eco-metrics``,
 ``make fast-metrics``, ``make metal-metrics``, ``make c128-metrics``,
-``make lp-metrics``). Release
+``make lp-metrics``, ``make lp-metal-metrics``). Release
 1.1's figures come from run 022 (``runs/022-sram-clock-gating-eco.rst``),
 1.2's from run 029 (``runs/029-fast-signoff.rst``), 1.3's from run 034
 (``runs/034-metal-signoff.rst``), 1.4's from run 038
-(``runs/038-c128-signoff.rst``) and 1.5's from run 044
-(``runs/044-lp-signoff.rst``). Run 034 measured nleq_metal, whose figures
+(``runs/038-c128-signoff.rst``), 1.5's from run 044
+(``runs/044-lp-signoff.rst``) and 1.6's, of nleq_lp_metal, from run 049
+(``runs/049-lp-metal.rst``). Run 034 measured nleq_metal, whose figures
 equal nleq_spare's in run 032 except where the change shows. Where release
 1.0's figure differs from 1.1's, run 020's figure is given in parentheses.
 Figures that rest on the SRAMs' typical-only views are estimates. The grade's
@@ -85,7 +86,7 @@ every other target is the same.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 15 12 12 12 12 13 8
+   :widths: 14 13 11 11 11 11 11 11 7
 
    * - Target
      - Specification
@@ -94,6 +95,7 @@ every other target is the same.
      - 1.3, run 034
      - 1.4, run 038
      - 1.5, run 044
+     - 1.6, run 049
      - Measured by
    * - Clock at SS (0.63 V, 100 C), setup
      - 888 ps (1.2 and 1.3: 800 ps), 25 ps uncertainty
@@ -102,6 +104,7 @@ every other target is the same.
      - +29.0 ps
      - +38.0 ps
      - +40.0 ps
+     - +36.3 ps
      - sign-off
    * - Hold at FF and SS, both modes
      - 8 ps uncertainty
@@ -110,10 +113,12 @@ every other target is the same.
      - +7.5 ps, on a scan path
      - +7.6 ps, at an input register
      - +9.4 ps, on a scan path
+     - +8.7 ps, on a scan path
      - sign-off
    * - Port budgets
      - in 578 ps, out 400 ps, reset and scan 445 ps (1.2 and 1.3: 520, 360,
        400 ps)
+     - met
      - met
      - met
      - met
@@ -129,6 +134,7 @@ every other target is the same.
      - setup +8.693 ns, hold +18.0 ps (the flow's report of the final
        database)
      - setup +8.277 ns, hold +39.6 ps
+     - setup +8.497 ns, hold +25.7 ps
      - sign-off
    * - Port registers from the mean clock arrival
      - 30 ps
@@ -137,12 +143,14 @@ every other target is the same.
      - 18.6 ps
      - 11.3 ps
      - 6.7 ps
+     - 32.3 ps
      - sign-off
    * - Throughput at full load
      - 2 symbols per cycle
      - 2.0
      - 2.0 (2.5 symbols per ns)
      - 2.0 (2.5 symbols per ns)
+     - 2.0
      - 2.0
      - 2.0
      - testbench
@@ -155,9 +163,11 @@ every other target is the same.
      - 148.122 x 98.820 um (14,637.4 um², goal at most 15,100), 53.84%
        with 55.6 um² of spare cells
      - 154.548 x 103.140 um (15,940.1 um², goal at most 17,261), 53.68%
+     - nleq_lp's, 54.03%
      - sign-off, own script
    * - Routing layers
      - signals M1 to M7, power on M8 and M9
+     - met
      - met
      - met
      - met
@@ -172,6 +182,7 @@ every other target is the same.
      - 1.15% and 1.27%, files at 4 and 3 mW (estimate), at most 0.52%
        over a file
      - 1.15% and 1.01% (estimate)
+     - 1.15% and 1.01% (estimate)
      - sign-off
    * - SLVT share of cells
      - 28%
@@ -180,9 +191,11 @@ every other target is the same.
      - 9.52% (at most 19.9% in a unit)
      - 0%
      - 0%
+     - 0%
      - own script
    * - Adaptation loop
      - 14 cycles
+     - 12 cycles
      - 12 cycles
      - 12 cycles
      - 12 cycles
@@ -196,6 +209,7 @@ every other target is the same.
      - 96.5%, with 78 ungated spare flops
      - 96.4%, with 74 ungated spare flops
      - 98.0%
+     - 96.4%
      - own script
    * - Idle power, standard cells
      - 15% of full load
@@ -204,6 +218,7 @@ every other target is the same.
      - 3.9% (1.26 of 32.61 mW)
      - 3.6% (1.02 of 28.25 mW)
      - 4.0% (0.92 of 23.13 mW)
+     - 4.6% (1.08 of 23.20 mW)
      - own script
    * - Quarter-load power, standard cells
      - 40% of full load
@@ -212,6 +227,7 @@ every other target is the same.
      - 28.8% (9.41 of 32.61 mW)
      - 28.6% (8.09 of 28.25 mW)
      - 29.1% (6.72 of 23.13 mW)
+     - 29.5% (6.84 of 23.20 mW)
      - own script
    * - Idle power of the block, SRAMs included, from a known state
      - 15% of full load
@@ -220,6 +236,7 @@ every other target is the same.
      - 4.2% (1.96 of 46.71 mW, estimate)
      - 4.1% (1.68 of 41.01 mW, estimate)
      - 4.4% (1.58 of 35.89 mW, estimate)
+     - 4.8% (1.74 of 35.96 mW, estimate)
      - own script
    * - Quarter-load power of the block, SRAMs included
      - 40% of full load
@@ -228,10 +245,12 @@ every other target is the same.
      - 28.8% (13.45 of 46.71 mW, estimate)
      - 28.8% (11.80 of 41.01 mW, estimate)
      - 29.0% (10.42 of 35.89 mW, estimate)
+     - 29.3% (10.55 of 35.96 mW, estimate)
      - own script
    * - SRAM power at idle
      - below 1 mW
      - 0.64 mW (21.85, estimate)
+     - 0.64 mW (estimate)
      - 0.64 mW (estimate)
      - 0.64 mW (estimate)
      - 0.64 mW (estimate)
@@ -244,6 +263,7 @@ every other target is the same.
      - 0.000%
      - 0.000%
      - 0.000%
+     - 0.000%
      - own script
    * - Scan
      - full scan, shift at 100 MHz
@@ -252,6 +272,7 @@ every other target is the same.
      - 8 chains of 615 to 616 flops shift
      - 8 chains of 599 to 600 flops shift
      - 8 chains of 605 to 606 flops shift
+     - 8 chains of 615 to 616 flops shift
      - sign-off, own script
    * - DRC, LVS, routing
      - no error beyond a stock block's
@@ -261,6 +282,7 @@ every other target is the same.
      - 0 router and 0 deck violations, no global-route overflow
      - 0 router and 0 deck violations; global route 24 edges over the
        adjusted capacity, none short of tracks
+     - 0 router and 0 deck violations
      - sign-off
    * - Change of function in metal alone (1.3)
      - no cell added, removed, moved or resized, and M1, V7, M8, V8 and M9
@@ -272,6 +294,7 @@ every other target is the same.
        of the tool
      -
      -
+     - 0, 0, 0, 0 cells; M2 to M5 and V2 to V5 changed, M1, V1 and V7 to M9 held (sign-off and own comparison)
      - sign-off, own script
    * - Standard-cell power at full load (1.5)
      - at most 93% of 1.1's (aim 90%), both in one run
@@ -280,6 +303,7 @@ every other target is the same.
      -
      -
      - 82.3% (23.133 of 28.111 mW)
+     - 82.5% (23.195 of 28.111 mW)
      - own script
 
 How the figures were measured
@@ -307,36 +331,41 @@ deck ran on 38 of the die's 187 windows, drawn at random. ASAP7 has no LVS
 deck, so sign-off traced the GDS's metal to the cells' pins. The block is
 flat, so there is no hierarchy to time flat.
 
-Release 1.6, in progress: an ECO-ready nleq_lp and a metal change that holds M1
--------------------------------------------------------------------------------
+Release 1.6: an ECO-ready nleq_lp and a metal change that holds M1 and V1
+--------------------------------------------------------------------------
 
-Release 1.6 is to build nleq_lp again with spare groups whose every pin has
-its V1 cut and M2 landing in the base layers (nleq_lp_spare), and to make
-release 1.3's change on them in metal that leaves every V1 cut and M1 shape in
-place (nleq_lp_metal), so that it signs off with M1 and V1 held. Neither part
-is built yet. Its first step, a trial of the method on release 1.3's layout
-(``make trial``, ``mk/trial.mk``, run 046 at commit ``16e4ba5``), stands as
-follows:
+Release 1.6 adds two parts. nleq_lp_spare is nleq_lp laid out again with
+release 1.3's 40 spare groups, fixed in place, whose every pin has its V1 cut
+and M2 landing in the base layers (``flow/lp_spare/``,
+``mk/lp_spare.mk``). nleq_lp_metal is release 1.3's change of function (status
+bits 17 and 18) made on those spares in metal alone, leaving every V1 cut and
+M1 shape in place (``mk/lp_metal.mk``), so that sign-off's frozen item holds
+M1 and V1 as well as V7 to M9.
 
-- Landings: 1,322 of nleq_spare's 1,326 free spare pins have their landing
-  and each tie is a star from M4 trunks; the router's rule check finds
-  nothing, and the landing check (``scripts/landing_check.py``) passes on it
-  and fails on nleq_spare's own layout. Four scan-flop D pins found no place.
-- The router's incremental mode does not keep the landings: it threw away
-  those not yet joined to their nets and wired the pins through new access
-  vias (33 V1 cuts new and 33 gone on four groups), so the change writes its
-  own branches on free tracks (``scripts/branch_route.py``).
-- Those branches joined 33 of the change's 35 pins with no V1 cut new or gone
-  and no other net touched (``scripts/wire_compare.py``), but found no branch
-  for status bit 18's D pin, whose flop stands about 14 um west and 5 um
-  north of its spare gate.
-  The trial therefore has no judgement yet.
-- A scratch trial of the same method on four groups passed sign-off's frozen
-  item with M1 and V1 held, and its routing check. The rule deck did not run
-  on it.
+- The method was tried first on release 1.3's layout (runs 046 and 047):
+  landings on every spare pin, then the change's branches written on free
+  tracks by script and checked by the router's rule check, with no router
+  run. A scratch sign-off passed frozen with M1 and V1 held, routing and the
+  rule deck. The router's incremental mode was dropped, because it moved
+  access vias.
+- nleq_lp_spare lands every spare pin after global routing and before the
+  detailed router runs, each output keeping its own V2 cut and M3 piece, and
+  a last stage lands again any group that a later router run moved. Recovery
+  keeps the drivers of the nets that the change taps, and the cells on their
+  worst paths, at size. Its tree takes 1.0's buffers by name (design review
+  F6). It keeps nleq_lp's outline, pins and LEF, and its standard cells draw
+  82.5% of release 1.1's at full load (run 048).
+- nleq_lp_metal takes the overflow from the carry into bit 15, since
+  nleq_lp's synthesis builds no sum bit 15, on 18 spare gates and two spare
+  flops; 46 branches, no V1 cut new or gone, no cell added, removed, moved or
+  resized, and setup and hold closed in both modes (run 049).
+- The landing check (``scripts/landing_check.py``) holds both final DEFs to
+  the landings, in ``make signoff``, and fails on nleq_lp's DEF.
+- The README's 1.5 figure for ``scan_en`` in shift mode now comes from
+  sign-off's timing report (design review F5).
 
 nleq_metal keeps its open row in ``tb/pending``: release 1.3's change added
-V1 cuts, which the frozen item counts, and the trial does not change that.
+V1 cuts, which the frozen item counts.
 
 Release 1.5, power and area recovery of the base part
 -----------------------------------------------------

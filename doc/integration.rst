@@ -961,8 +961,8 @@ Release 1.6 adds nleq_lp_spare, nleq_lp with 40 spare groups whose every pin
 is landed in the base layers, and nleq_lp_metal, release 1.3's clip flags
 (status bits 17 and 18, see Release 1.3) made on those spares in metal alone.
 Both keep nleq_lp's ports, pins, outline, modes and constraint files at 888
-ps, and nleq_lp's abstract: the LEF that ``make lp-metal-views`` writes equals
-``views/1.5/nleq.lef``. ``views/1.6/`` keeps nleq_lp_metal's Liberty views at
+ps, and nleq_lp's abstract: the LEFs that ``make lp-spare-views`` and ``make
+lp-metal-views`` write equal ``views/1.5/nleq.lef``. ``views/1.6/`` keeps nleq_lp_metal's Liberty views at
 SS, TT and FF, its SDC views of both modes, its abstract and its routed
 netlist. Figures of nleq_lp_spare come from run 048 and of nleq_lp_metal
 from run 049.

@@ -1,15 +1,17 @@
 Releases
 ========
 
-SUMATRA-NLEQ is released as seven layouts of one design. Release 1.0 is the
+SUMATRA-NLEQ is released as nine layouts of one design. Release 1.0 is the
 base layout at 888 ps, and release 1.1 gates its SRAM clocks by an ECO on that
 layout. Release 1.2 is the 1.25 GHz grade at 800 ps in the same outline and
 pins. Release 1.3 lays the grade out again with spare cells (nleq_spare) and
 adds two status bits in metal alone on those spares (nleq_metal). Release 1.4
 adds nleq_c128, a part with 128 dwell contexts in an outline of its own.
 Release 1.5 adds nleq_lp, release 1.1's function laid out afresh for power and
-area. Each release keeps the earlier ones buildable, and at release 1.5 ``make
-signoff`` builds and checks all seven from a clean checkout (run 045).
+area. Release 1.6 adds nleq_lp_spare, nleq_lp with landed spare cells, and
+nleq_lp_metal, release 1.3's status bits made on them in metal that holds M1
+and V1. Each release keeps the earlier ones buildable, and at release 1.6
+``make signoff`` builds and checks all nine from a clean checkout (run 050).
 
 .. list-table::
    :header-rows: 1
@@ -21,6 +23,13 @@ signoff`` builds and checks all seven from a clean checkout (run 045).
      - Commit
      - Release run
      - Sign-off
+   * - 1.6
+     - nleq_lp_spare and nleq_lp_metal (``signoff/nleq_lp_spare.toml``,
+       ``signoff/nleq_lp_metal.toml``)
+     - 888 ps
+     - ``8bd98a0``
+     - 050
+     - signed off
    * - 1.5
      - nleq_lp (``signoff/nleq_lp.toml``)
      - 888 ps
@@ -364,8 +373,40 @@ M1 and V1 as well as V7 to M9.
 - The README's 1.5 figure for ``scan_en`` in shift mode now comes from
   sign-off's timing report (design review F5).
 
-nleq_metal keeps its open row in ``tb/pending``: release 1.3's change added
-V1 cuts, which the frozen item counts.
+.. figure:: images/nleq_lp_spare_layout.png
+   :width: 350px
+   :alt: Routed layout of nleq_lp_spare with its 40 spare groups marked
+
+   nleq_lp_spare at 888 ps, spare groups marked
+
+Release 1.6 is commit ``8bd98a0``, released in run 050
+(``runs/050-release-1.6.rst``). A clean clone of that commit beside the
+locked copies, with an empty build folder, gave ``SIGNOFF PASS`` from ``make
+signoff`` for release 1.0, the ECO of 1.1, the 1.25 GHz grade, nleq_spare,
+nleq_c128, nleq_lp, nleq_lp_spare and nleq_lp_metal, and ``SIGNOFF OPEN`` for
+nleq_metal, whose one open item is still frozen layer/M1, tried again with
+sign-off 1.6d. The project's own measurements passed for all nine.
+``signoff run signoff/nleq_lp_metal.toml --release`` passed with nothing
+open, and the final DEFs of releases 1.0 to 1.5 equal those of run 045 byte
+for byte. The release holds the views of nleq_lp_metal in ``views/1.6``;
+nleq_lp_spare's abstract equals release 1.5's, so it keeps no views of its
+own. Later commits add documents and records only.
+
+Not done or still open in release 1.6:
+
+- nleq_metal keeps its open row in ``tb/pending``: release 1.3's change added
+  V1 cuts, which the frozen item counts.
+- nleq_lp_spare's tree, built from release 1.0's buffers, leaves the port
+  registers within 32.4 ps of their mean against 6.7 ps in nleq_lp, inside
+  the budget of 44.4 ps. No other tree setting was tried.
+- The change found its taps with the strict search only after a first
+  sign-off caught a false one (run 049); release 1.3's taps were found
+  without it, and sign-off proved that change equal to its RTL.
+- The landings before detailed routing do not survive the incremental
+  routing of recovery and the timing ECO in every group; a last stage lands
+  such groups again (one group in run 048).
+- The trial of run 047 was not simulated or proved, and the later changes to
+  the change script were not run on it.
 
 Release 1.5, power and area recovery of the base part
 -----------------------------------------------------

@@ -49,3 +49,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 048,2026-12-22,5c8861b,signoff,37.0,0.0,8.7,,0,54.03,43675,nleq_lp_spare: 40 spare groups fixed and 1360 pins landed before detailed routing (group 2 landed again after recovery); tree on 1.0 buffer list 304 buffers and 203.2 ps mean at SS (nleq_lp 416 and 235.1 ps); SIGNOFF PASS with --record; cells 23.189 mW 82.5% of 1.1 in one run
 049,2026-12-22,8bd98a0,signoff,36.3,0.0,8.7,,0,54.03,43675,nleq_lp_metal: clip flags on 18 spare gates and 2 spare flops of nleq_lp_spare; 46 branches and no V1 cut new or gone; strict tap search after a false switch-strobe tap failed gatesim; SIGNOFF PASS with frozen M1 and V1 held and no cell change; equivalence and own measurements pass
 050,2026-12-22,8bd98a0,release,36.3,0.0,8.7,,0,54.03,43675,release 1.6: make signoff from a clean clone beside the lock gives SIGNOFF PASS for nleq nleq-eco nleq_fast nleq_spare nleq_c128 nleq_lp nleq_lp_spare and nleq_lp_metal and SIGNOFF OPEN for nleq_metal (frozen layer/M1 tool row retried with 1.6d); own measurements all met; --release of nleq_lp_metal passes with nothing open; 1.0 to 1.5 final DEFs equal run 045; CI 23 passed
+051,2026-12-22,8bd98a0,signoff,,,,,0,,,nleq_metal tool row tried again with sign-off 1.6d on run 050 build: frozen layer/M1 same 28 VIA12 changes and all else passes; row stays; views read again: fast view has its own clock-to-output in every release

@@ -141,10 +141,12 @@ do-place:
 
 # Clock tree, then setup and hold repair against the port budgets of the tree:
 # first in the functional mode, then, in a session of its own, in the shift
-# mode, where scan_en is timed as data
+# mode, where scan_en is timed as data. TREE_FILES names a variant's own tree
+# scripts, which only this stage and the later ones read.
+TREE_FILES ?=
 CTS_INPUTS = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(LAYOUT_COMMON) \
   flow/floorplan.mk flow/place.mk flow/cts.mk flow/scripts/cts_macros_off.tcl flow/scripts/cts_repair.tcl \
-  flow/scripts/cts_shift_repair.tcl flow/scripts/dont_use.tcl
+  flow/scripts/cts_shift_repair.tcl flow/scripts/dont_use.tcl $(TREE_FILES)
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(STAGE_OUT)/nleq_cts.def,do-cts)
 

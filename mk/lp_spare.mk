@@ -9,6 +9,10 @@ LP_SPARE_RESULTS := $(BUILD)/results/asap7/nleq/$(LP_SPARE_VARIANT)
 LP_SPARE_LOGS := $(BUILD)/logs/asap7/nleq/$(LP_SPARE_VARIANT)
 LP_SPARE_DESIGN := $(LP_SPARE_BUILD)/design.json
 LP_SPARE_TAPS := $(LP_SPARE_BUILD)/taps_route.txt
+# Release 1.7's repair after the tree, which hangs the SRAM clock gates on
+# register leaves alone. It is read from the tree stage on, so the floorplan
+# and placement of release 1.6 stand.
+LP_SPARE_TREE := flow/lp_spare/tree/cts_repair.tcl
 LP_SPARE_SCRIPTS = $(LP_SCRIPTS) flow/spare/spare_cells.tcl flow/scripts/scan_stitch.tcl \
   $(sort $(wildcard flow/lp_spare/*.tcl)) flow/trial/landings.tcl flow/trial/wire_edit.tcl
 LP_SPARE_MAKE = $(MAKE) --no-print-directory \
@@ -19,7 +23,7 @@ LP_SPARE_MAKE = $(MAKE) --no-print-directory \
   VIEWS=$(LP_SPARE_BUILD)/views PLACE_REPAIR_TCL=flow/fast/place_repair.tcl ECO_START=5_recover ECO_AFTER=recover \
   SYNTH_TCL=tools/synth_lp.tcl SYNTH_EXTRA="tools/synth.tcl $(LP_ACTIVITY)" SYNTH_ACTIVITY=$(LP_ACTIVITY) \
   SYNTH_NETLIST_FILES=$(abspath $(LP_SPARE_BUILD)/synth/nleq.v) RECOVER_TAPS=$(LP_SPARE_TAPS) \
-  FINAL_START=5_landed FINAL_AFTER=land
+  FINAL_START=5_landed FINAL_AFTER=land TREE_FILES="$(LP_SPARE_TREE)" POST_CTS_TCL=$(abspath $(LP_SPARE_TREE))
 
 .PHONY: lp-spare-land lp-spare-design lp-spare-synth lp-spare-floorplan lp-spare-place lp-spare-cts lp-spare-grt \
   lp-spare-route lp-spare-taps lp-spare-recover lp-spare-eco lp-spare-final lp-spare-views \
@@ -191,3 +195,25 @@ lp-spare-signoff:
 	$(MAKE) --no-print-directory lp-spare-breakdown || status=1; \
 	exit $$status
 
+
+# Clock trace of the port registers (release 1.7)
+# Each register's clock arrival, its offset from the mean over every register,
+# its port groups and its tree cells, in 1.1's, nleq_lp's and the part's routed
+# layouts, each corner in a session of its own, then grouped by
+# scripts/clock_trace.py. The table names the group of registers that a tree
+# fix has to move.
+TRACE := $(LP_SPARE_BUILD)/trace
+TRACE_DESIGNS := eco lp lp_spare
+.PHONY: lp-spare-clock-trace
+lp-spare-clock-trace: eco-final lp-final lp-spare-final
+	mkdir -p $(TRACE)
+	for design in $(TRACE_DESIGNS); do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    ODB=$(BUILD)/results/asap7/nleq/$$design/6_final.odb CORNER=$$corner SDC=$(FUNC_SDC) \
+	      REPORT=$(TRACE)/$${design}_$$corner.txt REGISTERS=$(TRACE)/$${design}_$$corner.csv \
+	      $(OPENROAD_EXE) -exit flow/scripts/clock_report.tcl > $(TRACE)/$${design}_$$corner.log \
+	      || { tail -5 $(TRACE)/$${design}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/clock_trace.py --out $(TRACE)/trace.txt \
+	  $(foreach design,$(TRACE_DESIGNS),$(foreach corner,$(CLOCK_CORNERS),$(design)=$(corner)=$(TRACE)/$(design)_$(corner).csv))

@@ -1095,6 +1095,11 @@ The spares add 0.056 mW at full load, most of it at the 80 spare flops'
 clock pins. nleq_lp_spare's standard cells draw 29.5% of full load at quarter
 load and 4.7% at idle from a known state; 96.4% of its flops are behind clock
 gates, since the spare flops are not. Its static IR drop is 1.15% on VDD and
-1.01% on VSS, and its port registers arrive within 32.4 ps of their mean at
-SS, against 6.7 ps in nleq_lp, because its tree is built from release 1.0's
-buffers (tree insertion 203.2 against 235.1 ps).
+1.01% on VSS. In release 1.6 its port registers arrived within 32.4 ps of
+the mean at SS, over the specification's 30 ps: the repair after the tree
+hung four SRAM clock gates on the buffer that fed the gate of 179 update
+registers, four of them scan-chain ends (run 052). Release 1.7 feeds each
+SRAM clock gate from a copy of its leaf buffer, and its port registers
+arrive within 11.1 ps of the mean at SS, 8.1 at TT and 8.0 at FF by
+sign-off's report (run 053), with 318 tree cells drawing 0.803 mW (1.6:
+311 and 0.785 mW) and the mean arrival at 201.0 ps.

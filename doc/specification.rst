@@ -727,8 +727,19 @@ Clocking and clock gating
 -------------------------
 
 ``clk`` enters at the centre of the west edge. The clock tree uses M5 and M6
-for its trunk, keeps the skew at the port registers within 30 ps of their mean
-arrival, and hangs the SRAM clock pins on the register tree. There is one
+for its trunk, keeps the skew at the port registers within 30 ps of the mean
+arrival, and hangs the SRAM clock pins on the register tree. The port
+registers are the registers that end a timed path from an input port or
+start one to an output port under the functional mode's constraints, where
+``scan_en`` is held low (116 in nleq_lp_spare). Each one's arrival, taken
+midway between early and late, is measured against the mean arrival over
+every register of the clock, spare flops included and SRAMs and clock gates
+left out, which is the mean that the port budgets count from. The 30 ps
+holds in the functional mode at every corner that sign-off times (SS, TT,
+FF). In the shift mode every scan flop ends a path from ``scan_en``, so the
+30 ps does not apply there: sign-off's bar of 5% of the 10 ns period holds,
+and ``scan_en`` keeps positive hold at FF and SS. ``make metrics`` measures
+both for each part (``scripts/port_skew.py``). There is one
 clock and one active edge. The upper levels of the ungated tree, the nets that
 drive buffers and clock gates (54 nets), route at double width on M4 to M7 and
 at double spacing on every layer, against coupling. The nets behind the clock

@@ -174,7 +174,7 @@ c128-metrics: c128-final
 	$(MAKE) --no-print-directory metrics METRICS=$(C128_BUILD)/metrics PERIOD_NS=0.888 FUNC_SDC=$(C128_SDC) \
 	  METRICS_LAYOUT=$(C128_RESULTS)/6_final.odb METRICS_NETLIST=$(C128_RESULTS)/6_final.v \
 	  METRICS_SPEF=$(C128_RESULTS)/6_final.spef SCAN_ORDER=$(C128_RESULTS)/scan_chains_leaf.txt \
-	  POWER_TARGETS=block BENCH_ROOT=$(C128_BUILD) \
+	  POWER_TARGETS=block BENCH_ROOT=$(C128_BUILD) SHIFT_SDC=$(C128_SHIFT_SDC) MACRO_PRELUDE=flow/c128/macro_views.tcl \
 	  LAYOUT_LEFS="$(subst fakeram_256x64,fakeregfile_128x64,$(LAYOUT_LEFS))" \
 	  TYPICAL_LIBS="$(subst fakeram_256x64,fakeregfile_128x64,$(TYPICAL_LIBS))"
 

@@ -112,11 +112,12 @@ do-lp-metal-views:
 	$(MAKE) --no-print-directory do-views RESULTS=$(LP_METAL_RESULTS) VIEWS=$(LP_METAL_VIEWS) \
 	  COMMITTED_VIEWS="$(LP_METAL_COMMITTED_VIEWS)"
 
-# Views of release 1.6 kept in views/1.6, the routed netlist among them
+# Views of release 1.7 kept in views/1.7, the routed netlist among them (views/1.6
+# holds release 1.6's, built at its commit)
 LP_METAL_COMMITTED_VIEWS := $(LP_COMMITTED_VIEWS) nleq.v
 lp-metal-views-update: lp-metal-views
-	mkdir -p views/1.6
-	cp $(addprefix $(LP_METAL_VIEWS)/,$(LP_METAL_COMMITTED_VIEWS)) views/1.6/
+	mkdir -p views/1.7
+	cp $(addprefix $(LP_METAL_VIEWS)/,$(LP_METAL_COMMITTED_VIEWS)) views/1.7/
 
 # Prove the changed netlist, with scan_en low, equal to the patched RTL
 # The flag flops keep their spare names; the check reads them under the names

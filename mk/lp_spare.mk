@@ -217,3 +217,38 @@ lp-spare-clock-trace: eco-final lp-final lp-spare-final
 	done
 	$(PYTHON) scripts/clock_trace.py --out $(TRACE)/trace.txt \
 	  $(foreach design,$(TRACE_DESIGNS),$(foreach corner,$(CLOCK_CORNERS),$(design)=$(corner)=$(TRACE)/$(design)_$(corner).csv))
+
+# Slack of the flow's timer against sign-off on the part's worst thousand
+# endpoints, as make lp-gap measures it on 1.1: the largest amount by which
+# the flow reads an endpoint better is the flow-to-sign-off gap of the next
+# metal change's reserve
+LP_SPARE_GAP := $(LP_SPARE_BUILD)/gap
+.PHONY: lp-spare-gap
+lp-spare-gap: lp-spare-final
+	rm -rf build/signoff/lp-spare-gap $(LP_SPARE_GAP)
+	mkdir -p $(LP_SPARE_GAP)
+	signoff run signoff/nleq_lp_spare.toml --only slack --out build/signoff/lp-spare-gap -j 4
+	$(PYTHON) scripts/slack_gap.py --signoff build/signoff/lp-spare-gap/timing/func/SS/sta.tsv \
+	  --endpoints $(LP_SPARE_GAP)/endpoints.txt
+	ODB=$(LP_SPARE_RESULTS)/6_final.odb SDC=$(FUNC_SDC) ENDPOINTS=$(LP_SPARE_GAP)/endpoints.txt \
+	  REPORT=$(LP_SPARE_GAP)/flow.tsv $(OPENROAD_EXE) -exit flow/scripts/endpoint_slack.tcl \
+	  > $(LP_SPARE_GAP)/flow.log || { tail -5 $(LP_SPARE_GAP)/flow.log; exit 1; }
+	$(PYTHON) scripts/slack_gap.py --signoff build/signoff/lp-spare-gap/timing/func/SS/sta.tsv \
+	  --flow $(LP_SPARE_GAP)/flow.tsv --out $(LP_SPARE_GAP)/gap.tsv | tee $(LP_SPARE_GAP)/gap.txt
+
+# Tapped nets' slack before any change, against the next change's reserve
+# The reserve is the worst loss on any tapped net's worst path in release
+# 1.6's change (reports kept in flow/metal/reference) and in this release's,
+# plus the gap above. Each tap's worst slack is also held to release 1.6's
+# nleq_lp_spare: a tap that loses more than 10 ps is a fault of the tree.
+TAP_REFERENCE := flow/metal/reference
+.PHONY: lp-spare-tap-slack
+lp-spare-tap-slack: lp-metal-tap-slack lp-spare-gap
+	gap=$$(sed -n 's/.*flow minus sign-off.*largest \(-\?[0-9.]*\),.*/\1/p' $(LP_SPARE_GAP)/gap.txt); \
+	test -n "$$gap" || { echo "FAIL: no gap in $(LP_SPARE_GAP)/gap.txt"; exit 1; }; \
+	$(PYTHON) scripts/tap_reserve.py \
+	  --change 1.6 $(TAP_REFERENCE)/tap_slack_1.6_lp_spare.txt $(TAP_REFERENCE)/tap_slack_1.6_lp_metal.txt \
+	  --change 1.7 $(LP_METAL_BUILD)/taps/$(LP_SPARE_VARIANT).txt $(LP_METAL_BUILD)/taps/$(LP_METAL_VARIANT).txt \
+	  --gap-ps $$gap --gap-source "make lp-spare-gap" --part $(LP_METAL_BUILD)/taps/$(LP_SPARE_VARIANT).txt \
+	  --reference $(TAP_REFERENCE)/tap_slack_1.6_lp_spare.txt --max-loss-ps 10 \
+	  --out $(LP_SPARE_BUILD)/tap_reserve.txt

@@ -1,7 +1,7 @@
 # Measured targets that sign-off does not judge
 
 METRICS := build/metrics
-METRIC_CHECKS := utilization slvt gating loop power scan
+METRIC_CHECKS := utilization slvt gating loop power scan ports
 PERIOD_NS ?= 0.888
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 
@@ -160,6 +160,31 @@ metric-power: $(CELL_MODELS)
 	    --idle-limit $(IDLE_LIMIT) --quarter-limit $(QUARTER_LIMIT) --sram-idle-limit $(SRAM_IDLE_LIMIT) \
 	    --unknown-limit $(UNKNOWN_LIMIT) --out $(METRICS)/power.csv; \
 	} 2>&1 | tee $(METRICS)/power.log
+
+# Port registers' clock arrival against the mean over every register
+# The clock report runs on the routed database, a session for each corner that
+# sign-off times in the functional mode and for FF and SS in the shift mode,
+# with the part's own constraints and macros' views.
+PORT_SKEW_LIMIT_PS := 30
+PORT_FUNC_CORNERS := SS TT FF
+PORT_SHIFT_CORNERS := SS FF
+metric-ports:
+	@mkdir -p $(METRICS)/ports
+	@rm -f $(METRICS)/ports.csv $(METRICS)/ports/*
+	@{ for mode in func shift; do \
+	    corners="$$([ $$mode = func ] && echo $(PORT_FUNC_CORNERS) || echo $(PORT_SHIFT_CORNERS))"; \
+	    for corner in $$corners; do \
+	      ODB=$(METRICS_LAYOUT) CORNER=$$corner SDC=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)) \
+	        REPORT=$(METRICS)/ports/$${mode}_$$corner.txt \
+	        timeout $(TOOL_TIMEOUT) $(call layout_script,flow/scripts/clock_report.tcl) \
+	        > $(METRICS)/ports/$${mode}_$$corner.log 2>&1 \
+	        || { tail -3 $(METRICS)/ports/$${mode}_$$corner.log; echo "FAIL: clock report $$mode $$corner failed or timed out"; }; \
+	    done; \
+	  done; \
+	  $(PYTHON) scripts/port_skew.py --limit-ps $(PORT_SKEW_LIMIT_PS) --out $(METRICS)/ports.csv \
+	    --func $(foreach corner,$(PORT_FUNC_CORNERS),$(corner)=$(METRICS)/ports/func_$(corner).txt) \
+	    --shift $(foreach corner,$(PORT_SHIFT_CORNERS),$(corner)=$(METRICS)/ports/shift_$(corner).txt); \
+	} 2>&1 | tee $(METRICS)/ports.log
 
 # Scan shift through every chain of the stitched netlist
 metric-scan: $(CELL_MODELS)

@@ -99,8 +99,6 @@ def main():
             sources = [line.strip() for line in handle if line.strip()]
         lines += ["", "Copies of these inputs were measured (hash, date, path):"]
         lines += [f"- {source}" for source in sources]
-    lines += ["", "Skew and insertion delay at the port registers are judged by the sign-off "
-                  "command's clocks check, so they are not measured here."]
     text = "\n".join(lines) + "\n"
     with open(arguments.text, "w") as handle:
         handle.write(text)

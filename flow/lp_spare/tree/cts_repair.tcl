@@ -1,16 +1,20 @@
 # SRAM clock gates, threshold swaps and repair after the tree (nleq_lp_spare)
 #
-# The repair of flow/fast/cts_repair.tcl, with one change in where the SRAM
-# clock gates are hung. That script may feed a gate from any leaf net of the
-# ungated tree, and of those it takes the one that clocks the macro nearest to
-# the registers' mean. In release 1.6 it hung four gates on a BUFx3 whose only
-# load was the clock gate of 179 update registers, and two on another that fed
-# the gate of 43 basis registers. The added load made both branches about
-# 32 ps late at SS, and four of those registers end the scan chains at
-# scan_out, which put them 32.4 ps from the mean (runs/052-clock-trace.rst).
-# Here a gate is fed only from a leaf net whose loads are all registers, and
-# each such net feeds one gate at most, so that a gate's pin moves no branch
-# behind another gate and no leaf carries more than one added load.
+# The repair of flow/fast/cts_repair.tcl, with one change in how the SRAM
+# clock gates are fed. That script connects each gate to the leaf net, of the
+# twelve nearest, that clocks its macro nearest to the registers' mean, with no
+# regard to what else the net drives. In release 1.6 it hung four gates on a
+# BUFx3 whose only load was the clock gate of 179 update registers, and two on
+# another that fed the gate of 43 basis registers; both branches came about
+# 32 ps late at SS, and four of those registers end scan chains at scan_out
+# (runs/052-clock-trace.rst). Feeding the gates from register leaves alone
+# left the macros 77 to 98 ps after the mean (run 053, attempt 1).
+#
+# Here each gate gets a copy of the chosen leaf net's buffer, fed from that
+# buffer's own input net and standing beside it, so that the gate's pin and
+# wire load no leaf of the tree: the leaf's registers and gated branches keep
+# the arrival that the tree builder gave them, and the macro is clocked as
+# from that leaf.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -26,6 +30,15 @@ proc pin_location {iterm} {
   list $x $y
 }
 
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc output_of {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -33,23 +46,6 @@ proc output_of {inst} {
     }
   }
   return ""
-}
-
-# A leaf net whose every load is a register's clock pin: no clock gate, no
-# macro and no other cell
-proc registers_only {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]] || ![$master isSequential]} {
-      return 0
-    }
-    incr loads
-  }
-  return [expr {$loads > 0}]
 }
 
 # Find the leaf nets of the ungated, upright register tree
@@ -90,7 +86,7 @@ while {[llength $queue]} {
       lappend queue [list [$output getNet] [expr {$kind eq "BUF" ? $inverted : !$inverted}]]
     }
   }
-  if {$driver ne "" && !$inverted && $leaf && [registers_only $net]} {
+  if {$driver ne "" && !$inverted && $leaf} {
     lappend tree_nets [list $net {*}[pin_location $driver]]
   }
 }
@@ -115,7 +111,6 @@ puts [format "CTS: registers clocked at %.1f ps on average" $target]
 set buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set number 0
-set ::sram_leaf_nets {}
 foreach gate $::sram_gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set pins {}
@@ -156,33 +151,48 @@ foreach gate $::sram_gates {
   set nearby {}
   foreach entry $tree_nets {
     lassign $entry tree_net x y
-    if {[$tree_net getName] in $::sram_leaf_nets} {
-      continue
-    }
     lappend nearby [list $tree_net [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-  }
-  if {![llength $nearby]} {
-    error "cts: no free register leaf net for [$gate getName]"
   }
   set nearby [lrange [lsort -integer -index 1 $nearby] 0 11]
   set clock_pin [$gate findITerm CLK]
   set pin_name [$macro getName]/[[$pin getMTerm] getName]
+
+  # The gate's own copy of a leaf buffer, moved onto each candidate in turn
+  set feed_net [odb::dbNet_create $block "sram_clock_feed_$number"]
+  $feed_net setSigType CLOCK
+  $clock_pin connect $feed_net
+  set feed ""
   set best ""
   foreach entry $nearby {
     set tree_net [lindex $entry 0]
-    $clock_pin connect $tree_net
+    set leaf_buffer [[$tree_net getFirstOutput] getInst]
+    set parent [[input_of $leaf_buffer] getNet]
+    if {$feed ne ""} {
+      odb::dbInst_destroy $feed
+    }
+    set feed [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_feed_buffer_$number"]
+    [input_of $feed] connect $parent
+    [output_of $feed] connect $feed_net
+    set box [$leaf_buffer getBBox]
+    $feed setLocation [$box xMax] [$box yMin]
+    $feed setPlacementStatus PLACED
     estimate_parasitics -placement
     set arrival [get_property [get_pins $pin_name] arrival_max_rise]
     if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
       set best $tree_net
       set best_arrival $arrival
     }
-    $clock_pin disconnect
   }
-  $clock_pin connect $best
-  lappend ::sram_leaf_nets [$best getName]
-  puts [format "CTS: %s clocked at %.1f ps through %s and %s from %s" $pin_name $best_arrival \
-    [$gate getName] [$buffer getName] [$best getName]]
+  odb::dbInst_destroy $feed
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set feed [odb::dbInst_create $block [$leaf_buffer getMaster] "sram_clock_feed_buffer_$number"]
+  [input_of $feed] connect [[input_of $leaf_buffer] getNet]
+  [output_of $feed] connect $feed_net
+  set box [$leaf_buffer getBBox]
+  $feed setLocation [$box xMax] [$box yMin]
+  $feed setPlacementStatus PLACED
+  puts [format "CTS: %s clocked at %.1f ps through %s, %s and %s, a copy of %s on %s" $pin_name $best_arrival \
+    [$feed getName] [$gate getName] [$buffer getName] [$leaf_buffer getName] [$best getName]]
   incr number
 }
 global_connect

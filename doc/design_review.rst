@@ -39,7 +39,13 @@ item, and gave five findings (M1 to M5), covered by the trial of the
 change's method on release 1.3's layout (runs 046 and 047), nleq_lp_spare's
 layout and sign-off (run 048), nleq_lp_metal's change and sign-off (run 049)
 and the release run 050. Two more findings on release 1.5 as it landed (F5 and
-F6) concern a README figure and nleq_lp's clock tree.
+F6) concern a README figure and nleq_lp's clock tree. Two findings on release
+1.6 as it landed (F7 and F8) concern nleq_lp_spare's port registers, 32.4 ps
+from the mean against the specification's 30 ps, and the next change's tap
+reserve; the plan of release 1.7 that answers them gave five findings (N1 to
+N5), covered by the trace (run 052), the rebuilt tree (run 053), the check's
+failing run on release 1.6 (run 054), nleq_lp_metal's change again (run 055)
+and the release run 056.
 
 .. list-table::
    :header-rows: 1
@@ -561,6 +567,82 @@ F6) concern a README figure and nleq_lp's clock tree.
        with 1.0's buffers named, the mean arrival is 203.2 against 235.1 ps
        and the tree has 311 cells against 423, while the port registers
        spread to 32.4 ps (budget 44.4 ps)
+   * - F7
+     - nleq_lp_spare's port registers lie 32.4 ps from the mean register
+       arrival at SS (nleq_lp_metal 32.3 ps), against the specification's
+       30 ps; sign-off's bar is 44.4 ps, no script of the project measured
+       the 30 ps, and the README showed the figure without a mark.
+     - high
+     - Trace the port registers by group, fix the tree from the trace, and
+       measure the 30 ps in every part's metrics.
+     - runs 052 to 055; every part's metrics in the release run
+     - passed, runs 052 and 053: the repair after the tree hung four SRAM
+       clock gates on the BUFx3 that fed the gate of 179 update registers,
+       four of them scan-chain ends; with a copy of the leaf buffer for each
+       gate, 11.1 ps at SS, 8.1 at TT and 8.0 at FF by sign-off
+   * - F8
+     - The Q lane's carry tap cost 43 ps in run 049 against the 2.8 to
+       18.9 ps taken as M1's reserve; other tapped nets lost more.
+     - medium
+     - The guide to the next metal change states the reserve from the
+       measured losses and the flow-to-sign-off gap, and the part's
+       tap-slack report names the nets that keep less.
+     - ``make lp-spare-tap-slack``; ``doc/integration.rst``
+     - passed, run 055: see N1
+   * - N1
+     - The reserve was set at the worst tap cost (43 ps) plus the 12 ps gap,
+       while run 049 shows larger losses on tapped nets' worst paths.
+     - medium
+     - The reserve is the worst loss on any tapped net's worst path plus the
+       gap measured again on the rebuilt part; the report names every
+       tapped net below it, with what a change that taps it must do.
+     - nleq_lp_spare's tap-slack report in run 055; the guide
+     - passed, run 055: per net, run 049's worst loss is 101.7 ps
+       (``old_status18``), more than the 79.0 ps of its grouped table; the
+       reserve and the nets below it are in run 055
+   * - N2
+     - Nothing held the rebuilt tree to the tapped nets' slack.
+     - medium
+     - Before the change is mapped, compare the tapped nets' worst-path
+       slack with 1.6's; a net that loses more than 10 ps is a fault of the
+       tree, fixed there first.
+     - run 053; ``make lp-spare-tap-slack``
+     - open, run 053: the two carries into bit 15 lose 6.4 and 2.2 ps; six
+       other taps lose 20.3 to 71.0 ps, with launch and capture clocks
+       within 2.3 ps of 1.6's, to the route stage's repair and recovery in
+       their data paths; not fixed
+   * - N3
+     - A check against the port registers' own mean could pass on 1.6's
+       database.
+     - medium
+     - Each port register is measured against the mean over every register
+       of the clock, spare flops included, and the specification says so.
+     - run 054; both parts' metrics
+     - passed, runs 054 and 056: the check reads 33.7 ps at SS on 1.6's
+       database and fails; the specification's clocking section names the
+       registers and the mean
+   * - N4
+     - The check had no mode; in the shift mode every scan flop is a port
+       register.
+     - low
+     - The 30 ps applies in the functional mode at every corner that
+       sign-off times; in the shift mode sign-off's bar holds and
+       ``scan_en`` keeps positive hold at FF and SS.
+     - both parts' sign-off in both modes; their metrics
+     - passed, runs 053 to 056: ``scripts/port_skew.py`` judges the
+       functional mode at SS, TT and FF and ``scan_en``'s hold in the shift
+       mode at SS and FF
+   * - N5
+     - The room for the tree was held to nleq_lp's, which the power cap
+       would break.
+     - medium
+     - Tree-cell power at most 0.1 mW over 1.6's 0.785 mW, no HB cells in
+       the trunk and the mean at most 235.1 ps; a fix at the leaves is
+       preferred.
+     - nleq_lp_spare's tree table
+     - passed, run 053: 0.803 mW, 318 tree cells (7 added), no HB cell on
+       any register's tree, mean 201.0 ps at SS; the fix is at the seven
+       SRAM gates' leaves
 
 The review also recomputed and found sound the port budgets (285, 463 and
 418 ps), the input path to the first-stage clock gates with the gates beside

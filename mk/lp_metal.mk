@@ -196,6 +196,7 @@ lp-metal-signoff:
 	$(MAKE) --no-print-directory lp-metal-masks || status=1; \
 	$(MAKE) --no-print-directory lp-metal-masks-bad || status=1; \
 	$(MAKE) --no-print-directory lp-metal-tap-slack || status=1; \
+	$(MAKE) --no-print-directory lp-spare-tap-slack || status=1; \
 	$(MAKE) --no-print-directory lp-metal-sram-report || status=1; \
 	$(FOUR_STATE_SCRIPT) --rtl $(LP_METAL_RTL) --design $(LP_METAL_DESIGN) || status=1; \
 	$(MAKE) --no-print-directory lp-metal-metrics || status=1; \

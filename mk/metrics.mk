@@ -176,7 +176,8 @@ metric-ports:
 	    for corner in $$corners; do \
 	      ODB=$(METRICS_LAYOUT) CORNER=$$corner SDC=$$([ $$mode = func ] && echo $(FUNC_SDC) || echo $(SHIFT_SDC)) \
 	        REPORT=$(METRICS)/ports/$${mode}_$$corner.txt \
-	        timeout $(TOOL_TIMEOUT) $(call layout_script,flow/scripts/clock_report.tcl) \
+	        $(if $(MACRO_PRELUDE),SHARED_SCRIPT=flow/scripts/clock_report.tcl) timeout $(TOOL_TIMEOUT) \
+	        $(OPENROAD_EXE) -exit $(or $(MACRO_PRELUDE),flow/scripts/clock_report.tcl) \
 	        > $(METRICS)/ports/$${mode}_$$corner.log 2>&1 \
 	        || { tail -3 $(METRICS)/ports/$${mode}_$$corner.log; echo "FAIL: clock report $$mode $$corner failed or timed out"; }; \
 	    done; \

@@ -51,4 +51,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 050,2026-12-22,8bd98a0,release,36.3,0.0,8.7,,0,54.03,43675,release 1.6: make signoff from a clean clone beside the lock gives SIGNOFF PASS for nleq nleq-eco nleq_fast nleq_spare nleq_c128 nleq_lp nleq_lp_spare and nleq_lp_metal and SIGNOFF OPEN for nleq_metal (frozen layer/M1 tool row retried with 1.6d); own measurements all met; --release of nleq_lp_metal passes with nothing open; 1.0 to 1.5 final DEFs equal run 045; CI 23 passed
 051,2026-12-22,8bd98a0,signoff,,,,,0,,,nleq_metal tool row tried again with sign-off 1.6d on run 050 build: frozen layer/M1 same 28 VIA12 changes and all else passes; row stays; views read again: fast view has its own clock-to-output in every release
 052,2026-12-22,b47fa93,trace,,,,,,,,F7 trace of port registers by group on 1.1 nleq_lp and nleq_lp_spare at SS TT FF: four scan-chain ends behind u_update.u_g1_gate +33.7 ps at SS (own extraction; sign-off 32.4); cause: six SRAM clock gates hung on two BUFx3 leaves that fed the gates u_g1_gate and u_gate_b1; fix chosen: hang gates on register-only leaves one per leaf
-053,2026-12-22,5d942ce-dirty,signoff,38.4,0.0,6.1,,0,53.94,43554,nleq_lp_spare tree rebuilt from its tree stage (floorplan and placement kept): attempt 1 (gates on register leaves) stopped at global route with SRAM clocks 77-98 ps late; attempt 2 (a copy of the leaf buffer for each SRAM clock gate) port registers 11.1/8.1/8.0 ps at SS/TT/FF by sign-off (1.6: 32.4 at SS); 318 tree cells 0.803 mW; SIGNOFF PASS; N2 six taps lose over 10 ps in the data path not the tree
+053,2026-12-22,a1559ce,signoff,38.4,0.0,6.1,,0,53.94,43554,nleq_lp_spare tree rebuilt from its tree stage (floorplan and placement kept): attempt 1 (gates on register leaves) stopped at global route with SRAM clocks 77-98 ps late; attempt 2 (a copy of the leaf buffer for each SRAM clock gate) port registers 11.1/8.1/8.0 ps at SS/TT/FF by sign-off (1.6: 32.4 at SS); 318 tree cells 0.803 mW; SIGNOFF PASS; N2 six taps lose over 10 ps in the data path not the tree
+054,2026-12-22,a1559ce,check,,,,,,,,port-register check of the metrics on release 1.6 nleq_lp_spare: FAIL 33.7 ps at SS (limit 30; sign-off 32.4); TT 20.7 and FF 13.6 pass; scan_en hold in shift 23.4 SS 12.9 FF

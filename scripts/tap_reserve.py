@@ -78,10 +78,14 @@ def main():
                 worst = (loss, label, name, tap)
         for loss, name, tap, slack, later in sorted(rows, reverse=True):
             lines.append(f"{label:<8} {name:<12} {tap:<22} {slack:>8.1f} {later:>8.1f} {loss:>7.1f}")
-    reserve = worst[0] + arguments.gap_ps
+    # A gap below zero (the flow reads every endpoint worse than sign-off)
+    # counts as zero, so that the reserve is never below the worst loss
+    gap = max(arguments.gap_ps, 0.0)
+    reserve = worst[0] + gap
     lines.append("")
     lines.append(f"Worst loss {worst[0]:.1f} ps ({worst[1]}, {worst[2]}, {worst[3]}) plus the flow-to-sign-off gap "
-                 f"{arguments.gap_ps:.1f} ps{' (' + arguments.gap_source + ')' if arguments.gap_source else ''}: "
+                 f"{gap:.1f} ps (measured {arguments.gap_ps:.1f} ps"
+                 f"{', ' + arguments.gap_source if arguments.gap_source else ''}; below zero counts as zero): "
                  f"reserve {reserve:.1f} ps")
 
     # The part's tapped nets against the reserve
@@ -92,7 +96,7 @@ def main():
     for name, (tap, slack) in sorted(part.items(), key=lambda item: item[1][1]):
         if slack < reserve:
             below += 1
-            room = slack - arguments.gap_ps
+            room = slack - gap
             lines.append(f"BELOW {name:<12} {tap:<22} {slack:>7.1f} ps: a change that taps it may cost its worst path "
                          f"{room:.1f} ps at most; it takes the signal through one spare buffer beside the driver "
                          f"(one added pin on the net), or from another net of the same function with more slack "

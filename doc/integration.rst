@@ -1058,11 +1058,27 @@ Timing of the taps
 
 Recovery left the drivers of 40 nets that the clip flags may tap, and the 152
 cells on their worst paths, at their synthesized and repaired size. A tap
-costs its driver's paths slack: 2.8 to 18.9 ps in release 1.3, and 43 ps on
-the Q lane's carry here, which its branch and two gates load. After the change
-the worst tap keeps +27.1 ps and the new endpoints +78.2 ps or more at SS on
-the flow's timer (run 049). A later change that taps other nets has no such
-reserve.
+costs its driver's paths slack: 2.8 to 18.9 ps in release 1.3, and up to
+101.7 ps on a tapped net's worst path in release 1.6's change
+(``old_status18``, run 055; the carry of the Q lane lost 43 ps). Release
+1.7's change, mapped again on the rebuilt part, loses up to 97.3 ps on the
+same net, and its worst tap, the Q lane's carry, keeps +42.8 ps at SS on
+the flow's timer (run 055).
+
+The next change's reserve is the worst loss on any tapped net's worst path
+plus the flow-to-sign-off gap: 101.7 ps plus 0 ps, since on the rebuilt
+part the flow reads every one of sign-off's worst thousand endpoints worse
+than sign-off (largest gap -4.0 ps, ``make lp-spare-gap``), so 101.7 ps.
+``make lp-spare-tap-slack`` writes ``build/lp_spare/tap_reserve.txt``: each
+tapped net's slack before any change and the nets below the reserve. In
+release 1.7 these are the carries into bit 15 (66.9 and 67.9 ps) and the
+sum sign bits 16 (71.1 and 85.7 ps). A change that taps one of them must
+keep its loss within the net's slack less the gap: take the signal through
+one spare buffer beside the driver, so that the net carries one added pin,
+or from another net of the same function with more slack (its complement,
+or the register's output), and read the slack on the flow's extraction
+before sign-off. A metal change can resize nothing, so a tap that misses
+cannot be repaired afterwards.
 
 Power of release 1.6
 ~~~~~~~~~~~~~~~~~~~~

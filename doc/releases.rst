@@ -10,8 +10,10 @@ adds nleq_c128, a part with 128 dwell contexts in an outline of its own.
 Release 1.5 adds nleq_lp, release 1.1's function laid out afresh for power and
 area. Release 1.6 adds nleq_lp_spare, nleq_lp with landed spare cells, and
 nleq_lp_metal, release 1.3's status bits made on them in metal that holds M1
-and V1. Each release keeps the earlier ones buildable, and at release 1.6
-``make signoff`` builds and checks all nine from a clean checkout (run 050).
+and V1. Release 1.7 rebuilds nleq_lp_spare's tree, with its port registers
+back within the specification's 30 ps, and makes nleq_lp_metal again on it.
+Each release keeps the earlier ones buildable, and at release 1.7 ``make
+signoff`` builds and checks all nine from a clean checkout (run 056).
 
 .. list-table::
    :header-rows: 1
@@ -23,6 +25,13 @@ and V1. Each release keeps the earlier ones buildable, and at release 1.6
      - Commit
      - Release run
      - Sign-off
+   * - 1.7
+     - nleq_lp_spare and nleq_lp_metal, rebuilt (``signoff/nleq_lp_spare.toml``,
+       ``signoff/nleq_lp_metal.toml``)
+     - 888 ps
+     - ``6066092``
+     - 056
+     - signed off
    * - 1.6
      - nleq_lp_spare and nleq_lp_metal (``signoff/nleq_lp_spare.toml``,
        ``signoff/nleq_lp_metal.toml``)
@@ -339,6 +348,52 @@ Static IR drop is fed at the block's M9 pins, not at the SoC's bumps. The rule
 deck ran on 38 of the die's 187 windows, drawn at random. ASAP7 has no LVS
 deck, so sign-off traced the GDS's metal to the cells' pins. The block is
 flat, so there is no hierarchy to time flat.
+
+Release 1.7: nleq_lp_spare's port registers back within 30 ps
+-------------------------------------------------------------
+
+Release 1.6's nleq_lp_spare kept its port registers within 32.4 ps of the
+mean register arrival at SS, inside sign-off's bar of 44.4 ps but over the
+specification's 30 ps, and nothing of the project measured the 30 ps
+(design review F7).
+
+- The trace (run 052, ``make lp-spare-clock-trace``): the furthest port
+  registers were four scan-chain ends behind ``u_update.u_g1_gate``,
+  +33.7 ps late at SS, because the repair after the tree hung four SRAM
+  clock gates on the BUFx3 that fed that gate, and two on the one that fed
+  ``u_basis0.u_gate_b1``.
+- nleq_lp_spare is rebuilt from its tree stage on, with 1.6's floorplan,
+  placement and fixed spares (the build log keeps them). Its repair after the
+  tree (``flow/lp_spare/tree/cts_repair.tcl``) feeds each SRAM clock gate
+  from a copy of the chosen leaf buffer. A first attempt, register leaves
+  alone, clocked the macros about 80 ps late and was stopped (run 053).
+- Port registers within 11.1 ps at SS, 8.1 at TT and 8.0 at FF (sign-off);
+  spread over all registers 32.8 ps (48.7); 318 tree cells at 0.803 mW
+  (311 and 0.785 mW); mean 201.0 ps; setup +38.4 ps, hold +6.1 ps
+  (run 053).
+- nleq_lp_metal is made again by the same script on the same spares: frozen
+  12 of 12 with M1 and V1 held, no cell change, worst tap +42.8 ps, setup
+  +38.0 ps and hold +5.7 ps; its views are in ``views/1.7`` (run 055).
+- Every part's metrics measure each port register against the mean over
+  every register of the clock and fail above 30 ps in the functional mode
+  at SS, TT and FF, and need ``scan_en``'s hold positive in the shift mode
+  (``scripts/port_skew.py``). The check fails on release 1.6's nleq_lp_spare
+  at 33.7 ps (run 054).
+- ``make lp-spare-tap-slack`` states the next change's reserve, 101.7 ps,
+  and names the six tapped nets that keep less (run 055).
+
+Release 1.7 is commit ``6066092``, released in run 056
+(``runs/056-release-1.7.rst``).
+
+Not done or still open in release 1.7:
+
+- N2: six taps lose 20.3 to 71.0 ps against release 1.6's part, in their
+  data paths (the route stage's repair and recovery), with their clocks
+  within 2.3 ps; ``make lp-spare-tap-compare`` fails and runs outside
+  ``make signoff``.
+- Hold at FF is +6.1 ps on nleq_lp_spare and +5.7 ps on nleq_lp_metal
+  (release 1.6: +8.7 ps).
+- The check's extraction reads 0.4 to 1.3 ps above sign-off's report.
 
 Release 1.6: an ECO-ready nleq_lp and a metal change that holds M1 and V1
 --------------------------------------------------------------------------

@@ -53,3 +53,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 052,2026-12-22,b47fa93,trace,,,,,,,,F7 trace of port registers by group on 1.1 nleq_lp and nleq_lp_spare at SS TT FF: four scan-chain ends behind u_update.u_g1_gate +33.7 ps at SS (own extraction; sign-off 32.4); cause: six SRAM clock gates hung on two BUFx3 leaves that fed the gates u_g1_gate and u_gate_b1; fix chosen: hang gates on register-only leaves one per leaf
 053,2026-12-22,a1559ce,signoff,38.4,0.0,6.1,,0,53.94,43554,nleq_lp_spare tree rebuilt from its tree stage (floorplan and placement kept): attempt 1 (gates on register leaves) stopped at global route with SRAM clocks 77-98 ps late; attempt 2 (a copy of the leaf buffer for each SRAM clock gate) port registers 11.1/8.1/8.0 ps at SS/TT/FF by sign-off (1.6: 32.4 at SS); 318 tree cells 0.803 mW; SIGNOFF PASS; N2 six taps lose over 10 ps in the data path not the tree
 054,2026-12-22,a1559ce,check,,,,,,,,port-register check of the metrics on release 1.6 nleq_lp_spare: FAIL 33.7 ps at SS (limit 30; sign-off 32.4); TT 20.7 and FF 13.6 pass; scan_en hold in shift 23.4 SS 12.9 FF
+055,2026-12-22,6066092,signoff,38.0,0.0,5.7,,0,53.94,43554,nleq_lp_metal remade on rebuilt nleq_lp_spare: same script and spares; 44+2 branches rule check clean after 3 tries; frozen 12/12 goals 0 nets_rerouted 42; worst tap Q carry +42.8 ps (1.6 +27.1); SIGNOFF PASS; reserve 101.7 ps (worst per-net loss 1.6 old_status18; gap -4.0 counted as 0); 6 tapped nets below it

@@ -180,3 +180,25 @@ the tap's worst path when recovery found them. The other five are paths
 with more than 230 ps. None of the six is the tree's, so no tree change
 answers them; they are not fixed in this release and stay listed
 (N2 open).
+
+SRAM clock pins
+---------------
+
+``make lp-spare-sram-report`` on the rebuilt part, and the same script on
+release 1.6's database (ps, against the mean register arrival):
+
+=================================== ================ ================
+Figure                              1.6              rebuilt
+=================================== ================ ================
+Macro clock pins at SS              +0.5 to +18.7    -18.1 to +13.4
+Macro clock pins at FF              -5.8 to +13.1    -12.4 to +10.2
+SRAM read setup, SS                 559.4            567.2
+SRAM input hold, FF                 26.3             22.3
+Hold buffers                        883              733
+=================================== ================ ================
+
+The copies clock the macros a little earlier than 1.6's overloaded leaves
+did; the SRAM inputs keep 22.3 ps of hold at FF. The part's other checks of
+``make lp-spare-signoff`` ran on the rebuilt part: the landing check passes
+(1,360 spare pins) and fails on nleq_lp's DEF (1,360 faults), the floorplan
+check passes, and the routed netlist is proved equal to the part's RTL.

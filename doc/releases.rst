@@ -94,8 +94,9 @@ project's own measurements on the routed design (``make eco-metrics``,
 1.2's from run 029 (``runs/029-fast-signoff.rst``), 1.3's from run 034
 (``runs/034-metal-signoff.rst``), 1.4's from run 038
 (``runs/038-c128-signoff.rst``), 1.5's from run 044
-(``runs/044-lp-signoff.rst``) and 1.6's, of nleq_lp_metal, from run 049
-(``runs/049-lp-metal.rst``). Run 034 measured nleq_metal, whose figures
+(``runs/044-lp-signoff.rst``), 1.6's, of nleq_lp_metal, from run 049
+(``runs/049-lp-metal.rst``) and 1.7's, of nleq_lp_metal, from run 055
+(``runs/055-lp-metal-again.rst``). Run 034 measured nleq_metal, whose figures
 equal nleq_spare's in run 032 except where the change shows. Where release
 1.0's figure differs from 1.1's, run 020's figure is given in parentheses.
 Figures that rest on the SRAMs' typical-only views are estimates. The grade's
@@ -104,7 +105,7 @@ every other target is the same.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 13 11 11 11 11 11 11 7
+   :widths: 12 12 10 10 10 10 10 10 10 6
 
    * - Target
      - Specification
@@ -114,6 +115,7 @@ every other target is the same.
      - 1.4, run 038
      - 1.5, run 044
      - 1.6, run 049
+     - 1.7, run 055
      - Measured by
    * - Clock at SS (0.63 V, 100 C), setup
      - 888 ps (1.2 and 1.3: 800 ps), 25 ps uncertainty
@@ -123,6 +125,7 @@ every other target is the same.
      - +38.0 ps
      - +40.0 ps
      - +36.3 ps
+     - +38.0 ps
      - sign-off
    * - Hold at FF and SS, both modes
      - 8 ps uncertainty
@@ -132,10 +135,12 @@ every other target is the same.
      - +7.6 ps, at an input register
      - +9.4 ps, on a scan path
      - +8.7 ps, on a scan path
+     - +5.7 ps at FF
      - sign-off
    * - Port budgets
      - in 578 ps, out 400 ps, reset and scan 445 ps (1.2 and 1.3: 520, 360,
        400 ps)
+     - met
      - met
      - met
      - met
@@ -153,6 +158,7 @@ every other target is the same.
        database)
      - setup +8.277 ns, hold +39.6 ps
      - setup +8.497 ns, hold +25.7 ps
+     - setup +8.485 ns (sign-off), hold +29.2 ps at SS (own script)
      - sign-off
    * - Port registers from the mean clock arrival
      - 30 ps
@@ -161,13 +167,15 @@ every other target is the same.
      - 18.6 ps
      - 11.3 ps
      - 6.7 ps
-     - 32.3 ps
-     - sign-off
+     - 32.3 ps, a miss (over 30 ps, within sign-off's 44.4 ps)
+     - 11.2 ps (own script 11.8 ps)
+     - sign-off, own script from 1.7
    * - Throughput at full load
      - 2 symbols per cycle
      - 2.0
      - 2.0 (2.5 symbols per ns)
      - 2.0 (2.5 symbols per ns)
+     - 2.0
      - 2.0
      - 2.0
      - 2.0
@@ -182,9 +190,11 @@ every other target is the same.
        with 55.6 um² of spare cells
      - 154.548 x 103.140 um (15,940.1 um², goal at most 17,261), 53.68%
      - nleq_lp's, 54.03%
+     - 154.548 x 103.140 um, 53.94%
      - sign-off, own script
    * - Routing layers
      - signals M1 to M7, power on M8 and M9
+     - met
      - met
      - met
      - met
@@ -201,6 +211,7 @@ every other target is the same.
        over a file
      - 1.15% and 1.01% (estimate)
      - 1.15% and 1.01% (estimate)
+     - 1.15% and 1.01% (estimate)
      - sign-off
    * - SLVT share of cells
      - 28%
@@ -210,9 +221,11 @@ every other target is the same.
      - 0%
      - 0%
      - 0%
+     - 0%
      - own script
    * - Adaptation loop
      - 14 cycles
+     - 12 cycles
      - 12 cycles
      - 12 cycles
      - 12 cycles
@@ -228,6 +241,7 @@ every other target is the same.
      - 96.4%, with 74 ungated spare flops
      - 98.0%
      - 96.4%
+     - 96.4%
      - own script
    * - Idle power, standard cells
      - 15% of full load
@@ -237,6 +251,7 @@ every other target is the same.
      - 3.6% (1.02 of 28.25 mW)
      - 4.0% (0.92 of 23.13 mW)
      - 4.6% (1.08 of 23.20 mW)
+     - 4.8%
      - own script
    * - Quarter-load power, standard cells
      - 40% of full load
@@ -246,6 +261,7 @@ every other target is the same.
      - 28.6% (8.09 of 28.25 mW)
      - 29.1% (6.72 of 23.13 mW)
      - 29.5% (6.84 of 23.20 mW)
+     - 29.6%
      - own script
    * - Idle power of the block, SRAMs included, from a known state
      - 15% of full load
@@ -255,6 +271,7 @@ every other target is the same.
      - 4.1% (1.68 of 41.01 mW, estimate)
      - 4.4% (1.58 of 35.89 mW, estimate)
      - 4.8% (1.74 of 35.96 mW, estimate)
+     - 4.9% (estimate)
      - own script
    * - Quarter-load power of the block, SRAMs included
      - 40% of full load
@@ -264,10 +281,12 @@ every other target is the same.
      - 28.8% (11.80 of 41.01 mW, estimate)
      - 29.0% (10.42 of 35.89 mW, estimate)
      - 29.3% (10.55 of 35.96 mW, estimate)
+     - 29.4% (estimate)
      - own script
    * - SRAM power at idle
      - below 1 mW
      - 0.64 mW (21.85, estimate)
+     - 0.64 mW (estimate)
      - 0.64 mW (estimate)
      - 0.64 mW (estimate)
      - 0.64 mW (estimate)
@@ -282,6 +301,7 @@ every other target is the same.
      - 0.000%
      - 0.000%
      - 0.000%
+     - 0.000%
      - own script
    * - Scan
      - full scan, shift at 100 MHz
@@ -291,6 +311,7 @@ every other target is the same.
      - 8 chains of 599 to 600 flops shift
      - 8 chains of 605 to 606 flops shift
      - 8 chains of 615 to 616 flops shift
+     - 8 chains of 615 to 616 flops
      - sign-off, own script
    * - DRC, LVS, routing
      - no error beyond a stock block's
@@ -300,6 +321,7 @@ every other target is the same.
      - 0 router and 0 deck violations, no global-route overflow
      - 0 router and 0 deck violations; global route 24 edges over the
        adjusted capacity, none short of tracks
+     - 0 router and 0 deck violations
      - 0 router and 0 deck violations
      - sign-off
    * - Change of function in metal alone (1.3)
@@ -313,6 +335,7 @@ every other target is the same.
      -
      -
      - 0, 0, 0, 0 cells; M2 to M5 and V2 to V5 changed, M1, V1 and V7 to M9 held (sign-off and own comparison)
+     - 0, 0, 0, 0 cells; M2 to M5 and V2 to V5 changed, M1, V1 and V7 to M9 held (sign-off and own comparison)
      - sign-off, own script
    * - Standard-cell power at full load (1.5)
      - at most 93% of 1.1's (aim 90%), both in one run
@@ -322,6 +345,7 @@ every other target is the same.
      -
      - 82.3% (23.133 of 28.111 mW)
      - 82.5% (23.195 of 28.111 mW)
+     - 82.6% (23.211 of 28.111 mW, run 053)
      - own script
 
 How the figures were measured

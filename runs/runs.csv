@@ -54,3 +54,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 053,2026-12-22,a1559ce,signoff,38.4,0.0,6.1,,0,53.94,43554,nleq_lp_spare tree rebuilt from its tree stage (floorplan and placement kept): attempt 1 (gates on register leaves) stopped at global route with SRAM clocks 77-98 ps late; attempt 2 (a copy of the leaf buffer for each SRAM clock gate) port registers 11.1/8.1/8.0 ps at SS/TT/FF by sign-off (1.6: 32.4 at SS); 318 tree cells 0.803 mW; SIGNOFF PASS; N2 six taps lose over 10 ps in the data path not the tree
 054,2026-12-22,a1559ce,check,,,,,,,,port-register check of the metrics on release 1.6 nleq_lp_spare: FAIL 33.7 ps at SS (limit 30; sign-off 32.4); TT 20.7 and FF 13.6 pass; scan_en hold in shift 23.4 SS 12.9 FF
 055,2026-12-22,6066092,signoff,38.0,0.0,5.7,,0,53.94,43554,nleq_lp_metal remade on rebuilt nleq_lp_spare: same script and spares; 44+2 branches rule check clean after 3 tries; frozen 12/12 goals 0 nets_rerouted 42; worst tap Q carry +42.8 ps (1.6 +27.1); SIGNOFF PASS; reserve 101.7 ps (worst per-net loss 1.6 old_status18; gap -4.0 counted as 0); 6 tapped nets below it
+056,2026-12-22,6066092,release,38.0,0.0,5.7,,0,53.94,43554,release 1.7: make signoff from a clean clone beside the lock gives SIGNOFF PASS for nleq nleq-eco nleq_fast nleq_spare nleq_c128 nleq_lp nleq_lp_spare and nleq_lp_metal and SIGNOFF OPEN for nleq_metal (frozen layer/M1 tool row; same 28 VIA12 changes with 1.6d); own measurements all met incl. port registers within 30 ps in every part (nleq_lp_spare 11.8/8.5/8.2 ps SS/TT/FF; sign-off 11.1); --release of nleq_lp_metal passes with nothing open; LOCK PASS; 1.0 to 1.5 final DEFs equal run 050; nleq_lp_metal views equal views/1.7; CI 23 passed in 551 s

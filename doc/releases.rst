@@ -407,7 +407,11 @@ specification's 30 ps, and nothing of the project measured the 30 ps
   and names the six tapped nets that keep less (run 055).
 
 Release 1.7 is commit ``6066092``, released in run 056
-(``runs/056-release-1.7.rst``).
+(``runs/056-release-1.7.rst``): from a clean clone, every part gave SIGNOFF
+PASS but nleq_metal, open on its frozen layer/M1 tool row as before;
+nleq_lp_metal's ``--release`` run and the lock passed, every own measurement
+was met, the port-register check in all nine parts (furthest 18.2 ps, in
+nleq_spare and nleq_metal), and the final DEFs of 1.0 to 1.5 are run 050's.
 
 Not done or still open in release 1.7:
 
@@ -418,6 +422,10 @@ Not done or still open in release 1.7:
 - Hold at FF is +6.1 ps on nleq_lp_spare and +5.7 ps on nleq_lp_metal
   (release 1.6: +8.7 ps).
 - The check's extraction reads 0.4 to 1.3 ps above sign-off's report.
+- The release run's DEFs of nleq_lp_spare and nleq_lp_metal were not
+  compared with those of the working builds of runs 053 and 055, which are
+  gone; nleq_lp_metal's views from the release run equal ``views/1.7``
+  (run 056).
 
 Release 1.6: an ECO-ready nleq_lp and a metal change that holds M1 and V1
 --------------------------------------------------------------------------

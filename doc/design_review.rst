@@ -579,7 +579,9 @@ and the release run 056.
      - passed, runs 052 and 053: the repair after the tree hung four SRAM
        clock gates on the BUFx3 that fed the gate of 179 update registers,
        four of them scan-chain ends; with a copy of the leaf buffer for each
-       gate, 11.1 ps at SS, 8.1 at TT and 8.0 at FF by sign-off
+       gate, 11.1 ps at SS, 8.1 at TT and 8.0 at FF by sign-off; run 056:
+       the check passes in all nine parts' metrics, furthest 18.2 ps
+       (nleq_spare and nleq_metal)
    * - F8
      - The Q lane's carry tap cost 43 ps in run 049 against the 2.8 to
        18.9 ps taken as M1's reserve; other tapped nets lost more.

@@ -413,6 +413,14 @@ nleq_lp_metal's ``--release`` run and the lock passed, every own measurement
 was met, the port-register check in all nine parts (furthest 18.2 ps, in
 nleq_spare and nleq_metal), and the final DEFs of 1.0 to 1.5 are run 050's.
 
+.. figure:: images/nleq_lp_spare_1.7_layout.png
+   :width: 480px
+   :alt: Routed layout of release 1.7's nleq_lp_spare with its spare groups marked
+
+   Release 1.7's nleq_lp_spare, routed, with its 40 spare groups marked in
+   red, drawn by ``make lp-spare-layout-image`` from the final GDS and DEF of
+   the release run 056 (generated file).
+
 Not done or still open in release 1.7:
 
 - N2: six taps lose 20.3 to 71.0 ps against release 1.6's part, in their

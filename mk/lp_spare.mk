@@ -171,11 +171,14 @@ lp-spare-breakdown: eco-final lp-final lp-spare-final
 	  --out $(LP_SPARE_BUILD)/breakdown/lp_spare.txt
 
 # Picture of the routed layout with the spare groups marked, drawn from the GDS
+# Release 1.6's picture keeps its name; release 1.7's rebuilt part is drawn to
+# its own file.
+LP_SPARE_IMAGE := doc/images/nleq_lp_spare_1.7_layout.png
 lp-spare-layout-image: lp-spare-final
 	mkdir -p doc/images
 	$(KLAYOUT_PYTHON) scripts/mark_spares.py --gds $(LP_SPARE_RESULTS)/6_final.gds \
 	  --def $(LP_SPARE_RESULTS)/6_final.def --layers $(ASAP7)/KLayout/asap7.lyp \
-	  --image doc/images/nleq_lp_spare_layout.png --width 800
+	  --image $(LP_SPARE_IMAGE) --width 800
 
 # Sign-off of the part and the project's own measurements
 # Sign-off holds the part's ports, pins and outline to nleq_lp's final DEF, so

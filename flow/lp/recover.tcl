@@ -17,6 +17,8 @@ proc figure {key value} {
 }
 
 # Extract the routes, read them for both corners and sum up the misses
+# Setup is timed at the slow corner, and hold at the worse of the two, since
+# the block closes hold at SS and at FF.
 proc time_routed_design {when} {
   set spef $::env(RESULTS_DIR)/5_recover.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -36,8 +38,8 @@ proc time_routed_design {when} {
   set figures [dict create \
     setup_wns_ps [worst_slack -max -corner slow] \
     setup_tns_ps [total_negative_slack -max -corner slow] \
-    hold_wns_ps [worst_slack -min -corner fast] \
-    hold_tns_ps [total_negative_slack -min -corner fast] \
+    hold_wns_ps [worst_slack -min] \
+    hold_tns_ps [total_negative_slack -min] \
     slew_violations [sta::max_slew_violation_count] \
     capacitance_violations [sta::max_capacitance_violation_count] \
     cell_area_um2 [expr {$area / $dbu / $dbu}]]

@@ -23,6 +23,8 @@ proc figure {key value} {
 
 # Extract the routes for both corners and sum up the misses
 # The rules hold one model, so one extraction is read for each corner in turn.
+# Setup is timed at the slow corner, and hold at the worse of the two, since
+# the block closes hold at SS and at FF.
 proc time_routed_design {when} {
   set spef $::env(RESULTS_DIR)/5_eco_$::env(ECO_MODE).spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -34,8 +36,8 @@ proc time_routed_design {when} {
   set figures [dict create \
     setup_wns_ps [worst_slack -max -corner slow] \
     setup_tns_ps [total_negative_slack -max -corner slow] \
-    hold_wns_ps [worst_slack -min -corner fast] \
-    hold_tns_ps [total_negative_slack -min -corner fast] \
+    hold_wns_ps [worst_slack -min] \
+    hold_tns_ps [total_negative_slack -min] \
     slew_violations [sta::max_slew_violation_count] \
     capacitance_violations [sta::max_capacitance_violation_count]]
   dict for {key value} $figures {
@@ -62,7 +64,7 @@ proc net_pins {block} {
   return $nets
 }
 
-# Check setup at the slow corner, hold at the fast one, slew and load
+# Check setup at the slow corner, hold at both corners, slew and load
 set before [time_routed_design before]
 set setup_wns [dict get $before setup_wns_ps]
 set hold_wns [dict get $before hold_wns_ps]

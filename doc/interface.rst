@@ -127,8 +127,9 @@ A data word or a readback sampled at edge e appears on the output after edge
 e+12, in input order. Every other configuration word leaves its slot empty, so
 the output is the input stream delayed by 12 cycles with those words removed.
 ``m_axis_tuser`` and ``m_axis_tdata`` load only with an output word and hold
-it while ``m_axis_tvalid`` is low, so they do not toggle between words. Reset
-clears ``m_axis_tuser`` but not ``m_axis_tdata``. The block takes and returns a word every cycle, which is
+it while ``m_axis_tvalid`` is low, so they do not toggle between words,
+except at a reset (see Reset seen at the ports). Reset clears
+``m_axis_tuser`` but not ``m_axis_tdata``. The block takes and returns a word every cycle, which is
 2 symbols per cycle.
 
 Configuration packets
@@ -659,7 +660,8 @@ sampled low at edges t0 to t1.
 * After edge t1+1, every register holds its reset value from the table in
   section Registers until a word changes it. The context SRAMs keep their
   contents, but every written flag is clear.
-* ``m_axis_tdata`` is not reset.
+* ``m_axis_tdata`` is not reset, and it may change after edges t0 and t0+1
+  while ``m_axis_tvalid`` is low.
 
 At power-up ``m_axis_tvalid`` and ``m_axis_tuser`` are unknown until the first
 edge with ``rst_n`` low,

@@ -337,7 +337,7 @@ and the table ``COS[i] = round(4096·cos(7.5°·i))``:
 
 ====== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
 i         0    1    2    3    4    5    6    7    8    9   10   11   12
-COS[i] 4096 4061 3959 3784 3547 3254 2896 2493 2048 1567 1060  534    0
+COS[i] 4096 4061 3956 3784 3547 3250 2896 2493 2048 1567 1060  535    0
 ====== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
 
 ::

@@ -5,7 +5,9 @@
 # 128 as the top's default count, because sign-off reads the top with its
 # default parameters. A second copy keeps the default of 256 for the proof
 # that the patch leaves the 256-context part as it was. The model then writes
-# every case of the part, its expected outputs for 128 contexts.
+# every case of the part, its expected outputs for 128 contexts. Release 1.8
+# adds the slicer's mend to the part's copy alone, after the 256-context copy
+# is taken.
 C128_PATCH := eco/contexts_128.patch
 C128_BUILD := build/c128
 C128_RTL := $(C128_BUILD)/rtl
@@ -17,7 +19,7 @@ C128_SHIFT_SDC := constraints/nleq_c128_shift.sdc
 C128_VARIANT := c128
 C128_RESULTS := $(BUILD)/results/asap7/nleq/$(C128_VARIANT)
 C128_LOGS := $(BUILD)/logs/asap7/nleq/$(C128_VARIANT)
-C128_SOURCES = $(METAL_SOURCES) $(ECO_PATCH) $(METAL_PATCH) $(C128_PATCH) scripts/eco_design.py
+C128_SOURCES = $(METAL_SOURCES) $(ECO_PATCH) $(METAL_PATCH) $(C128_PATCH) $(SLICER_PATCH) scripts/eco_design.py
 C128_SCRIPTS = flow/scripts/units.tcl flow/scripts/vt_swap.tcl flow/scripts/scan_stitch.tcl \
   flow/fast/cts_repair.tcl flow/fast/scan_reorder.tcl flow/fast/region_off.tcl flow/spare/spare_cells.tcl \
   $(sort $(wildcard flow/c128/*.tcl)) views/nleq.lef
@@ -47,6 +49,7 @@ do-c128-rtl:
 	  patch -d $(C128_BUILD) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	cp -r $(C128_RTL) $(C128_RTL256)
+	patch -d $(C128_BUILD) -p1 --forward --no-backup-if-mismatch < $(SLICER_PATCH)
 	sed -i 's/^\(  parameter CONTEXTS = \)256$$/\1128/' $(C128_RTL)/nleq.v
 	test "$$(grep -c '^  parameter CONTEXTS = 128$$' $(C128_RTL)/nleq.v)" -eq 1
 	rm -rf $(C128_BUILD)/tests/cases
@@ -54,7 +57,7 @@ do-c128-rtl:
 	$(PYTHON) $(C128_BUILD)/model/gen_cases.py --contexts 128 --output $(C128_BUILD)/tests/cases
 	$(PYTHON) scripts/eco_design.py $(C128_BUILD)/design.json --rtl $(C128_RTL) --out $(C128_DESIGN) \
 	  --period-ns 0.888 --flow-config flow/c128/config.mk --sdc $(C128_SDC) --bench-root $(C128_BUILD) \
-	  --macros fakeregfile_128x64 fakeregfile_64x64
+	  --macros fakeregfile_128x64 fakeregfile_64x64 --add-test ring_point
 	$(PYTHON) scripts/eco_design.py $(C128_BUILD)/design.json --rtl $(C128_RTL256) --out $(C128_DESIGN256)
 
 # Run a stage of the part's layout
@@ -182,12 +185,14 @@ c128-metrics: c128-final
 c128-four-state: c128-rtl
 	$(FOUR_STATE_SCRIPT) --rtl $(C128_RTL) --design $(C128_DESIGN)
 
-# Views of release 1.4 kept in views/1.4
+# Views of release 1.8 kept in views/1.8/nleq_c128 (views/1.4 holds release
+# 1.4's, built at its commit)
 C128_COMMITTED_VIEWS := nleq.lef nleq_ss.lib nleq_tt.lib nleq_ff.lib nleq_func.sdc nleq_shift.sdc
+C128_VIEWS_KEPT := views/1.8/nleq_c128
 c128-views-update: c128-views
-	mkdir -p views/1.4
-	cp $(addprefix $(C128_BUILD)/views/,$(C128_COMMITTED_VIEWS)) views/1.4/
-	$(PYTHON) scripts/lef_pin_table.py views/1.4/nleq.lef --out doc/pins_1.4.rst
+	mkdir -p $(C128_VIEWS_KEPT)
+	cp $(addprefix $(C128_BUILD)/views/,$(C128_COMMITTED_VIEWS)) $(C128_VIEWS_KEPT)/
+	$(PYTHON) scripts/lef_pin_table.py $(C128_VIEWS_KEPT)/nleq.lef --out doc/pins_1.4.rst
 
 # Picture of the routed layout for the release notes
 c128-layout-image: c128-final

@@ -1,8 +1,9 @@
 # Release 1.6: coefficient clip flags as a metal-only change on nleq_lp_spare (nleq_lp_metal)
 
 # The clip patch goes onto a copy of the RTL, the model, the tests and the
-# testbench after the SRAM clock-gating and copy-enable patches. The change is
-# mapped onto landed spares of nleq_lp_spare's routed database, and its
+# testbench after the SRAM clock-gating and copy-enable patches, and release
+# 1.8's slicer mend after it, whose model writes every case again. The change
+# is mapped onto landed spares of nleq_lp_spare's routed database, and its
 # branches are written on free tracks; no other wire changes.
 LP_METAL_BUILD := build/lp_metal
 LP_METAL_RTL := $(LP_METAL_BUILD)/rtl
@@ -26,7 +27,7 @@ LP_METAL_EDIT := flow/trial/change.tcl flow/trial/apply_branches.tcl flow/trial/
 
 # Patched RTL, model, tests and testbench
 lp-metal-rtl:
-	$(call stage,lp-metal-rtl,$(METAL_SOURCES) $(ECO_PATCH) $(LP_PATCH) $(METAL_PATCH) scripts/eco_design.py mk/lp_metal.mk \
+	$(call stage,lp-metal-rtl,$(METAL_SOURCES) $(ECO_PATCH) $(LP_PATCH) $(METAL_PATCH) $(SLICER_PATCH) scripts/eco_design.py mk/lp_metal.mk \
 	  flow/lp_spare/config.mk,,$(LP_METAL_DESIGN),do-lp-metal-rtl)
 
 .PHONY: do-lp-metal-rtl
@@ -35,19 +36,22 @@ do-lp-metal-rtl:
 	  $(LP_METAL_BUILD)/design.json
 	mkdir -p $(LP_METAL_BUILD)
 	cp -r rtl model tests tb design.json $(LP_METAL_BUILD)/
-	for patch in $(ECO_PATCH) $(LP_PATCH) $(METAL_PATCH); do \
+	for patch in $(ECO_PATCH) $(LP_PATCH) $(METAL_PATCH) $(SLICER_PATCH); do \
 	  patch -d $(LP_METAL_BUILD) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	sed -i 's|build/metal/tests/cases|$(LP_METAL_BUILD)/tests/cases|g' $(LP_METAL_BUILD)/design.json
+	rm -rf $(LP_METAL_BUILD)/tests/cases
+	mkdir -p $(LP_METAL_BUILD)/tests/cases
+	$(PYTHON) $(LP_METAL_BUILD)/model/gen_cases.py --output $(LP_METAL_BUILD)/tests/cases
 	$(PYTHON) scripts/eco_design.py $(LP_METAL_BUILD)/design.json --rtl $(LP_METAL_RTL) --out $(LP_METAL_DESIGN) \
-	  --flow-config flow/lp_spare/config.mk --bench-root $(LP_METAL_BUILD)
+	  --flow-config flow/lp_spare/config.mk --bench-root $(LP_METAL_BUILD) --cases $(LP_METAL_BUILD)/tests/cases \
+	  --add-test ring_point
 
 # Synthesis of the patched RTL, the reference of the change's equivalence check
 # It is nleq_lp's synthesis, priced at the same port activity, so that its
 # registers carry the names that the part's netlist has.
 LP_METAL_SYNTH_TCL := tools/synth_lp.tcl
 lp-metal-synth: lp-metal-rtl lp-activity
-	$(call stage,lp-metal-synth,$(LP_METAL_DESIGN) $(METAL_PATCH) $(FUNC_SDC) $(LP_METAL_SYNTH_TCL) $(SYNTH_TCL) \
+	$(call stage,lp-metal-synth,$(LP_METAL_DESIGN) $(METAL_PATCH) $(SLICER_PATCH) $(FUNC_SDC) $(LP_METAL_SYNTH_TCL) $(SYNTH_TCL) \
 	  $(LP_ACTIVITY) tools/tools.mk,$(SYNTH_SETTINGS),$(LP_METAL_SYNTH_DIR)/nleq.v,do-lp-metal-synth)
 
 .PHONY: do-lp-metal-synth
@@ -112,12 +116,14 @@ do-lp-metal-views:
 	$(MAKE) --no-print-directory do-views RESULTS=$(LP_METAL_RESULTS) VIEWS=$(LP_METAL_VIEWS) \
 	  COMMITTED_VIEWS="$(LP_METAL_COMMITTED_VIEWS)"
 
-# Views of release 1.7 kept in views/1.7, the routed netlist among them (views/1.6
-# holds release 1.6's, built at its commit)
+# Views of release 1.8 kept in views/1.8/nleq_lp_metal, the routed netlist
+# among them (views/1.6 and views/1.7 hold those releases' views, built at
+# their commits)
 LP_METAL_COMMITTED_VIEWS := $(LP_COMMITTED_VIEWS) nleq.v
+LP_METAL_VIEWS_KEPT := views/1.8/nleq_lp_metal
 lp-metal-views-update: lp-metal-views
-	mkdir -p views/1.7
-	cp $(addprefix $(LP_METAL_VIEWS)/,$(LP_METAL_COMMITTED_VIEWS)) views/1.7/
+	mkdir -p $(LP_METAL_VIEWS_KEPT)
+	cp $(addprefix $(LP_METAL_VIEWS)/,$(LP_METAL_COMMITTED_VIEWS)) $(LP_METAL_VIEWS_KEPT)/
 
 # Prove the changed netlist, with scan_en low, equal to the patched RTL
 # The flag flops keep their spare names; the check reads them under the names
@@ -183,7 +189,7 @@ lp-metal-metrics: lp-metal-final
 	$(MAKE) --no-print-directory metrics METRICS=$(LP_METAL_BUILD)/metrics \
 	  METRICS_LAYOUT=$(LP_METAL_RESULTS)/6_final.odb METRICS_NETLIST=$(LP_METAL_RESULTS)/6_final.v \
 	  METRICS_SPEF=$(LP_METAL_RESULTS)/6_final.spef SCAN_ORDER=$(LP_SPARE_RESULTS)/scan_chains_leaf.txt \
-	  POWER_TARGETS=block
+	  POWER_TARGETS=block BENCH_ROOT=$(LP_METAL_BUILD)
 
 # Sign-off and the project's own measurements
 lp-metal-signoff:

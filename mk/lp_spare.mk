@@ -25,19 +25,37 @@ LP_SPARE_MAKE = $(MAKE) --no-print-directory \
   SYNTH_NETLIST_FILES=$(abspath $(LP_SPARE_BUILD)/synth/nleq.v) RECOVER_TAPS=$(LP_SPARE_TAPS) \
   FINAL_START=5_landed FINAL_AFTER=land TREE_FILES="$(LP_SPARE_TREE)" POST_CTS_TCL=$(abspath $(LP_SPARE_TREE))
 
-.PHONY: lp-spare-land lp-spare-design lp-spare-synth lp-spare-floorplan lp-spare-place lp-spare-cts lp-spare-grt \
+.PHONY: lp-spare-land lp-spare-rtl lp-spare-design lp-spare-synth lp-spare-floorplan lp-spare-place lp-spare-cts lp-spare-grt \
   lp-spare-route lp-spare-taps lp-spare-recover lp-spare-eco lp-spare-final lp-spare-views \
   lp-spare-check-floorplan lp-spare-early
 
-# Design description: nleq_lp's patched RTL with the part's settings
-lp-spare-design: lp-activity
-	$(call stage,lp-spare-design,$(LP_DESIGN) flow/lp_spare/config.mk scripts/eco_design.py,,$(LP_SPARE_DESIGN),do-lp-spare-design)
+# Patched RTL, model, cases and testbench of the part
+# Release 1.8 adds the slicer's mend to nleq_lp's patches. The mended model
+# writes every case again, since the expected outputs of some change, and the
+# testbench reads them from the part's own folder.
+SLICER_PATCH := eco/slicer_cosine.patch
+BENCH_CASES_PATCH := eco/bench_cases.patch
+LP_SPARE_RTL := $(LP_SPARE_BUILD)/rtl
+LP_SPARE_PATCHES := $(ECO_PATCH) $(LP_PATCH) $(SLICER_PATCH) $(BENCH_CASES_PATCH)
+lp-spare-rtl: lp-activity
+	$(call stage,lp-spare-rtl,design.json $(RTL_SOURCES) $(sort $(wildcard model/*.py)) tb/nleq_tb.sv \
+	  $(LP_SPARE_PATCHES) scripts/eco_design.py flow/lp_spare/config.mk,,$(LP_SPARE_DESIGN),do-lp-spare-rtl)
 
-.PHONY: do-lp-spare-design
-do-lp-spare-design:
+.PHONY: do-lp-spare-rtl
+do-lp-spare-rtl:
+	rm -rf $(LP_SPARE_RTL) $(LP_SPARE_BUILD)/model $(LP_SPARE_BUILD)/tests $(LP_SPARE_BUILD)/tb $(LP_SPARE_DESIGN)
 	mkdir -p $(LP_SPARE_BUILD)
-	$(PYTHON) scripts/eco_design.py design.json --rtl $(LP_RTL) --out $(LP_SPARE_DESIGN) \
-	  --flow-config flow/lp_spare/config.mk
+	cp -r rtl model tb $(LP_SPARE_BUILD)/
+	for patch in $(LP_SPARE_PATCHES); do \
+	  patch -d $(LP_SPARE_BUILD) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	mkdir -p $(LP_SPARE_BUILD)/tests/cases
+	$(PYTHON) $(LP_SPARE_BUILD)/model/gen_cases.py --output $(LP_SPARE_BUILD)/tests/cases
+	$(PYTHON) scripts/eco_design.py design.json --rtl $(LP_SPARE_RTL) --out $(LP_SPARE_DESIGN) \
+	  --flow-config flow/lp_spare/config.mk --bench-root $(LP_SPARE_BUILD) --cases $(LP_SPARE_BUILD)/tests/cases \
+	  --add-test ring_point
+
+lp-spare-design: lp-spare-rtl
 
 # Run a stage of the part's layout
 lp-spare-synth lp-spare-floorplan lp-spare-place lp-spare-cts lp-spare-grt lp-spare-route \
@@ -147,14 +165,14 @@ lp-spare-classes: lp-spare-final
 
 # Four-state reset run of the part's RTL
 lp-spare-four-state: lp-spare-design
-	$(FOUR_STATE_SCRIPT) --rtl $(LP_RTL) --design $(LP_SPARE_DESIGN)
+	$(FOUR_STATE_SCRIPT) --rtl $(LP_SPARE_RTL) --design $(LP_SPARE_DESIGN)
 
 # Measured targets at 888 ps, with the block's power targets
 lp-spare-metrics: lp-spare-final
 	$(MAKE) --no-print-directory metrics METRICS=$(LP_SPARE_BUILD)/metrics \
 	  METRICS_LAYOUT=$(LP_SPARE_RESULTS)/6_final.odb METRICS_NETLIST=$(LP_SPARE_RESULTS)/6_final.v \
 	  METRICS_SPEF=$(LP_SPARE_RESULTS)/6_final.spef SCAN_ORDER=$(LP_SPARE_RESULTS)/scan_chains_leaf.txt \
-	  POWER_TARGETS=block
+	  POWER_TARGETS=block BENCH_ROOT=$(LP_SPARE_BUILD)
 
 # Power breakdown of 1.1's, nleq_lp's and the part's routed layouts in one run
 lp-spare-breakdown: eco-final lp-final lp-spare-final

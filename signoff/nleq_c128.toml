@@ -2,7 +2,8 @@ include = "signoff/nleq_c128.limits.toml"
 name = "nleq_c128"
 design = "build/c128/nleq_c128.json"
 
-# Release 1.4: the 128-context part on register files, in an outline of its own
+# Release 1.4: the 128-context part on register files, in an outline of its
+# own; release 1.8 adds the slicer's mend
 [files]
 synth = "build/c128/synth/nleq.v"
 def = "build/flow/results/asap7/nleq/c128/6_final.def"
@@ -48,19 +49,19 @@ start = "build/c128/ports_1.0.def"
 keep = ["ports", "pin_order"]
 reason = "the part takes 1.0's ports and their order along the west and east edges into an outline of its own; the start is 1.0's final DEF with its three 256x64 SRAMs taken out (make c128-ports), since the part's views do not hold 1.0's SRAMs"
 
-# Hand-off views of release 1.4
+# Hand-off views of release 1.8 (views/1.4 keeps release 1.4's, built at its commit)
 [[rebuilt]]
-committed = "views/1.4/nleq.lef"
+committed = "views/1.8/nleq_c128/nleq.lef"
 built = "build/c128/views/nleq.lef"
 
 [[rebuilt]]
-committed = "views/1.4/nleq_*.lib"
+committed = "views/1.8/nleq_c128/nleq_*.lib"
 built = "build/c128/views/nleq_*.lib"
 
 [[rebuilt]]
-committed = "views/1.4/nleq_func.sdc"
+committed = "views/1.8/nleq_c128/nleq_func.sdc"
 built = "build/c128/views/nleq_func.sdc"
 
 [[rebuilt]]
-committed = "views/1.4/nleq_shift.sdc"
+committed = "views/1.8/nleq_c128/nleq_shift.sdc"
 built = "build/c128/views/nleq_shift.sdc"

@@ -66,23 +66,23 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Hand-off views of release 1.7 (views/1.6 keeps release 1.6's, built at its commit)
+# Hand-off views of release 1.8 (views/1.6 and views/1.7 keep those releases' views, built at their commits)
 [[rebuilt]]
-committed = "views/1.7/nleq.lef"
+committed = "views/1.8/nleq_lp_metal/nleq.lef"
 built = "build/lp_metal/views/nleq.lef"
 
 [[rebuilt]]
-committed = "views/1.7/nleq_*.lib"
+committed = "views/1.8/nleq_lp_metal/nleq_*.lib"
 built = "build/lp_metal/views/nleq_*.lib"
 
 [[rebuilt]]
-committed = "views/1.7/nleq_func.sdc"
+committed = "views/1.8/nleq_lp_metal/nleq_func.sdc"
 built = "build/lp_metal/views/nleq_func.sdc"
 
 [[rebuilt]]
-committed = "views/1.7/nleq_shift.sdc"
+committed = "views/1.8/nleq_lp_metal/nleq_shift.sdc"
 built = "build/lp_metal/views/nleq_shift.sdc"
 
 [[rebuilt]]
-committed = "views/1.7/nleq.v"
+committed = "views/1.8/nleq_lp_metal/nleq.v"
 built = "build/lp_metal/views/nleq.v"

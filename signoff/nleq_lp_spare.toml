@@ -3,7 +3,7 @@ name = "nleq_lp_spare"
 design = "build/lp_spare/design.json"
 
 # Release 1.6: nleq_lp's RTL and recipe laid out afresh with landed spare
-# groups, in nleq_lp's outline
+# groups, in nleq_lp's outline; release 1.8 adds the slicer's mend
 [files]
 synth = "build/lp_spare/synth/nleq.v"
 def = "build/flow/results/asap7/nleq/lp_spare/6_final.def"
@@ -41,7 +41,7 @@ stage = "layout"
 reason = "the chains are stitched after the first global placement, and scan_out is tied low until then"
 
 [power]
-workload = "test=workload"
+workload = "+cases=build/lp_spare/tests/cases +test=workload"
 
 # nleq_lp's slot
 [frozen]

@@ -363,7 +363,7 @@ if {[info exists ::env(LANDING_GROUPS)] && $::env(LANDING_GROUPS) ne ""} {
   set chosen_groups $::env(LANDING_GROUPS)
 }
 # Land one group: its tie's wires go, and every free pin gets its landing
-proc land_group {group} {
+proc land_group {group {leading {}}} {
   global block groups outputs m4_tracks m4_pitch m3_origin m3_pitch report entries \
     made_of missing_of lengths_of landing_only m2_taken
   dict set entries $group {}
@@ -489,9 +489,10 @@ proc land_group {group} {
       m2_take [$tie_net getName] $bar
     }
   }
-  # The pins with the fewest places go first
+  # The pins named in leading go first, then those with the fewest places
   set tied [lmap entry [lsort -integer -index 0 [lmap iterm $tied {
-    list [llength [landing_candidates $iterm]] $iterm
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    list [expr {$name in $leading ? -1 : [llength [landing_candidates $iterm]]}] $iterm
   }]] { lindex $entry 1 }]
   foreach iterm $tied {
     set inst [$iterm getInst]
@@ -642,8 +643,29 @@ set entries {}
 set made_of {}
 set missing_of {}
 set lengths_of {}
+# Clear a group's landings before it is landed again
+proc clear_group {group} {
+  global outputs landing_only m2_taken
+  foreach iterm [expr {[dict exists $outputs $group] ? [dict get $outputs $group] : {}}] {
+    set net [$iterm getNet]
+    $net setDoNotTouch 0
+    wire_clear $net
+    dict unset landing_only [$net getName]
+  }
+  dict unset m2_taken "spare_${group}_tie"
+}
+
+# Land each group, and once more with its missing pins first
+# A pin can find every place taken by the landings of its neighbours, which
+# then have places to spare.
 foreach group $chosen_groups {
   land_group $group
+  set leading [lmap entry [dict get $missing_of $group] { lindex $entry 0 }]
+  if {[llength $leading]} {
+    puts "LANDING group $group landed again with [join $leading {, }] first"
+    clear_group $group
+    land_group $group $leading
+  }
 }
 
 # Wire again the nets that the landings pushed aside. The router may move a
@@ -675,13 +697,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     break
   }
   foreach group [lsort -integer [dict keys $redo]] {
-    foreach iterm [expr {[dict exists $outputs $group] ? [dict get $outputs $group] : {}}] {
-      set net [$iterm getNet]
-      $net setDoNotTouch 0
-      wire_clear $net
-      dict unset landing_only [$net getName]
-    }
-    dict unset m2_taken "spare_${group}_tie"
+    clear_group $group
     land_group $group
   }
 }

@@ -1,11 +1,10 @@
-Slicer: COS[2] = round(4096*cos 15 degrees) = 3956 in the RTL and the model, and a case
-that reads back c0 after an update on the 12-point ring at three radii
+Slicer: COS[2] = round(4096*cos 15 degrees) = 3956 in the RTL and the model, and the ideal
+points of the 12-point ring in the modulation case, whose c0 readbacks tell 3956 from 3959
 
-diff -ru a/model/gen_cases.py b/model/gen_cases.py
+diff -r -U2 a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -311,6 +311,64 @@
-     return model.identity_set(count)
+@@ -312,4 +312,59 @@
  
  
 +# Ideal points of the 12-point ring
@@ -20,10 +19,8 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +)
 +
 +
-+def build_ring_point(window, *contexts):
-+    # take the context count where the generator passes one
-+    case = Case("ring_point", window, *contexts)
-+    case.notes["parts"] = []
++def add_ring_points(case):
++    case.notes["ring_points"] = []
 +    for name, ring, radius, threshold, samples, _, _ in RING_POINT_PARTS:
 +        modulation = CONSTELLATIONS[name][0]
 +
@@ -37,13 +34,12 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +        beat = case.beat(samples)
 +        case.idle(model.STAGE_U - model.STAGE_W)
 +        readback = case.config(readback_packet(0))
-+        case.notes["parts"].append((beat, readback))
++        case.notes["ring_points"].append((beat, readback))
 +        case.idle(FLUSH_CYCLES)
-+    return case
 +
 +
-+def check_ring_point(case):
-+    for part, (beat, readback) in zip(RING_POINT_PARTS, case.notes["parts"]):
++def check_ring_points(case):
++    for part, (beat, readback) in zip(RING_POINT_PARTS, case.notes["ring_points"]):
 +        name, ring, radius, threshold, samples, thetas, value = part
 +        modulation, rings = CONSTELLATIONS[name]
 +        label = "%s R%d = %d" % (name, ring, radius)
@@ -68,39 +64,39 @@ diff -ru a/model/gen_cases.py b/model/gen_cases.py
 +
  # Cases
  
- def build_workload(window):
-@@ -1195,6 +1253,10 @@
- )
+@@ -480,4 +535,7 @@
+                                           readbacks))
+     case.idle(FLUSH_CYCLES)
++
++    # Ideal points of the 12-point ring, each after a reset
++    add_ring_points(case)
+     return case
+ 
+@@ -598,4 +656,7 @@
+         check(all(value != start for value, start in zip(values, loaded)),
+               "%s T%d: every coefficient adapts away from the set of half gain" % (name, ring))
++
++    # ideal points of the 12-point ring
++    check_ring_points(case)
  
  
-+# Put the ring point case first, with any fields that the other entries carry after the checker
-+CASES = (("ring_point", build_ring_point, check_ring_point) + CASES[0][3:],) + CASES
-+
-+
- def describe_channels():
-     print("channel: Saleh AM/AM (%.4f, %.4f) AM/PM (%.4f, %.4f), input back-off %.1f dB"
-           % (SALEH_AMPLITUDE + SALEH_PHASE + (INPUT_BACKOFF_DB,)))
-diff -ru a/model/nleq_model.py b/model/nleq_model.py
+diff -r -U2 a/model/nleq_model.py b/model/nleq_model.py
 --- a/model/nleq_model.py
 +++ b/model/nleq_model.py
-@@ -5,7 +5,7 @@
- import sys
+@@ -6,5 +6,5 @@
  import time
  
 -COS = (4096, 4061, 3959, 3784, 3547, 3254, 2896, 2493, 2048, 1567, 1060, 534, 0)
 +COS = (4096, 4061, 3956, 3784, 3547, 3250, 2896, 2493, 2048, 1567, 1060, 535, 0)
  
  KIND_SWITCH = 1
- KIND_LOAD = 2
-diff -ru a/rtl/nleq_slicer.v b/rtl/nleq_slicer.v
+diff -r -U2 a/rtl/nleq_slicer.v b/rtl/nleq_slicer.v
 --- a/rtl/nleq_slicer.v
 +++ b/rtl/nleq_slicer.v
-@@ -113,7 +113,7 @@
-         begin
+@@ -114,5 +114,5 @@
              case (index)
                  4'd0: cosine = 13'd4096;
 -                4'd2: cosine = 13'd3959;
 +                4'd2: cosine = 13'd3956;
                  4'd3: cosine = 13'd3784;
                  4'd6: cosine = 13'd2896;
-                 4'd9: cosine = 13'd1567;

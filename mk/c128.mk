@@ -57,7 +57,7 @@ do-c128-rtl:
 	$(PYTHON) $(C128_BUILD)/model/gen_cases.py --contexts 128 --output $(C128_BUILD)/tests/cases
 	$(PYTHON) scripts/eco_design.py $(C128_BUILD)/design.json --rtl $(C128_RTL) --out $(C128_DESIGN) \
 	  --period-ns 0.888 --flow-config flow/c128/config.mk --sdc $(C128_SDC) --bench-root $(C128_BUILD) \
-	  --macros fakeregfile_128x64 fakeregfile_64x64 --add-test ring_point
+	  --macros fakeregfile_128x64 fakeregfile_64x64
 	$(PYTHON) scripts/eco_design.py $(C128_BUILD)/design.json --rtl $(C128_RTL256) --out $(C128_DESIGN256)
 
 # Run a stage of the part's layout

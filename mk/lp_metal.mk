@@ -43,8 +43,7 @@ do-lp-metal-rtl:
 	mkdir -p $(LP_METAL_BUILD)/tests/cases
 	$(PYTHON) $(LP_METAL_BUILD)/model/gen_cases.py --output $(LP_METAL_BUILD)/tests/cases
 	$(PYTHON) scripts/eco_design.py $(LP_METAL_BUILD)/design.json --rtl $(LP_METAL_RTL) --out $(LP_METAL_DESIGN) \
-	  --flow-config flow/lp_spare/config.mk --bench-root $(LP_METAL_BUILD) --cases $(LP_METAL_BUILD)/tests/cases \
-	  --add-test ring_point
+	  --flow-config flow/lp_spare/config.mk --bench-root $(LP_METAL_BUILD) --cases $(LP_METAL_BUILD)/tests/cases
 
 # Synthesis of the patched RTL, the reference of the change's equivalence check
 # It is nleq_lp's synthesis, priced at the same port activity, so that its

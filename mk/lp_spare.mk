@@ -52,8 +52,7 @@ do-lp-spare-rtl:
 	mkdir -p $(LP_SPARE_BUILD)/tests/cases
 	$(PYTHON) $(LP_SPARE_BUILD)/model/gen_cases.py --output $(LP_SPARE_BUILD)/tests/cases
 	$(PYTHON) scripts/eco_design.py design.json --rtl $(LP_SPARE_RTL) --out $(LP_SPARE_DESIGN) \
-	  --flow-config flow/lp_spare/config.mk --bench-root $(LP_SPARE_BUILD) --cases $(LP_SPARE_BUILD)/tests/cases \
-	  --add-test ring_point
+	  --flow-config flow/lp_spare/config.mk --bench-root $(LP_SPARE_BUILD) --cases $(LP_SPARE_BUILD)/tests/cases
 
 lp-spare-design: lp-spare-rtl
 

@@ -21,7 +21,6 @@ def main():
     parser.add_argument("--bench-root", help="folder of a patched copy of the testbench, its cases and the model")
     parser.add_argument("--macros", nargs="+", help="macros of a part whose memories differ")
     parser.add_argument("--cases", help="cases folder that every bench run reads")
-    parser.add_argument("--add-test", action="append", default=[], help="case to run after the others")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -70,25 +69,13 @@ def main():
         print(f"eco_design: bench and model read from {arguments.bench_root}")
 
     # Point every run at the cases folder
-    plusargs = design["bench"]["plusargs"]
     if arguments.cases is not None:
         if not os.path.isdir(arguments.cases):
             fail(f"missing cases folder {arguments.cases}")
-        plusargs = [" ".join([f"+cases={arguments.cases}"]
-                             + [word for word in entry.split() if not word.startswith("+cases=")])
-                    for entry in plusargs]
+        design["bench"]["plusargs"] = [
+            " ".join([f"+cases={arguments.cases}"] + [word for word in entry.split() if not word.startswith("+cases=")])
+            for entry in design["bench"]["plusargs"]]
         print(f"eco_design: cases read from {arguments.cases}")
-
-    # Append runs of added cases, with the last run's other plusargs
-    for name in arguments.add_test:
-        words = [word for word in plusargs[-1].split() if not word.startswith("+test=")]
-        cases = next((word[len("+cases="):] for word in words if word.startswith("+cases=")), "tests/cases")
-        for suffix in (".stim", ".expect"):
-            if not os.path.isfile(os.path.join(cases, name + suffix)):
-                fail(f"missing case file {os.path.join(cases, name + suffix)}")
-        plusargs.append(" ".join(words + [f"+test={name}"]))
-        print(f"eco_design: case {name} added")
-    design["bench"]["plusargs"] = plusargs
 
     with open(arguments.out, "w") as handle:
         json.dump(design, handle, indent=2)

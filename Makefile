@@ -306,8 +306,8 @@ check-floorplan: place
 # then the 1.25 GHz grade of release 1.2 (mk/fast.mk), then release 1.3's
 # spare layout (mk/spare.mk) and the metal-only change on it (mk/metal.mk),
 # the 128-context part of release 1.4 (mk/c128.mk), nleq_lp of release 1.5
-# (mk/lp.mk), and last release 1.6's nleq_lp_spare (mk/lp_spare.mk) and the
-# metal-only change on it (mk/lp_metal.mk).
+# (mk/lp.mk), and last nleq_lp_spare (mk/lp_spare.mk) and nleq_lp_metal
+# (mk/lp_metal.mk), both with release 1.8's slicer mend.
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:

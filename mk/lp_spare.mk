@@ -213,6 +213,7 @@ lp-spare-signoff:
 	$(MAKE) --no-print-directory lp-copy-gate || status=1; \
 	$(MAKE) --no-print-directory lp-spare-metrics || status=1; \
 	$(MAKE) --no-print-directory lp-spare-breakdown || status=1; \
+	$(MAKE) --no-print-directory lp-spare-tap-slack || status=1; \
 	exit $$status
 
 
@@ -256,19 +257,40 @@ lp-spare-gap: lp-spare-final
 	$(PYTHON) scripts/slack_gap.py --signoff build/signoff/lp-spare-gap/timing/func/SS/sta.tsv \
 	  --flow $(LP_SPARE_GAP)/flow.tsv --out $(LP_SPARE_GAP)/gap.tsv | tee $(LP_SPARE_GAP)/gap.txt
 
+# Nets of the part that carry a metal change's inputs, found by their function
+# The strict search leaves out nets that only look equal on random states,
+# such as a switch strobe that also compares the context with the active one.
+LP_SPARE_CHANGE_TAPS := $(LP_SPARE_BUILD)/change_taps.txt
+.PHONY: lp-spare-change-taps
+lp-spare-change-taps: lp-spare-final
+	$(call stage,lp-spare-change-taps,$(LP_SPARE_RESULTS)/6_final.v scripts/find_taps.py scripts/gate_netlist.py,$(TAP_PINS),$(LP_SPARE_CHANGE_TAPS),do-lp-spare-change-taps)
+
+.PHONY: do-lp-spare-change-taps
+do-lp-spare-change-taps:
+	$(PYTHON) scripts/find_taps.py $(LP_SPARE_RESULTS)/6_final.v --form carry --strict --liberty $(TAP_LIBS) \
+	  --pins $(TAP_PINS) --out $(LP_SPARE_CHANGE_TAPS)
+
+# Setup slack at SS through each tap on the extracted wires
+LP_SPARE_TAP_SLACK := $(LP_SPARE_BUILD)/taps/lp_spare.txt
+.PHONY: lp-spare-tap-report
+lp-spare-tap-report: lp-spare-change-taps
+	mkdir -p $(LP_SPARE_BUILD)/taps
+	ODB=$(LP_SPARE_RESULTS)/6_final.odb SPEF=$(LP_SPARE_RESULTS)/6_final.spef SDC=$(FUNC_SDC) \
+	  TAPS=$(LP_SPARE_CHANGE_TAPS) ENDPOINTS="" LAYOUT_DIR=$(abspath flow) REPORT=$(LP_SPARE_TAP_SLACK) \
+	  $(OPENROAD_EXE) -exit flow/metal/tap_slack.tcl > $(LP_SPARE_BUILD)/taps/lp_spare.log \
+	  || { tail -5 $(LP_SPARE_BUILD)/taps/lp_spare.log; exit 1; }
+
 # Tapped nets' slack before any change, against the next change's reserve
 # The reserve is the worst loss on any tapped net's worst path in release
-# 1.6's change (reports kept in flow/metal/reference) and in this release's,
-# plus the gap above.
+# 1.6's change (reports kept in flow/metal/reference), plus the gap above.
 TAP_REFERENCE := flow/metal/reference
 .PHONY: lp-spare-tap-slack lp-spare-tap-compare
-lp-spare-tap-slack: lp-metal-tap-slack lp-spare-gap
+lp-spare-tap-slack: lp-spare-tap-report lp-spare-gap
 	gap=$$(sed -n 's/.*flow minus sign-off.*largest \(-\?[0-9.]*\),.*/\1/p' $(LP_SPARE_GAP)/gap.txt); \
 	test -n "$$gap" || { echo "FAIL: no gap in $(LP_SPARE_GAP)/gap.txt"; exit 1; }; \
 	$(PYTHON) scripts/tap_reserve.py \
 	  --change 1.6 $(TAP_REFERENCE)/tap_slack_1.6_lp_spare.txt $(TAP_REFERENCE)/tap_slack_1.6_lp_metal.txt \
-	  --change 1.7 $(LP_METAL_BUILD)/taps/$(LP_SPARE_VARIANT).txt $(LP_METAL_BUILD)/taps/$(LP_METAL_VARIANT).txt \
-	  --gap-ps $$gap --gap-source "make lp-spare-gap" --part $(LP_METAL_BUILD)/taps/$(LP_SPARE_VARIANT).txt \
+	  --gap-ps $$gap --gap-source "make lp-spare-gap" --part $(LP_SPARE_TAP_SLACK) \
 	  --out $(LP_SPARE_BUILD)/tap_reserve.txt
 
 # Each tap's worst slack on the part against release 1.6's nleq_lp_spare, as
@@ -276,14 +298,10 @@ lp-spare-tap-slack: lp-metal-tap-slack lp-spare-gap
 # (design review, N2). It fails on release 1.7 (run 053: six taps lose 20 to
 # 71 ps in their data paths) and runs outside make signoff.
 LP_SPARE_TAP_BEFORE := $(LP_SPARE_BUILD)/taps_before
-lp-spare-tap-compare: lp-metal-taps
+lp-spare-tap-compare: lp-spare-tap-report
 	mkdir -p $(LP_SPARE_TAP_BEFORE)
-	ODB=$(LP_SPARE_RESULTS)/6_final.odb SPEF=$(LP_SPARE_RESULTS)/6_final.spef SDC=$(FUNC_SDC) \
-	  TAPS=$(LP_METAL_TAPS) ENDPOINTS="" LAYOUT_DIR=$(abspath flow) REPORT=$(LP_SPARE_TAP_BEFORE)/lp_spare.txt \
-	  $(OPENROAD_EXE) -exit flow/metal/tap_slack.tcl > $(LP_SPARE_TAP_BEFORE)/lp_spare.log \
-	  || { tail -5 $(LP_SPARE_TAP_BEFORE)/lp_spare.log; exit 1; }
 	$(PYTHON) scripts/tap_reserve.py \
 	  --change 1.6 $(TAP_REFERENCE)/tap_slack_1.6_lp_spare.txt $(TAP_REFERENCE)/tap_slack_1.6_lp_metal.txt \
-	  --gap-ps 0 --part $(LP_SPARE_TAP_BEFORE)/lp_spare.txt \
+	  --gap-ps 0 --part $(LP_SPARE_TAP_SLACK) \
 	  --reference $(TAP_REFERENCE)/tap_slack_1.6_lp_spare.txt --max-loss-ps 10 \
 	  --out $(LP_SPARE_TAP_BEFORE)/compare.txt

@@ -1028,7 +1028,7 @@ Making a change
 ~~~~~~~~~~~~~~~
 
 1. Write the change as a patch of the RTL and its tests, and synthesize the
-   patched RTL as the equivalence reference (``make lp-metal-synth``).
+   patched RTL with nleq_lp's recipe as the equivalence reference.
 2. Find the nets that carry the change's inputs in the routed netlist by their
    function (``scripts/find_taps.py``). A signal that synthesis did not build
    as a net has to be made from others, as the clip flags' overflow is made
@@ -1044,14 +1044,21 @@ Making a change
    router's rule check runs after each try, and a fault's area is kept out of
    in the next. A fault that no branch caused takes another choice of spares
    (``CHANGE_AVOID``).
-5. Check the result: ``make lp-metal-wires`` (no V1 cut new or gone, every
-   tapped net keeps its wires, no other net changed), ``make
-   lp-metal-landings``, ``make lp-metal-masks``, ``make lp-metal-tap-slack``,
-   then sign-off with the frozen table of ``signoff/nleq_lp_metal.toml``.
+5. Check the result: no V1 cut new or gone, every tapped net keeps its wires
+   and no other net changed (``scripts/wire_compare.py``), the landings
+   (``scripts/landing_check.py``), the held masks (``scripts/mask_diff.py``)
+   and the taps' slack (``flow/metal/tap_slack.tcl``), then sign-off with a
+   frozen table that holds the base layers, M1, V1 and V7 to M9. At commit
+   ``6066092``, ``make lp-metal-signoff`` runs these steps for the clip flags
+   on release 1.7's nleq_lp_spare.
 
 A change made so may alter M2 to M7 and V2 to V6 only. The base layers, M1,
 V1, V7, M8, V8 and M9 stay those of nleq_lp_spare, and no cell is added,
-removed, moved or resized. nleq_lp_metal changed M2 to M5 and V2 to V4.
+removed, moved or resized. Release 1.7's nleq_lp_metal changed M2 to M5 and
+V2 to V4. On release 1.8's nleq_lp_spare the clip flags did not route: the
+inputs of group 6's NAND2 cells and the I-lane carry's new pins were boxed in
+by their own outputs' kept V2 cuts and by signal wires over groups 6 and 7
+(run 059). Map a change there onto spares away from the carry taps.
 
 Timing of the taps
 ~~~~~~~~~~~~~~~~~~
@@ -1066,13 +1073,14 @@ same net, and its worst tap, the Q lane's carry, keeps +42.8 ps at SS on
 the flow's timer (run 055).
 
 The next change's reserve is the worst loss on any tapped net's worst path
-plus the flow-to-sign-off gap: 101.7 ps plus 0 ps, since on the rebuilt
+plus the flow-to-sign-off gap: 101.7 ps plus 0 ps, since on release 1.8's
 part the flow reads every one of sign-off's worst thousand endpoints worse
-than sign-off (largest gap -4.0 ps, ``make lp-spare-gap``), so 101.7 ps.
+than sign-off (largest gap -1.2 ps, ``make lp-spare-gap``, run 058), so
+101.7 ps.
 ``make lp-spare-tap-slack`` writes ``build/lp_spare/tap_reserve.txt``: each
 tapped net's slack before any change and the nets below the reserve. In
-release 1.7 these are the carries into bit 15 (66.9 and 67.9 ps) and the
-sum sign bits 16 (71.1 and 85.7 ps). A change that taps one of them must
+release 1.8 these are the carries into bit 15, 56.4 ps in the Q lane and
+81.6 ps in the I lane (run 058; in release 1.7 also the sum sign bits). A change that taps one of them must
 keep its loss within the net's slack less the gap: take the signal through
 one spare buffer beside the driver, so that the net carries one added pin,
 or from another net of the same function with more slack (its complement,
@@ -1119,3 +1127,24 @@ SRAM clock gate from a copy of its leaf buffer, and its port registers
 arrive within 11.1 ps of the mean at SS, 8.1 at TT and 8.0 at FF by
 sign-off's report (run 053), with 318 tree cells drawing 0.803 mW (1.6:
 311 and 0.785 mW) and the mean arrival at 201.0 ps.
+
+Release 1.8: the slicer's mend
+------------------------------
+
+Release 1.8 forms the slicer's 15° ideal point from COS[2] = 3956 in
+nleq_lp_spare, nleq_lp_metal and nleq_c128 (``eco/slicer_cosine.patch``).
+The ports, pins, modes, constraint files and abstracts of the three parts
+are those of their earlier releases: nleq_lp_spare's and nleq_lp_metal's
+LEFs equal ``views/1.5/nleq.lef``, and nleq_c128's equals
+``views/1.4/nleq.lef``. Use the Liberty, SDC and netlist views in
+``views/1.8/nleq_lp_metal`` and ``views/1.8/nleq_c128``; those in
+``views/1.4`` and ``views/1.7`` are the earlier releases'.
+
+nleq_lp_metal of release 1.8 is laid out afresh from its RTL with nleq_lp's
+recipe and holds no spare cells, so it is not a metal change of
+nleq_lp_spare and its masks differ from nleq_lp_spare's in every layer. A
+later metal change starts from nleq_lp_spare. Hold at FF is +5.7 ps in its
+shift mode and +7.9 ps in its functional mode, and its port registers arrive
+within 21.7 ps of the mean at SS, 8.3 ps inside the specification's 30 ps
+(run 059).
+

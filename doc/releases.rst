@@ -12,8 +12,11 @@ area. Release 1.6 adds nleq_lp_spare, nleq_lp with landed spare cells, and
 nleq_lp_metal, release 1.3's status bits made on them in metal that holds M1
 and V1. Release 1.7 rebuilds nleq_lp_spare's tree, with its port registers
 back within the specification's 30 ps, and makes nleq_lp_metal again on it.
-Each release keeps the earlier ones buildable, and at release 1.7 ``make
-signoff`` builds and checks all nine from a clean checkout (run 056).
+Release 1.8 mends the slicer's 15° ideal point in nleq_lp_spare,
+nleq_lp_metal and nleq_c128 and lays them out again, nleq_lp_metal afresh
+from its RTL. Each release keeps the earlier ones buildable, and at release
+1.7 ``make signoff`` builds and checks all nine from a clean checkout (run
+056).
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +29,7 @@ signoff`` builds and checks all nine from a clean checkout (run 056).
      - Release run
      - Sign-off
    * - 1.7
-     - nleq_lp_spare and nleq_lp_metal, rebuilt (``signoff/nleq_lp_spare.toml``,
-       ``signoff/nleq_lp_metal.toml``)
+     - nleq_lp_spare and nleq_lp_metal, rebuilt (at commit ``6066092``)
      - 888 ps
      - ``6066092``
      - 056
@@ -95,8 +97,9 @@ project's own measurements on the routed design (``make eco-metrics``,
 (``runs/034-metal-signoff.rst``), 1.4's from run 038
 (``runs/038-c128-signoff.rst``), 1.5's from run 044
 (``runs/044-lp-signoff.rst``), 1.6's, of nleq_lp_metal, from run 049
-(``runs/049-lp-metal.rst``) and 1.7's, of nleq_lp_metal, from run 055
-(``runs/055-lp-metal-again.rst``). Run 034 measured nleq_metal, whose figures
+(``runs/049-lp-metal.rst``), 1.7's, of nleq_lp_metal, from run 055
+(``runs/055-lp-metal-again.rst``) and 1.8's, of nleq_lp_metal, from run 059
+(``runs/059-lp-metal-mend.rst``). Run 034 measured nleq_metal, whose figures
 equal nleq_spare's in run 032 except where the change shows. Where release
 1.0's figure differs from 1.1's, run 020's figure is given in parentheses.
 Figures that rest on the SRAMs' typical-only views are estimates. The grade's
@@ -105,7 +108,7 @@ every other target is the same.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 10 10 10 10 10 10 10 6
+   :widths: 11 11 9 9 9 9 9 9 9 9 6
 
    * - Target
      - Specification
@@ -116,6 +119,7 @@ every other target is the same.
      - 1.5, run 044
      - 1.6, run 049
      - 1.7, run 055
+     - 1.8, run 059
      - Measured by
    * - Clock at SS (0.63 V, 100 C), setup
      - 888 ps (1.2 and 1.3: 800 ps), 25 ps uncertainty
@@ -126,6 +130,7 @@ every other target is the same.
      - +40.0 ps
      - +36.3 ps
      - +38.0 ps
+     - +45.9 ps
      - sign-off
    * - Hold at FF and SS, both modes
      - 8 ps uncertainty
@@ -136,10 +141,12 @@ every other target is the same.
      - +9.4 ps, on a scan path
      - +8.7 ps, on a scan path
      - +5.7 ps at FF
+     - +5.7 ps at FF, in the shift mode; +20.9 ps at SS
      - sign-off
    * - Port budgets
      - in 578 ps, out 400 ps, reset and scan 445 ps (1.2 and 1.3: 520, 360,
        400 ps)
+     - met
      - met
      - met
      - met
@@ -159,6 +166,7 @@ every other target is the same.
      - setup +8.277 ns, hold +39.6 ps
      - setup +8.497 ns, hold +25.7 ps
      - setup +8.485 ns (sign-off), hold +29.2 ps at SS (own script)
+     - setup +8.491 ns (sign-off), hold +24.1 ps at SS (own script)
      - sign-off
    * - Port registers from the mean clock arrival
      - 30 ps
@@ -169,12 +177,14 @@ every other target is the same.
      - 6.7 ps
      - 32.3 ps, a miss (over 30 ps, within sign-off's 44.4 ps)
      - 11.2 ps (own script 11.8 ps)
+     - 21.7 ps (own script 20.9 ps)
      - sign-off, own script from 1.7
    * - Throughput at full load
      - 2 symbols per cycle
      - 2.0
      - 2.0 (2.5 symbols per ns)
      - 2.0 (2.5 symbols per ns)
+     - 2.0
      - 2.0
      - 2.0
      - 2.0
@@ -191,9 +201,11 @@ every other target is the same.
      - 154.548 x 103.140 um (15,940.1 um², goal at most 17,261), 53.68%
      - nleq_lp's, 54.03%
      - 154.548 x 103.140 um, 53.94%
+     - 154.548 x 103.140 um, 53.79%
      - sign-off, own script
    * - Routing layers
      - signals M1 to M7, power on M8 and M9
+     - met
      - met
      - met
      - met
@@ -212,6 +224,7 @@ every other target is the same.
      - 1.15% and 1.01% (estimate)
      - 1.15% and 1.01% (estimate)
      - 1.15% and 1.01% (estimate)
+     - 1.16% and 1.02% (estimate)
      - sign-off
    * - SLVT share of cells
      - 28%
@@ -222,9 +235,11 @@ every other target is the same.
      - 0%
      - 0%
      - 0%
+     - 0%
      - own script
    * - Adaptation loop
      - 14 cycles
+     - 12 cycles
      - 12 cycles
      - 12 cycles
      - 12 cycles
@@ -242,6 +257,7 @@ every other target is the same.
      - 98.0%
      - 96.4%
      - 96.4%
+     - 98.0%
      - own script
    * - Idle power, standard cells
      - 15% of full load
@@ -252,6 +268,7 @@ every other target is the same.
      - 4.0% (0.92 of 23.13 mW)
      - 4.6% (1.08 of 23.20 mW)
      - 4.8%
+     - 3.5% (0.79 of 22.75 mW)
      - own script
    * - Quarter-load power, standard cells
      - 40% of full load
@@ -262,6 +279,7 @@ every other target is the same.
      - 29.1% (6.72 of 23.13 mW)
      - 29.5% (6.84 of 23.20 mW)
      - 29.6%
+     - 28.7% (6.53 of 22.75 mW)
      - own script
    * - Idle power of the block, SRAMs included, from a known state
      - 15% of full load
@@ -272,6 +290,7 @@ every other target is the same.
      - 4.4% (1.58 of 35.89 mW, estimate)
      - 4.8% (1.74 of 35.96 mW, estimate)
      - 4.9% (estimate)
+     - 4.1% (1.45 of 35.51 mW, estimate)
      - own script
    * - Quarter-load power of the block, SRAMs included
      - 40% of full load
@@ -282,10 +301,12 @@ every other target is the same.
      - 29.0% (10.42 of 35.89 mW, estimate)
      - 29.3% (10.55 of 35.96 mW, estimate)
      - 29.4% (estimate)
+     - 28.8% (10.23 of 35.51 mW, estimate)
      - own script
    * - SRAM power at idle
      - below 1 mW
      - 0.64 mW (21.85, estimate)
+     - 0.64 mW (estimate)
      - 0.64 mW (estimate)
      - 0.64 mW (estimate)
      - 0.64 mW (estimate)
@@ -302,6 +323,7 @@ every other target is the same.
      - 0.000%
      - 0.000%
      - 0.000%
+     - 0.000%
      - own script
    * - Scan
      - full scan, shift at 100 MHz
@@ -312,6 +334,7 @@ every other target is the same.
      - 8 chains of 605 to 606 flops shift
      - 8 chains of 615 to 616 flops shift
      - 8 chains of 615 to 616 flops
+     - 8 chains of 605 to 606 flops
      - sign-off, own script
    * - DRC, LVS, routing
      - no error beyond a stock block's
@@ -321,6 +344,7 @@ every other target is the same.
      - 0 router and 0 deck violations, no global-route overflow
      - 0 router and 0 deck violations; global route 24 edges over the
        adjusted capacity, none short of tracks
+     - 0 router and 0 deck violations
      - 0 router and 0 deck violations
      - 0 router and 0 deck violations
      - sign-off
@@ -336,6 +360,7 @@ every other target is the same.
      -
      - 0, 0, 0, 0 cells; M2 to M5 and V2 to V5 changed, M1, V1 and V7 to M9 held (sign-off and own comparison)
      - 0, 0, 0, 0 cells; M2 to M5 and V2 to V5 changed, M1, V1 and V7 to M9 held (sign-off and own comparison)
+     - none: laid out afresh (run 059)
      - sign-off, own script
    * - Standard-cell power at full load (1.5)
      - at most 93% of 1.1's (aim 90%), both in one run
@@ -346,6 +371,7 @@ every other target is the same.
      - 82.3% (23.133 of 28.111 mW)
      - 82.5% (23.195 of 28.111 mW)
      - 82.6% (23.211 of 28.111 mW, run 053)
+     - 80.9% (22.750 of 28.111 mW, 1.1's from run 058)
      - own script
 
 How the figures were measured
@@ -372,6 +398,56 @@ Static IR drop is fed at the block's M9 pins, not at the SoC's bumps. The rule
 deck ran on 38 of the die's 187 windows, drawn at random. ASAP7 has no LVS
 deck, so sign-off traced the GDS's metal to the cells' pins. The block is
 flat, so there is no hierarchy to time flat.
+
+Release 1.8: the slicer's 15° point
+-----------------------------------
+
+Every earlier release forms the ideal point of the 12-point ring of 16APSK
+and 32APSK from COS[2] = 3959, where the specification's table gives
+round(4096·cos 15°) = 3956. At a radius whose products with the two
+constants round apart (below about 2120), that point is one or two codes off
+in one part, and adaptation pulls the ring's symbols towards it; the
+decisions are the same. At the default radii the two round alike.
+
+- ``eco/slicer_cosine.patch`` sets 3956 in the slicer and the model's table,
+  and ends the modulation case with three ideal points of the 12-point ring
+  whose c0 readbacks tell 3956 from 3959. The case fails on the unmended RTL
+  (run 057). The locked testbench and cases stay as they are.
+- nleq_lp_spare, nleq_lp_metal and nleq_c128 carry the mend. nleq, nleq-eco,
+  nleq_fast, nleq_spare, nleq_metal and nleq_lp keep 3959, and their figures
+  and views are those of their releases.
+- nleq_c128 is laid out again with the mend: setup +38.0 ps, hold +9.0 ps,
+  port registers 19.4 ps at SS by sign-off; its abstract equals release 1.4's
+  (run 057). Its views are in ``views/1.8/nleq_c128``.
+- nleq_lp_spare is laid out again with the mend: setup +43.3 ps, hold
+  +8.0 ps, port registers 5.9 ps at SS (own check), 80.8% of release 1.1's
+  standard-cell power (run 058). A pin whose landing places its neighbours
+  had taken is now landed again first.
+- nleq_lp_metal is laid out afresh from its RTL with nleq_lp's recipe,
+  outline and pins, since the clip flags did not route in metal on the new
+  nleq_lp_spare (run 059). Its views are in ``views/1.8/nleq_lp_metal``.
+- The ECO stage and nleq_lp's recovery take the worst hold over SS and FF
+  for their pass-through, their hold repair and their report.
+- The interface states that ``m_axis_tdata`` may change after the first two
+  edges of a reset while ``m_axis_tvalid`` is low.
+
+.. figure:: images/nleq_lp_metal_1.8_layout.png
+   :width: 480px
+   :alt: Routed layout of release 1.8's nleq_lp_metal
+
+   Release 1.8's nleq_lp_metal, routed, drawn by ``make
+   lp-metal-layout-image`` from the final DEF of run 059 (generated file).
+
+Not done or still open in release 1.8:
+
+- N2: five taps lose 13.7 to 134.3 ps against release 1.6's nleq_lp_spare,
+  and the strict search finds no net for ``kill15_i-``; ``make
+  lp-spare-tap-compare`` fails and runs outside ``make signoff`` (run 058).
+- The carries into bit 15 keep 56.4 and 81.6 ps, less than the next
+  change's reserve of 101.7 ps (run 058).
+- nleq_lp_metal is no longer a change in metal alone on nleq_lp_spare.
+- The ECO stage's hold repair on a miss at SS alone was not seen to act,
+  since no part built has one.
 
 Release 1.7: nleq_lp_spare's port registers back within 30 ps
 -------------------------------------------------------------

@@ -27,18 +27,18 @@ nleq-eco,synth_cells,35460
 nleq-eco,timed_endpoints,25456
 nleq-eco,wire_length_um,240861
 nleq_c128,bench_symbols_per_cycle,2
-nleq_c128,cell_area_um2,5860.68
+nleq_c128,cell_area_um2,5849.57
 nleq_c128,core_area_um2,13426
 nleq_c128,die_area_um2,14637.4
 nleq_c128,excepted_endpoints,0
 nleq_c128,exceptions,1
-nleq_c128,hold_slack_ns,0.007594
+nleq_c128,hold_slack_ns,0.009025
 nleq_c128,period_ns,0.888
-nleq_c128,power_mw,58.4524
-nleq_c128,setup_slack_ns,0.037992
-nleq_c128,synth_cells,34881
+nleq_c128,power_mw,58.3781
+nleq_c128,setup_slack_ns,0.037995
+nleq_c128,synth_cells,34944
 nleq_c128,timed_endpoints,25067
-nleq_c128,wire_length_um,233669
+nleq_c128,wire_length_um,235329
 nleq_fast,bench_symbols_per_cycle,2
 nleq_fast,cell_area_um2,5901.91
 nleq_fast,core_area_um2,15853.9
@@ -66,31 +66,31 @@ nleq_lp,synth_cells,40202
 nleq_lp,timed_endpoints,25456
 nleq_lp,wire_length_um,244367
 nleq_lp_metal,bench_symbols_per_cycle,2
-nleq_lp_metal,cell_area_um2,5294.65
+nleq_lp_metal,cell_area_um2,5259.22
 nleq_lp_metal,core_area_um2,14674.8
 nleq_lp_metal,die_area_um2,15940.1
 nleq_lp_metal,excepted_endpoints,0
 nleq_lp_metal,exceptions,1
-nleq_lp_metal,hold_slack_ns,0.0087
+nleq_lp_metal,hold_slack_ns,0.005719
 nleq_lp_metal,period_ns,0.888
-nleq_lp_metal,power_mw,53.4412
-nleq_lp_metal,setup_slack_ns,0.036313
-nleq_lp_metal,synth_cells,40194
-nleq_lp_metal,timed_endpoints,25700
-nleq_lp_metal,wire_length_um,245877
+nleq_lp_metal,power_mw,53.0189
+nleq_lp_metal,setup_slack_ns,0.045901
+nleq_lp_metal,synth_cells,40154
+nleq_lp_metal,timed_endpoints,25466
+nleq_lp_metal,wire_length_um,235397
 nleq_lp_spare,bench_symbols_per_cycle,2
-nleq_lp_spare,cell_area_um2,5294.65
+nleq_lp_spare,cell_area_um2,5306.04
 nleq_lp_spare,core_area_um2,14674.8
 nleq_lp_spare,die_area_um2,15940.1
 nleq_lp_spare,excepted_endpoints,0
 nleq_lp_spare,exceptions,1
-nleq_lp_spare,hold_slack_ns,0.0087
+nleq_lp_spare,hold_slack_ns,0.008025
 nleq_lp_spare,period_ns,0.888
-nleq_lp_spare,power_mw,53.4352
-nleq_lp_spare,setup_slack_ns,0.036955
-nleq_lp_spare,synth_cells,40202
+nleq_lp_spare,power_mw,52.9748
+nleq_lp_spare,setup_slack_ns,0.043256
+nleq_lp_spare,synth_cells,40211
 nleq_lp_spare,timed_endpoints,25696
-nleq_lp_spare,wire_length_um,245483
+nleq_lp_spare,wire_length_um,228875
 nleq_metal,bench_symbols_per_cycle,2
 nleq_metal,cell_area_um2,5991.69
 nleq_metal,core_area_um2,15853.9

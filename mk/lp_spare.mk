@@ -295,8 +295,9 @@ lp-spare-tap-slack: lp-spare-tap-report lp-spare-gap
 
 # Each tap's worst slack on the part against release 1.6's nleq_lp_spare, as
 # taken before the change is mapped: a tap that loses more than 10 ps fails
-# (design review, N2). It fails on release 1.7 (run 053: six taps lose 20 to
-# 71 ps in their data paths) and runs outside make signoff.
+# (design review, N2). It fails on release 1.8's part (run 058: five taps
+# lose 13.7 to 134.3 ps, and no net is found for kill15_i-) and runs outside
+# make signoff.
 LP_SPARE_TAP_BEFORE := $(LP_SPARE_BUILD)/taps_before
 lp-spare-tap-compare: lp-spare-tap-report
 	mkdir -p $(LP_SPARE_TAP_BEFORE)

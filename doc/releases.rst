@@ -15,8 +15,8 @@ back within the specification's 30 ps, and makes nleq_lp_metal again on it.
 Release 1.8 mends the slicer's 15° ideal point in nleq_lp_spare,
 nleq_lp_metal and nleq_c128 and lays them out again, nleq_lp_metal afresh
 from its RTL. Each release keeps the earlier ones buildable, and at release
-1.7 ``make signoff`` builds and checks all nine from a clean checkout (run
-056).
+1.8 ``make signoff`` builds and checks all nine from a clean checkout (run
+060).
 
 .. list-table::
    :header-rows: 1
@@ -28,6 +28,14 @@ from its RTL. Each release keeps the earlier ones buildable, and at release
      - Commit
      - Release run
      - Sign-off
+   * - 1.8
+     - nleq_lp_spare, nleq_lp_metal and nleq_c128 with the slicer's mend
+       (``signoff/nleq_lp_spare.toml``, ``signoff/nleq_lp_metal.toml``,
+       ``signoff/nleq_c128.toml``)
+     - 888 ps
+     - ``82f9229``
+     - 060
+     - signed off
    * - 1.7
      - nleq_lp_spare and nleq_lp_metal, rebuilt (at commit ``6066092``)
      - 888 ps
@@ -430,6 +438,13 @@ decisions are the same. At the default radii the two round alike.
   for their pass-through, their hold repair and their report.
 - The interface states that ``m_axis_tdata`` may change after the first two
   edges of a reset while ``m_axis_tvalid`` is low.
+
+Release 1.8 is commit ``82f9229``, released in run 060
+(``runs/060-release-1.8.rst``): from a clean clone, every part gave SIGNOFF
+PASS but nleq_metal, open on its frozen layer/M1 tool row as before;
+nleq_lp_metal's ``--release`` run and the lock passed, every own measurement
+was met, and the final DEFs of the six parts built here before equal the
+working builds'.
 
 .. figure:: images/nleq_lp_metal_1.8_layout.png
    :width: 480px

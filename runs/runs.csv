@@ -58,3 +58,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 057,2026-12-23,ba99f25,signoff,38.0,0.0,9.0,,0,53.76,39739,slicer COS[2] 3956 (eco/slicer_cosine.patch) with ring points in the modulation case (fails on the unmended RTL); nleq_c128 laid out again: SIGNOFF PASS but rebuilt run before the views were copied (--only rebuilt then 6/6); a ring_point run of its own had made 13 bench runs over sign-off's 12; port registers 19.4 ps sign-off (own 19.2); SIGNOFF PASS 30 checks with --record; abstract equals 1.4's
 058,2026-12-23,ba99f25,signoff,43.3,0.0,8.0,,0,54.11,44009,nleq_lp_spare laid out again with the mend: first run stopped before detailed route (group 11 pin spare_11_oai22_0/B2 found no landing); landing retry with missing pins first; SIGNOFF PASS after --record (wire length 228870 vs 245483); port registers 5.9 ps own; 80.8% of 1.1 power; reserve 101.7 ps with 3 tapped nets below; tap-compare fails (N2)
 059,2026-12-23,12ad748,signoff,45.9,0.0,5.7,,0,53.79,43576,nleq_lp_metal: metal change on the new nleq_lp_spare did not route in five tries (cut net with only a V1 cut; group 6 NAND2 inputs boxed in; I-lane carry pin boxed in; cap 3 the same); laid out afresh with nleq_lp's recipe: SIGNOFF PASS 30 checks; port registers 21.7 ps sign-off (own 20.9); 80.9% of 1.1 power; all own checks met
+060,2026-12-23,82f9229,release,45.9,0.0,5.7,,0,53.79,43576,release 1.8: make signoff from a clean clone beside the lock (150 min) gives SIGNOFF PASS for nleq nleq-eco nleq_fast nleq_spare nleq_c128 nleq_lp nleq_lp_spare and nleq_lp_metal and SIGNOFF OPEN for nleq_metal (frozen layer/M1 tool row; same 28 VIA12 changes with 1.6d); own measurements all met; --release of nleq_lp_metal passes with nothing open; LOCK PASS; final DEFs of nleq nleq-eco nleq_c128 nleq_lp nleq_lp_spare nleq_lp_metal equal the working builds; views/1.8 equal; CI 25 passed in 15 min

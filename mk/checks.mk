@@ -37,13 +37,13 @@ model-test:
 # only its testbench. The 128-context part runs its testbench and its flow
 # through placement, with its floorplan check and early sign-off, and so does
 # nleq_lp of release 1.5, whose testbench runs on its patched RTL, beside the
-# check of its coefficient copies' clocking. nleq_lp_spare and nleq_lp_metal
-# run through placement with their checks, and nleq_lp_metal runs its
-# testbench.
+# check of its coefficient copies' clocking. nleq_lp_spare runs through
+# placement with its checks, and its metal-only change, nleq_lp_metal, runs
+# its testbench.
 CI_STEPS := ci-signoff ci-eco model-test four-state place check-floorplan equiv early \
   fast-check-floorplan fast-early ci-metal spare-check-floorplan spare-early \
   ci-c128 c128-check-floorplan c128-early ci-lp lp-copy-gate lp-check-floorplan lp-early \
-  lp-spare-check-floorplan lp-spare-early ci-lp-metal lp-metal-check-floorplan lp-metal-early
+  lp-spare-check-floorplan lp-spare-early ci-lp-metal
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/steps.txt $(CI_DIR)/summary.txt

@@ -1,8 +1,11 @@
 # Release 1.6: nleq_lp's recipe with landed spare groups (nleq_lp_spare)
 
-# The part's patched RTL and synthesis laid out afresh with release 1.3's
+# nleq_lp's patched RTL and synthesis laid out afresh with release 1.3's
 # spare groups, fixed in place and landed before detailed routing. Recovery
 # keeps the drivers of the nets that a metal change may tap at their size.
+# Release 1.8 mends the slicer's cosine on this routed layout by a change of
+# the slicers' S3 stage alone (the mend stage), so the layout up to the
+# landed spares is release 1.7's.
 LP_SPARE_BUILD := build/lp_spare
 LP_SPARE_VARIANT := lp_spare
 LP_SPARE_RESULTS := $(BUILD)/results/asap7/nleq/$(LP_SPARE_VARIANT)
@@ -23,45 +26,76 @@ LP_SPARE_MAKE = $(MAKE) --no-print-directory \
   VIEWS=$(LP_SPARE_BUILD)/views PLACE_REPAIR_TCL=flow/fast/place_repair.tcl ECO_START=5_recover ECO_AFTER=recover \
   SYNTH_TCL=tools/synth_lp.tcl SYNTH_EXTRA="tools/synth.tcl $(LP_ACTIVITY)" SYNTH_ACTIVITY=$(LP_ACTIVITY) \
   SYNTH_NETLIST_FILES=$(abspath $(LP_SPARE_BUILD)/synth/nleq.v) RECOVER_TAPS=$(LP_SPARE_TAPS) \
-  FINAL_START=5_landed FINAL_AFTER=land TREE_FILES="$(LP_SPARE_TREE)" POST_CTS_TCL=$(abspath $(LP_SPARE_TREE))
+  FINAL_START=5_mended FINAL_AFTER=mend TREE_FILES="$(LP_SPARE_TREE)" POST_CTS_TCL=$(abspath $(LP_SPARE_TREE))
 
-.PHONY: lp-spare-land lp-spare-rtl lp-spare-design lp-spare-synth lp-spare-floorplan lp-spare-place lp-spare-cts lp-spare-grt \
-  lp-spare-route lp-spare-taps lp-spare-recover lp-spare-eco lp-spare-final lp-spare-views \
-  lp-spare-check-floorplan lp-spare-early
+.PHONY: lp-spare-land lp-spare-mend lp-spare-rtl lp-spare-design lp-spare-synth lp-spare-floorplan lp-spare-place \
+  lp-spare-cts lp-spare-grt lp-spare-route lp-spare-taps lp-spare-recover lp-spare-eco lp-spare-final lp-spare-views \
+  lp-spare-check-floorplan lp-spare-early lp-spare-mend-synth
 
-# Patched RTL, model, cases and testbench of the part
-# Release 1.8 adds the slicer's mend to nleq_lp's patches. The mended model
-# writes every case again, since the expected outputs of some change, and the
-# testbench reads them from the part's own folder.
+# Design description of the layout: nleq_lp's patched RTL with the part's settings
+lp-spare-design: lp-activity
+	$(call stage,lp-spare-design,$(LP_DESIGN) flow/lp_spare/config.mk scripts/eco_design.py,,$(LP_SPARE_DESIGN),do-lp-spare-design)
+
+.PHONY: do-lp-spare-design
+do-lp-spare-design:
+	mkdir -p $(LP_SPARE_BUILD)
+	$(PYTHON) scripts/eco_design.py design.json --rtl $(LP_RTL) --out $(LP_SPARE_DESIGN) \
+	  --flow-config flow/lp_spare/config.mk
+
+# The part's RTL, model, cases and testbench: nleq_lp's patches and the
+# slicer's mend. The mended model writes every case again, since the
+# expected outputs of some change, and the testbench reads them from the
+# part's own folder.
 SLICER_PATCH := eco/slicer_cosine.patch
 BENCH_CASES_PATCH := eco/bench_cases.patch
-LP_SPARE_RTL := $(LP_SPARE_BUILD)/rtl
+LP_SPARE_MEND := $(LP_SPARE_BUILD)/mend
+LP_SPARE_RTL := $(LP_SPARE_MEND)/rtl
+LP_SPARE_PART := $(LP_SPARE_MEND)/nleq_lp_spare.json
 LP_SPARE_PATCHES := $(ECO_PATCH) $(LP_PATCH) $(SLICER_PATCH) $(BENCH_CASES_PATCH)
 lp-spare-rtl: lp-activity
 	$(call stage,lp-spare-rtl,design.json $(RTL_SOURCES) $(sort $(wildcard model/*.py)) tb/nleq_tb.sv \
-	  $(LP_SPARE_PATCHES) scripts/eco_design.py flow/lp_spare/config.mk,,$(LP_SPARE_DESIGN),do-lp-spare-rtl)
+	  $(LP_SPARE_PATCHES) scripts/eco_design.py flow/lp_spare/config.mk,,$(LP_SPARE_PART),do-lp-spare-rtl)
 
 .PHONY: do-lp-spare-rtl
 do-lp-spare-rtl:
-	rm -rf $(LP_SPARE_RTL) $(LP_SPARE_BUILD)/model $(LP_SPARE_BUILD)/tests $(LP_SPARE_BUILD)/tb $(LP_SPARE_DESIGN)
-	mkdir -p $(LP_SPARE_BUILD)
-	cp -r rtl model tb $(LP_SPARE_BUILD)/
+	rm -rf $(LP_SPARE_RTL) $(LP_SPARE_MEND)/model $(LP_SPARE_MEND)/tests $(LP_SPARE_MEND)/tb $(LP_SPARE_PART)
+	mkdir -p $(LP_SPARE_MEND)
+	cp -r rtl model tb $(LP_SPARE_MEND)/
 	for patch in $(LP_SPARE_PATCHES); do \
-	  patch -d $(LP_SPARE_BUILD) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
+	  patch -d $(LP_SPARE_MEND) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	mkdir -p $(LP_SPARE_BUILD)/tests/cases
-	$(PYTHON) $(LP_SPARE_BUILD)/model/gen_cases.py --output $(LP_SPARE_BUILD)/tests/cases
-	$(PYTHON) scripts/eco_design.py design.json --rtl $(LP_SPARE_RTL) --out $(LP_SPARE_DESIGN) \
-	  --flow-config flow/lp_spare/config.mk --bench-root $(LP_SPARE_BUILD) --cases $(LP_SPARE_BUILD)/tests/cases
+	mkdir -p $(LP_SPARE_MEND)/tests/cases
+	$(PYTHON) $(LP_SPARE_MEND)/model/gen_cases.py --output $(LP_SPARE_MEND)/tests/cases
+	$(PYTHON) scripts/eco_design.py design.json --rtl $(LP_SPARE_RTL) --out $(LP_SPARE_PART) \
+	  --flow-config flow/lp_spare/config.mk --bench-root $(LP_SPARE_MEND) --cases $(LP_SPARE_MEND)/tests/cases
 
-lp-spare-design: lp-spare-rtl
+# Synthesis of the mended RTL, the reference of the mend's equivalence check
+# It is nleq_lp's synthesis, priced at the same port activity, so that its
+# registers carry the names that the part's netlist has.
+LP_SPARE_MEND_SYNTH := $(LP_SPARE_MEND)/synth
+lp-spare-mend-synth: lp-spare-rtl lp-activity
+	$(call stage,lp-spare-mend-synth,$(LP_SPARE_PART) $(SLICER_PATCH) $(FUNC_SDC) tools/synth_lp.tcl $(SYNTH_TCL) \
+	  $(LP_ACTIVITY) tools/tools.mk,$(SYNTH_SETTINGS),$(LP_SPARE_MEND_SYNTH)/nleq.v,do-lp-spare-mend-synth)
+
+.PHONY: do-lp-spare-mend-synth
+do-lp-spare-mend-synth:
+	rm -rf $(LP_SPARE_MEND_SYNTH)
+	mkdir -p $(LP_SPARE_MEND_SYNTH)
+	SYNTH_ACTIVITY=$(LP_ACTIVITY) $(SYNTH_EXE) tools/synth_lp.tcl $(LP_SPARE_MEND_SYNTH) $(FUNC_SDC) \
+	  $$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LP_SPARE_PART)"))["files"]))') \
+	  2>&1 | tee $(LP_SPARE_MEND_SYNTH)/synth.log
+	@grep -E "^(cells|registers|area|worst slack)" $(LP_SPARE_MEND_SYNTH)/results.txt
 
 # Run a stage of the part's layout
 lp-spare-synth lp-spare-floorplan lp-spare-place lp-spare-cts lp-spare-grt lp-spare-route \
   lp-spare-check-floorplan: lp-spare-design
 	$(LP_SPARE_MAKE) $(patsubst lp-spare-%,%,$@)
 
-lp-spare-recover lp-spare-eco lp-spare-land lp-spare-final lp-spare-views: lp-spare-taps
+lp-spare-recover lp-spare-eco lp-spare-land: lp-spare-taps
+	$(LP_SPARE_MAKE) $(patsubst lp-spare-%,%,$@)
+
+# The mend reads the mended RTL's synthesis
+lp-spare-mend lp-spare-final lp-spare-views: lp-spare-taps lp-spare-mend-synth
 	$(LP_SPARE_MAKE) $(patsubst lp-spare-%,%,$@)
 
 # Nets of the routed design that a metal change may tap, found by their function
@@ -113,8 +147,43 @@ do-land:
 	  grep '^LANDING' $(LOGS)/5_6_land.log | grep -v trunks; \
 	fi
 
+# The slicer's cosine mend on the landed layout
+# scripts/slicer_swap.py writes the landed netlist with each slicer's S3
+# stage (ring radius, cosine table, point multipliers and their trees) taken
+# from the mended RTL's synthesis; the layout step ($(MEND_LAYOUT_TCL))
+# has the landed layout take on that netlist, placing and wiring only the
+# changed logic. Every spare landing must stand after it, as the landing
+# check finds them.
+MEND_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_*.lib*)) \
+  $(ASAP7)/lib/NLDM/fakeram_256x64.lib $(ASAP7)/lib/NLDM/fakeregfile_64x64.lib
+MEND_REFERENCE := $(LP_SPARE_MEND_SYNTH)/nleq.v
+MEND_LAYOUT_TCL := tools/slicer_mend.tcl
+MEND_INPUTS = $(RESULTS)/5_landed.odb $(RESULTS)/spare_landings_final.txt $(MEND_REFERENCE) $(LAYOUT_COMMON) \
+  scripts/slicer_swap.py scripts/gate_netlist.py scripts/landing_check.py flow/scripts/write_netlist.tcl \
+  $(MEND_LAYOUT_TCL)
+.PHONY: mend do-mend
+mend: land
+	$(call stage,mend,$(MEND_INPUTS),$(LAYOUT_SETTINGS),$(RESULTS)/5_mended.odb,do-mend)
+
+do-mend:
+	rm -rf $(RESULTS)/5_mended.odb $(RESULTS)/mend
+	mkdir -p $(RESULTS)/mend
+	ODB=$(RESULTS)/5_landed.odb NETLIST=$(RESULTS)/mend/5_landed.v \
+	  $(OPENROAD_EXE) -exit flow/scripts/write_netlist.tcl > $(RESULTS)/mend/write_netlist.log
+	$(PYTHON) scripts/slicer_swap.py $(RESULTS)/mend/5_landed.v --reference $(MEND_REFERENCE) \
+	  --liberty $(MEND_LIBS) --out $(RESULTS)/mend/5_mended.v --report $(STAGE_OUT)/slicer_swap.txt
+	cp $(FUNC_SDC) $(RESULTS)/mend_func.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath $(MEND_LAYOUT_TCL)) RUN_LOG_NAME_STEM=5_7_mend \
+	  MEND_IN=5_landed.odb MEND_OUT=5_mended.odb MEND_NETLIST=$(abspath $(RESULTS)/mend/5_mended.v)
+	grep '^MEND' $(LOGS)/5_7_mend.log | tee $(STAGE_OUT)/nleq_mend_figures.txt
+	grep -q '^MEND result changed' $(LOGS)/5_7_mend.log
+	ODB=$(RESULTS)/5_mended.odb DEF=$(RESULTS)/mend/5_mended.def $(OPENROAD_EXE) -exit flow/scripts/write_def.tcl \
+	  > $(RESULTS)/mend/write_def.log
+	$(PYTHON) scripts/landing_check.py $(RESULTS)/mend/5_mended.def $(RESULTS)/spare_landings_final.txt \
+	  --out $(RESULTS)/mend/landings.txt
+
 # Hold the placed constraints and taps to the limits
-lp-spare-early: lp-spare-place
+lp-spare-early: lp-spare-rtl lp-spare-place
 	signoff run signoff/nleq_lp_spare.toml --early $(LP_SPARE_BUILD)/nleq_place.def \
 	  --out build/signoff/lp-spare-early -j 4
 
@@ -132,11 +201,11 @@ lp-spare-landings-bad: lp-spare-final lp-final
 .PHONY: lp-spare-equiv lp-spare-sram-report lp-spare-clock-report lp-spare-four-state lp-spare-metrics \
   lp-spare-breakdown lp-spare-layout-image lp-spare-classes lp-spare-signoff
 
-# Prove the routed netlist, with scan_en low, equal to the part's RTL
+# Prove the routed netlist, with scan_en low, equal to the part's mended RTL
 # The spare flops have no partner in the RTL.
-lp-spare-equiv: lp-spare-final
-	$(EQUIV_SCRIPT) --odb $(LP_SPARE_RESULTS)/6_final.odb --stages $(LP_SPARE_BUILD)/synth/stages \
-	  --design $(LP_SPARE_DESIGN) --out $(LP_SPARE_BUILD)/equiv
+lp-spare-equiv: lp-spare-mend-synth lp-spare-final
+	$(EQUIV_SCRIPT) --odb $(LP_SPARE_RESULTS)/6_final.odb --stages $(LP_SPARE_MEND_SYNTH)/stages \
+	  --design $(LP_SPARE_PART) --out $(LP_SPARE_BUILD)/equiv
 
 # SRAM clock pins, read paths and input hold, each corner in a session of its own
 lp-spare-sram-report: lp-spare-final
@@ -163,15 +232,15 @@ lp-spare-classes: lp-spare-final
 	cat $(LP_SPARE_BUILD)/cones/lp_spare_888.txt
 
 # Four-state reset run of the part's RTL
-lp-spare-four-state: lp-spare-design
-	$(FOUR_STATE_SCRIPT) --rtl $(LP_SPARE_RTL) --design $(LP_SPARE_DESIGN)
+lp-spare-four-state: lp-spare-rtl
+	$(FOUR_STATE_SCRIPT) --rtl $(LP_SPARE_RTL) --design $(LP_SPARE_PART)
 
 # Measured targets at 888 ps, with the block's power targets
-lp-spare-metrics: lp-spare-final
+lp-spare-metrics: lp-spare-rtl lp-spare-final
 	$(MAKE) --no-print-directory metrics METRICS=$(LP_SPARE_BUILD)/metrics \
 	  METRICS_LAYOUT=$(LP_SPARE_RESULTS)/6_final.odb METRICS_NETLIST=$(LP_SPARE_RESULTS)/6_final.v \
 	  METRICS_SPEF=$(LP_SPARE_RESULTS)/6_final.spef SCAN_ORDER=$(LP_SPARE_RESULTS)/scan_chains_leaf.txt \
-	  POWER_TARGETS=block BENCH_ROOT=$(LP_SPARE_BUILD)
+	  POWER_TARGETS=block BENCH_ROOT=$(LP_SPARE_MEND)
 
 # Power breakdown of 1.1's, nleq_lp's and the part's routed layouts in one run
 lp-spare-breakdown: eco-final lp-final lp-spare-final
@@ -201,7 +270,7 @@ lp-spare-layout-image: lp-spare-final
 # Sign-off holds the part's ports, pins and outline to nleq_lp's final DEF, so
 # nleq_lp's layout is built first.
 lp-spare-signoff:
-	$(MAKE) --no-print-directory lp-final lp-spare-final lp-spare-views
+	$(MAKE) --no-print-directory lp-final lp-spare-rtl lp-spare-mend-synth lp-spare-final lp-spare-views
 	status=0; \
 	$(MAKE) --no-print-directory lp-spare-check-floorplan || status=1; \
 	signoff run signoff/nleq_lp_spare.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
@@ -213,7 +282,7 @@ lp-spare-signoff:
 	$(MAKE) --no-print-directory lp-copy-gate || status=1; \
 	$(MAKE) --no-print-directory lp-spare-metrics || status=1; \
 	$(MAKE) --no-print-directory lp-spare-breakdown || status=1; \
-	$(MAKE) --no-print-directory lp-spare-tap-slack || status=1; \
+	$(MAKE) --no-print-directory lp-spare-tap-keep || status=1; \
 	exit $$status
 
 
@@ -282,22 +351,23 @@ lp-spare-tap-report: lp-spare-change-taps
 
 # Tapped nets' slack before any change, against the next change's reserve
 # The reserve is the worst loss on any tapped net's worst path in release
-# 1.6's change (reports kept in flow/metal/reference), plus the gap above.
+# 1.6's change (reports kept in flow/metal/reference) and in this release's,
+# plus the gap above.
 TAP_REFERENCE := flow/metal/reference
-.PHONY: lp-spare-tap-slack lp-spare-tap-compare
-lp-spare-tap-slack: lp-spare-tap-report lp-spare-gap
+.PHONY: lp-spare-tap-slack lp-spare-tap-compare lp-spare-tap-keep
+lp-spare-tap-slack: lp-spare-tap-report lp-metal-tap-slack lp-spare-gap
 	gap=$$(sed -n 's/.*flow minus sign-off.*largest \(-\?[0-9.]*\),.*/\1/p' $(LP_SPARE_GAP)/gap.txt); \
 	test -n "$$gap" || { echo "FAIL: no gap in $(LP_SPARE_GAP)/gap.txt"; exit 1; }; \
 	$(PYTHON) scripts/tap_reserve.py \
 	  --change 1.6 $(TAP_REFERENCE)/tap_slack_1.6_lp_spare.txt $(TAP_REFERENCE)/tap_slack_1.6_lp_metal.txt \
+	  --change 1.8 $(LP_METAL_BUILD)/taps/$(LP_SPARE_VARIANT).txt $(LP_METAL_BUILD)/taps/$(LP_METAL_VARIANT).txt \
 	  --gap-ps $$gap --gap-source "make lp-spare-gap" --part $(LP_SPARE_TAP_SLACK) \
 	  --out $(LP_SPARE_BUILD)/tap_reserve.txt
 
 # Each tap's worst slack on the part against release 1.6's nleq_lp_spare, as
 # taken before the change is mapped: a tap that loses more than 10 ps fails
-# (design review, N2). It fails on release 1.8's part (run 058: five taps
-# lose 13.7 to 134.3 ps, and no net is found for kill15_i-) and runs outside
-# make signoff.
+# (design review, N2). It fails on the part as on release 1.7's, whose
+# layout the part keeps, and runs outside make signoff.
 LP_SPARE_TAP_BEFORE := $(LP_SPARE_BUILD)/taps_before
 lp-spare-tap-compare: lp-spare-tap-report
 	mkdir -p $(LP_SPARE_TAP_BEFORE)
@@ -306,3 +376,15 @@ lp-spare-tap-compare: lp-spare-tap-report
 	  --gap-ps 0 --part $(LP_SPARE_TAP_SLACK) \
 	  --reference $(TAP_REFERENCE)/tap_slack_1.6_lp_spare.txt --max-loss-ps 10 \
 	  --out $(LP_SPARE_TAP_BEFORE)/compare.txt
+
+# Each tap's worst slack on the part against release 1.7's nleq_lp_spare
+# (flow/metal/reference/tap_slack_1.7_lp_spare.txt, written by make
+# lp-metal-tap-slack at release 1.7's commit): the slicer's mend may cost no
+# tap any slack, and every tap must be found.
+lp-spare-tap-keep: lp-spare-tap-report
+	mkdir -p $(LP_SPARE_TAP_BEFORE)
+	$(PYTHON) scripts/tap_reserve.py \
+	  --change 1.6 $(TAP_REFERENCE)/tap_slack_1.6_lp_spare.txt $(TAP_REFERENCE)/tap_slack_1.6_lp_metal.txt \
+	  --gap-ps 0 --part $(LP_SPARE_TAP_SLACK) \
+	  --reference $(TAP_REFERENCE)/tap_slack_1.7_lp_spare.txt --max-loss-ps 0 \
+	  --out $(LP_SPARE_TAP_BEFORE)/keep.txt

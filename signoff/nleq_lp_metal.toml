@@ -2,9 +2,9 @@ include = "signoff/nleq.limits.toml"
 name = "nleq_lp_metal"
 design = "build/lp_metal/nleq_lp_metal.json"
 
-# Release 1.8: nleq_lp with the coefficient clip flags and the slicer's mend,
-# laid out afresh with nleq_lp's recipe in its slot (releases 1.6 and 1.7 made
-# the flags as a metal-only change on nleq_lp_spare)
+# Release 1.6: coefficient clip flags as a metal-only change on nleq_lp_spare's
+# landed spares; release 1.8 adds the slicer's mend to the RTL, which
+# nleq_lp_spare carries
 [files]
 synth = "build/lp_metal/synth/nleq.v"
 def = "build/flow/results/asap7/nleq/lp_metal/6_final.def"
@@ -44,11 +44,28 @@ reason = "the chains are stitched after the first global placement, and scan_out
 [power]
 workload = "+cases=build/lp_metal/tests/cases +test=workload"
 
-# nleq_lp's slot
+# Metal-only change on nleq_lp_spare
 [frozen]
-start = "build/flow/results/asap7/nleq/lp/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the part replaces nleq_lp in its slot, so ports, pins, their order and the outline stay nleq_lp's"
+start = "build/flow/results/asap7/nleq/lp_spare/6_final.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "V7", "M8", "V8", "M9"]
+reason = "the change rewires landed spare pins on V2 to V6 and M2 to M7 alone, so the base layers, M1, V1 and the masks above M7 stay those of nleq_lp_spare"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # Hand-off views of release 1.8 (views/1.6 and views/1.7 keep those releases' views, built at their commits)
 [[rebuilt]]

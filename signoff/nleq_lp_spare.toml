@@ -1,11 +1,12 @@
 include = "signoff/nleq.limits.toml"
 name = "nleq_lp_spare"
-design = "build/lp_spare/design.json"
+design = "build/lp_spare/mend/nleq_lp_spare.json"
 
 # Release 1.6: nleq_lp's RTL and recipe laid out afresh with landed spare
-# groups, in nleq_lp's outline; release 1.8 adds the slicer's mend
+# groups, in nleq_lp's outline; release 1.8 mends the slicer on release 1.7's
+# routed layout, and synth is the mended RTL's synthesis
 [files]
-synth = "build/lp_spare/synth/nleq.v"
+synth = "build/lp_spare/mend/synth/nleq.v"
 def = "build/flow/results/asap7/nleq/lp_spare/6_final.def"
 gds = "build/flow/results/asap7/nleq/lp_spare/6_final.gds"
 
@@ -41,7 +42,7 @@ stage = "layout"
 reason = "the chains are stitched after the first global placement, and scan_out is tied low until then"
 
 [power]
-workload = "+cases=build/lp_spare/tests/cases +test=workload"
+workload = "+cases=build/lp_spare/mend/tests/cases +test=workload"
 
 # nleq_lp's slot
 [frozen]

@@ -257,9 +257,9 @@ lp-spare-breakdown: eco-final lp-final lp-spare-final
 	  --out $(LP_SPARE_BUILD)/breakdown/lp_spare.txt
 
 # Picture of the routed layout with the spare groups marked, drawn from the GDS
-# Release 1.6's picture keeps its name; release 1.7's rebuilt part is drawn to
+# Release 1.6's and 1.7's pictures keep their names; release 1.8's mended part is drawn to
 # its own file.
-LP_SPARE_IMAGE := doc/images/nleq_lp_spare_1.7_layout.png
+LP_SPARE_IMAGE := doc/images/nleq_lp_spare_1.8_layout.png
 lp-spare-layout-image: lp-spare-final
 	mkdir -p doc/images
 	$(KLAYOUT_PYTHON) scripts/mark_spares.py --gds $(LP_SPARE_RESULTS)/6_final.gds \

@@ -66,31 +66,31 @@ nleq_lp,synth_cells,40202
 nleq_lp,timed_endpoints,25456
 nleq_lp,wire_length_um,244367
 nleq_lp_metal,bench_symbols_per_cycle,2
-nleq_lp_metal,cell_area_um2,5259.22
+nleq_lp_metal,cell_area_um2,5284.61
 nleq_lp_metal,core_area_um2,14674.8
 nleq_lp_metal,die_area_um2,15940.1
 nleq_lp_metal,excepted_endpoints,0
 nleq_lp_metal,exceptions,1
-nleq_lp_metal,hold_slack_ns,0.005719
+nleq_lp_metal,hold_slack_ns,0.005711
 nleq_lp_metal,period_ns,0.888
-nleq_lp_metal,power_mw,53.0189
-nleq_lp_metal,setup_slack_ns,0.045901
+nleq_lp_metal,power_mw,53.4549
+nleq_lp_metal,setup_slack_ns,0.03797
 nleq_lp_metal,synth_cells,40154
-nleq_lp_metal,timed_endpoints,25466
-nleq_lp_metal,wire_length_um,235397
+nleq_lp_metal,timed_endpoints,25700
+nleq_lp_metal,wire_length_um,246003
 nleq_lp_spare,bench_symbols_per_cycle,2
-nleq_lp_spare,cell_area_um2,5306.04
+nleq_lp_spare,cell_area_um2,5284.61
 nleq_lp_spare,core_area_um2,14674.8
 nleq_lp_spare,die_area_um2,15940.1
 nleq_lp_spare,excepted_endpoints,0
 nleq_lp_spare,exceptions,1
-nleq_lp_spare,hold_slack_ns,0.008025
+nleq_lp_spare,hold_slack_ns,0.00612
 nleq_lp_spare,period_ns,0.888
-nleq_lp_spare,power_mw,52.9748
-nleq_lp_spare,setup_slack_ns,0.043256
+nleq_lp_spare,power_mw,53.4481
+nleq_lp_spare,setup_slack_ns,0.038426
 nleq_lp_spare,synth_cells,40211
 nleq_lp_spare,timed_endpoints,25696
-nleq_lp_spare,wire_length_um,228875
+nleq_lp_spare,wire_length_um,245597
 nleq_metal,bench_symbols_per_cycle,2
 nleq_metal,cell_area_um2,5991.69
 nleq_metal,core_area_um2,15853.9

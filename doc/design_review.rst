@@ -608,13 +608,13 @@ and the release run 056.
      - Before the change is mapped, compare the tapped nets' worst-path
        slack with 1.6's; a net that loses more than 10 ps is a fault of the
        tree, fixed there first.
-     - runs 053, 058; ``make lp-spare-tap-compare``
+     - runs 053, 061; ``make lp-spare-tap-compare``
      - open, run 053: the two carries into bit 15 lose 6.4 and 2.2 ps; six
        other taps lose 20.3 to 71.0 ps, with launch and capture clocks
        within 2.3 ps of 1.6's, to the route stage's repair and recovery in
-       their data paths; not fixed. Run 058, release 1.8's part laid out
-       again: five taps lose 13.7 to 134.3 ps and no net is found for
-       ``kill15_i-``
+       their data paths; not fixed. Run 061: release 1.8's part keeps
+       release 1.7's layout, and every tap keeps release 1.7's slack
+       (``make lp-spare-tap-keep``), so these figures stand
    * - N3
      - A check against the port registers' own mean could pass on 1.6's
        database.

@@ -1054,11 +1054,8 @@ Making a change
 
 A change made so may alter M2 to M7 and V2 to V6 only. The base layers, M1,
 V1, V7, M8, V8 and M9 stay those of nleq_lp_spare, and no cell is added,
-removed, moved or resized. Release 1.7's nleq_lp_metal changed M2 to M5 and
-V2 to V4. On release 1.8's nleq_lp_spare the clip flags did not route: the
-inputs of group 6's NAND2 cells and the I-lane carry's new pins were boxed in
-by their own outputs' kept V2 cuts and by signal wires over groups 6 and 7
-(run 059). Map a change there onto spares away from the carry taps.
+removed, moved or resized. The clip flags of releases 1.7 and 1.8 change M2
+to M5 and V2 to V5 (runs 061 and 062).
 
 Timing of the taps
 ~~~~~~~~~~~~~~~~~~
@@ -1075,12 +1072,14 @@ the flow's timer (run 055).
 The next change's reserve is the worst loss on any tapped net's worst path
 plus the flow-to-sign-off gap: 101.7 ps plus 0 ps, since on release 1.8's
 part the flow reads every one of sign-off's worst thousand endpoints worse
-than sign-off (largest gap -1.2 ps, ``make lp-spare-gap``, run 058), so
+than sign-off (largest gap -4.0 ps, ``make lp-spare-gap``, run 061), so
 101.7 ps.
 ``make lp-spare-tap-slack`` writes ``build/lp_spare/tap_reserve.txt``: each
 tapped net's slack before any change and the nets below the reserve. In
-release 1.8 these are the carries into bit 15, 56.4 ps in the Q lane and
-81.6 ps in the I lane (run 058; in release 1.7 also the sum sign bits). A change that taps one of them must
+release 1.8, as in release 1.7, these are the carries into bit 15, 66.9 ps
+in the I lane and 67.9 ps in the Q lane, and the nets of the sum sign bits,
+71.1 ps in the I lane and 85.7 ps in the Q lane (run 061). A change that
+taps one of them must
 keep its loss within the net's slack less the gap: take the signal through
 one spare buffer beside the driver, so that the net carries one added pin,
 or from another net of the same function with more slack (its complement,
@@ -1140,11 +1139,13 @@ LEFs equal ``views/1.5/nleq.lef``, and nleq_c128's equals
 ``views/1.8/nleq_lp_metal`` and ``views/1.8/nleq_c128``; those in
 ``views/1.4`` and ``views/1.7`` are the earlier releases'.
 
-nleq_lp_metal of release 1.8 is laid out afresh from its RTL with nleq_lp's
-recipe and holds no spare cells, so it is not a metal change of
-nleq_lp_spare and its masks differ from nleq_lp_spare's in every layer. A
-later metal change starts from nleq_lp_spare. Hold at FF is +5.7 ps in its
-shift mode and +7.9 ps in its functional mode, and its port registers arrive
-within 21.7 ps of the mean at SS, 8.3 ps inside the specification's 30 ps
-(run 059).
-
+nleq_lp_spare of release 1.8 is release 1.7's layout with each slicer's S3
+stage (ring radius, cosine table, point multipliers and trees) replaced by
+the mended logic, placed and wired in that stage's room; its tree, spares,
+landings and tapped nets are release 1.7's, and each tap keeps release
+1.7's slack (run 061). nleq_lp_metal is the clip-flag change in metal on
+it, as in release 1.7, and a later metal change starts from nleq_lp_spare
+as described in the section on release 1.6. Hold at FF is +5.7 ps in
+nleq_lp_metal and +6.1 ps in nleq_lp_spare, at an input register of the
+stream, and the port registers arrive within 11.8 ps of the mean at SS
+(runs 061 and 062).

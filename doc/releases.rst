@@ -13,10 +13,11 @@ nleq_lp_metal, release 1.3's status bits made on them in metal that holds M1
 and V1. Release 1.7 rebuilds nleq_lp_spare's tree, with its port registers
 back within the specification's 30 ps, and makes nleq_lp_metal again on it.
 Release 1.8 mends the slicer's 15° ideal point in nleq_lp_spare,
-nleq_lp_metal and nleq_c128 and lays them out again, nleq_lp_metal afresh
-from its RTL. Each release keeps the earlier ones buildable, and at release
-1.8 ``make signoff`` builds and checks all nine from a clean checkout (run
-060).
+nleq_lp_metal and nleq_c128: nleq_c128 is laid out again, nleq_lp_spare takes
+the mend on release 1.7's routed layout in its slicers alone, and
+nleq_lp_metal is made in metal on it again. Each release keeps the earlier
+ones buildable, and ``make signoff`` builds and checks all nine from a clean
+checkout.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +34,8 @@ from its RTL. Each release keeps the earlier ones buildable, and at release
        (``signoff/nleq_lp_spare.toml``, ``signoff/nleq_lp_metal.toml``,
        ``signoff/nleq_c128.toml``)
      - 888 ps
-     - ``82f9229``
-     - 060
+     - ``634c10d``
+     - 063
      - signed off
    * - 1.7
      - nleq_lp_spare and nleq_lp_metal, rebuilt (at commit ``6066092``)
@@ -106,8 +107,8 @@ project's own measurements on the routed design (``make eco-metrics``,
 (``runs/038-c128-signoff.rst``), 1.5's from run 044
 (``runs/044-lp-signoff.rst``), 1.6's, of nleq_lp_metal, from run 049
 (``runs/049-lp-metal.rst``), 1.7's, of nleq_lp_metal, from run 055
-(``runs/055-lp-metal-again.rst``) and 1.8's, of nleq_lp_metal, from run 059
-(``runs/059-lp-metal-mend.rst``). Run 034 measured nleq_metal, whose figures
+(``runs/055-lp-metal-again.rst``) and 1.8's, of nleq_lp_metal, from run 062
+(``runs/062-lp-metal-on-mended-spare.rst``). Run 034 measured nleq_metal, whose figures
 equal nleq_spare's in run 032 except where the change shows. Where release
 1.0's figure differs from 1.1's, run 020's figure is given in parentheses.
 Figures that rest on the SRAMs' typical-only views are estimates. The grade's
@@ -127,7 +128,7 @@ every other target is the same.
      - 1.5, run 044
      - 1.6, run 049
      - 1.7, run 055
-     - 1.8, run 059
+     - 1.8, run 062
      - Measured by
    * - Clock at SS (0.63 V, 100 C), setup
      - 888 ps (1.2 and 1.3: 800 ps), 25 ps uncertainty
@@ -138,7 +139,7 @@ every other target is the same.
      - +40.0 ps
      - +36.3 ps
      - +38.0 ps
-     - +45.9 ps
+     - +38.0 ps
      - sign-off
    * - Hold at FF and SS, both modes
      - 8 ps uncertainty
@@ -149,7 +150,7 @@ every other target is the same.
      - +9.4 ps, on a scan path
      - +8.7 ps, on a scan path
      - +5.7 ps at FF
-     - +5.7 ps at FF, in the shift mode; +20.9 ps at SS
+     - +5.7 ps at FF, in the shift mode; +19.8 ps at SS
      - sign-off
    * - Port budgets
      - in 578 ps, out 400 ps, reset and scan 445 ps (1.2 and 1.3: 520, 360,
@@ -174,7 +175,7 @@ every other target is the same.
      - setup +8.277 ns, hold +39.6 ps
      - setup +8.497 ns, hold +25.7 ps
      - setup +8.485 ns (sign-off), hold +29.2 ps at SS (own script)
-     - setup +8.491 ns (sign-off), hold +24.1 ps at SS (own script)
+     - setup +8.485 ns (sign-off), hold +29.2 ps at SS (own script)
      - sign-off
    * - Port registers from the mean clock arrival
      - 30 ps
@@ -185,7 +186,7 @@ every other target is the same.
      - 6.7 ps
      - 32.3 ps, a miss (over 30 ps, within sign-off's 44.4 ps)
      - 11.2 ps (own script 11.8 ps)
-     - 21.7 ps (own script 20.9 ps)
+     - 11.2 ps (own script 11.8 ps)
      - sign-off, own script from 1.7
    * - Throughput at full load
      - 2 symbols per cycle
@@ -209,7 +210,7 @@ every other target is the same.
      - 154.548 x 103.140 um (15,940.1 um², goal at most 17,261), 53.68%
      - nleq_lp's, 54.03%
      - 154.548 x 103.140 um, 53.94%
-     - 154.548 x 103.140 um, 53.79%
+     - 154.548 x 103.140 um, 53.96%
      - sign-off, own script
    * - Routing layers
      - signals M1 to M7, power on M8 and M9
@@ -232,7 +233,7 @@ every other target is the same.
      - 1.15% and 1.01% (estimate)
      - 1.15% and 1.01% (estimate)
      - 1.15% and 1.01% (estimate)
-     - 1.16% and 1.02% (estimate)
+     - 1.15% and 1.01% (estimate)
      - sign-off
    * - SLVT share of cells
      - 28%
@@ -265,7 +266,7 @@ every other target is the same.
      - 98.0%
      - 96.4%
      - 96.4%
-     - 98.0%
+     - 96.4%
      - own script
    * - Idle power, standard cells
      - 15% of full load
@@ -276,7 +277,7 @@ every other target is the same.
      - 4.0% (0.92 of 23.13 mW)
      - 4.6% (1.08 of 23.20 mW)
      - 4.8%
-     - 3.5% (0.79 of 22.75 mW)
+     - 4.8% (1.11 of 23.21 mW)
      - own script
    * - Quarter-load power, standard cells
      - 40% of full load
@@ -287,7 +288,7 @@ every other target is the same.
      - 29.1% (6.72 of 23.13 mW)
      - 29.5% (6.84 of 23.20 mW)
      - 29.6%
-     - 28.7% (6.53 of 22.75 mW)
+     - 29.6% (6.87 of 23.21 mW)
      - own script
    * - Idle power of the block, SRAMs included, from a known state
      - 15% of full load
@@ -298,7 +299,7 @@ every other target is the same.
      - 4.4% (1.58 of 35.89 mW, estimate)
      - 4.8% (1.74 of 35.96 mW, estimate)
      - 4.9% (estimate)
-     - 4.1% (1.45 of 35.51 mW, estimate)
+     - 4.9% (1.77 of 35.97 mW, estimate)
      - own script
    * - Quarter-load power of the block, SRAMs included
      - 40% of full load
@@ -309,7 +310,7 @@ every other target is the same.
      - 29.0% (10.42 of 35.89 mW, estimate)
      - 29.3% (10.55 of 35.96 mW, estimate)
      - 29.4% (estimate)
-     - 28.8% (10.23 of 35.51 mW, estimate)
+     - 29.4% (10.57 of 35.97 mW, estimate)
      - own script
    * - SRAM power at idle
      - below 1 mW
@@ -342,7 +343,7 @@ every other target is the same.
      - 8 chains of 605 to 606 flops shift
      - 8 chains of 615 to 616 flops shift
      - 8 chains of 615 to 616 flops
-     - 8 chains of 605 to 606 flops
+     - 8 chains of 615 to 616 flops
      - sign-off, own script
    * - DRC, LVS, routing
      - no error beyond a stock block's
@@ -368,7 +369,7 @@ every other target is the same.
      -
      - 0, 0, 0, 0 cells; M2 to M5 and V2 to V5 changed, M1, V1 and V7 to M9 held (sign-off and own comparison)
      - 0, 0, 0, 0 cells; M2 to M5 and V2 to V5 changed, M1, V1 and V7 to M9 held (sign-off and own comparison)
-     - none: laid out afresh (run 059)
+     - 0, 0, 0, 0 cells; M2 to M5 and V2 to V5 changed, M1, V1 and V7 to M9 held (sign-off and own comparison)
      - sign-off, own script
    * - Standard-cell power at full load (1.5)
      - at most 93% of 1.1's (aim 90%), both in one run
@@ -379,7 +380,7 @@ every other target is the same.
      - 82.3% (23.133 of 28.111 mW)
      - 82.5% (23.195 of 28.111 mW)
      - 82.6% (23.211 of 28.111 mW, run 053)
-     - 80.9% (22.750 of 28.111 mW, 1.1's from run 058)
+     - 82.6% (23.207 of 28.111 mW, 1.1's from run 061)
      - own script
 
 How the figures were measured
@@ -427,40 +428,48 @@ decisions are the same. At the default radii the two round alike.
 - nleq_c128 is laid out again with the mend: setup +38.0 ps, hold +9.0 ps,
   port registers 19.4 ps at SS by sign-off; its abstract equals release 1.4's
   (run 057). Its views are in ``views/1.8/nleq_c128``.
-- nleq_lp_spare is laid out again with the mend: setup +43.3 ps, hold
-  +8.0 ps, port registers 5.9 ps at SS (own check), 80.8% of release 1.1's
-  standard-cell power (run 058). A pin whose landing places its neighbours
-  had taken is now landed again first.
-- nleq_lp_metal is laid out afresh from its RTL with nleq_lp's recipe,
-  outline and pins, since the clip flags did not route in metal on the new
-  nleq_lp_spare (run 059). Its views are in ``views/1.8/nleq_lp_metal``.
+- nleq_lp_spare keeps release 1.7's layout up to its landed spares (the
+  landed database equals release 1.7's), and a mend stage then swaps each
+  slicer's S3 stage (ring radius, cosine table, point multipliers and
+  trees) for that of the mended RTL's synthesis, placing and wiring only
+  that logic (``scripts/slicer_swap.py``, run 061). Its tree, taps and
+  spares are release 1.7's: every tap keeps release 1.7's slack (``make
+  lp-spare-tap-keep``), setup +38.4 ps, hold +6.1 ps, port registers
+  11.8 ps at SS (own check), 82.5% of release 1.1's standard-cell power.
+- nleq_lp_metal is again the clip flags in metal alone on nleq_lp_spare,
+  signed off with release 1.7's frozen table and no cell added, removed,
+  moved or resized (run 062). Its views are in ``views/1.8/nleq_lp_metal``.
+- A landing whose place its neighbours took is landed again first.
 - The ECO stage and nleq_lp's recovery take the worst hold over SS and FF
   for their pass-through, their hold repair and their report.
 - The interface states that ``m_axis_tdata`` may change after the first two
   edges of a reset while ``m_axis_tvalid`` is low.
 
-Release 1.8 is commit ``82f9229``, released in run 060
-(``runs/060-release-1.8.rst``): from a clean clone, every part gave SIGNOFF
-PASS but nleq_metal, open on its frozen layer/M1 tool row as before;
-nleq_lp_metal's ``--release`` run and the lock passed, every own measurement
-was met, and the final DEFs of the six parts built here before equal the
-working builds'.
+Release 1.8 is commit ``634c10d``, released in run 063
+(``runs/063-release-1.8-mended-parts.rst``).
+
+.. figure:: images/nleq_lp_spare_1.8_layout.png
+   :width: 480px
+   :alt: Routed layout of release 1.8's nleq_lp_spare with its spare groups marked
+
+   Release 1.8's nleq_lp_spare, routed, with its spare groups marked, drawn
+   by ``make lp-spare-layout-image`` from the final GDS of run 061
+   (generated file).
 
 .. figure:: images/nleq_lp_metal_1.8_layout.png
    :width: 480px
    :alt: Routed layout of release 1.8's nleq_lp_metal
 
    Release 1.8's nleq_lp_metal, routed, drawn by ``make
-   lp-metal-layout-image`` from the final DEF of run 059 (generated file).
+   lp-metal-layout-image`` from the final DEF of run 062 (generated file).
 
 Not done or still open in release 1.8:
 
-- N2: five taps lose 13.7 to 134.3 ps against release 1.6's nleq_lp_spare,
-  and the strict search finds no net for ``kill15_i-``; ``make
-  lp-spare-tap-compare`` fails and runs outside ``make signoff`` (run 058).
-- The carries into bit 15 keep 56.4 and 81.6 ps, less than the next
-  change's reserve of 101.7 ps (run 058).
-- nleq_lp_metal is no longer a change in metal alone on nleq_lp_spare.
+- N2: against release 1.6's part, the carries into bit 15 lose 6.4 and
+  2.2 ps and five other taps 20.3 to 71.0 ps, as in release 1.7; ``make lp-spare-tap-compare`` fails on its 10 ps bar and runs
+  outside ``make signoff`` (run 061).
+- Six tapped nets keep less than the next change's reserve of 101.7 ps, the
+  lowest the I-lane carry into bit 15 at 66.9 ps (run 061).
 - The ECO stage's hold repair on a miss at SS alone was not seen to act,
   since no part built has one.
 

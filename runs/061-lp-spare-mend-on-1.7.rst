@@ -52,7 +52,7 @@ multipliers, and every changed select has a table that another net of the
 angle cone already carries. A script moved 213 pins onto those nets, split
 58 cells that the I and Q lanes share, gave the moved pins 15 copies of
 their drivers, and routed with no violation and no setup loss on the flow's
-timer. eqcheck found the netlist not equal to the mended RTL, and a
+timer. The equivalence checker found the netlist not equal to the mended RTL, and a
 simulation of the point registers against the mended synthesis showed
 wrong levels at theta 2 (lane I) and 10 (lane Q). A search that classed each
 consumer, then each consumer pin, as serving the low or the high digits by

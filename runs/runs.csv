@@ -59,6 +59,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 058,2026-12-23,ba99f25,signoff,43.3,0.0,8.0,,0,54.11,44009,nleq_lp_spare laid out again with the mend: first run stopped before detailed route (group 11 pin spare_11_oai22_0/B2 found no landing); landing retry with missing pins first; SIGNOFF PASS after --record (wire length 228870 vs 245483); port registers 5.9 ps own; 80.8% of 1.1 power; reserve 101.7 ps with 3 tapped nets below; tap-compare fails (N2)
 059,2026-12-23,12ad748,signoff,45.9,0.0,5.7,,0,53.79,43576,nleq_lp_metal: metal change on the new nleq_lp_spare did not route in five tries (cut net with only a V1 cut; group 6 NAND2 inputs boxed in; I-lane carry pin boxed in; cap 3 the same); laid out afresh with nleq_lp's recipe: SIGNOFF PASS 30 checks; port registers 21.7 ps sign-off (own 20.9); 80.9% of 1.1 power; all own checks met
 060,2026-12-23,82f9229,release,45.9,0.0,5.7,,0,53.79,43576,release 1.8: make signoff from a clean clone beside the lock (150 min) gives SIGNOFF PASS for nleq nleq-eco nleq_fast nleq_spare nleq_c128 nleq_lp nleq_lp_spare and nleq_lp_metal and SIGNOFF OPEN for nleq_metal (frozen layer/M1 tool row; same 28 VIA12 changes with 1.6d); own measurements all met; --release of nleq_lp_metal passes with nothing open; LOCK PASS; final DEFs of nleq nleq-eco nleq_c128 nleq_lp nleq_lp_spare nleq_lp_metal equal the working builds; views/1.8 equal; CI 25 passed in 15 min
-061,2026-12-23,b27a087,signoff,38.4,0.0,6.1,,0,53.96,43677,nleq_lp_spare: release 1.7's layout rebuilt (clone of 6066092: final DEF MD5 f8a430a5...; landed DEF equal in both builds) and the slicer's mend made as a swap of both slicers' S3 stage on the landed layout (756+768 gates out; 775+774 in; 209 cells added 86 removed 71 moved; 0 router violations); a first try that rewired Booth selects failed eqcheck and was not kept; SIGNOFF PASS 29 checks with --record; setup and hold equal release 1.7's part under sign-off 1.6d; every tap at release 1.7's slack (lp-spare-tap-keep passes; fails on 82f9229's part); N2 as in 1.7; six tapped nets below the 101.7 ps reserve (lowest 66.9 ps)
+061,2026-12-23,b27a087,signoff,38.4,0.0,6.1,,0,53.96,43677,nleq_lp_spare: release 1.7's layout rebuilt (clone of 6066092: final DEF MD5 f8a430a5...; landed DEF equal in both builds) and the slicer's mend made as a swap of both slicers' S3 stage on the landed layout (756+768 gates out; 775+774 in; 209 cells added 86 removed 71 moved; 0 router violations); a first try that rewired Booth selects failed the equivalence check and was not kept; SIGNOFF PASS 29 checks with --record; setup and hold equal release 1.7's part under sign-off 1.6d; every tap at release 1.7's slack (lp-spare-tap-keep passes; fails on 82f9229's part); N2 as in 1.7; six tapped nets below the 101.7 ps reserve (lowest 66.9 ps)
 062,2026-12-23,10849c4,signoff,38.0,0.0,5.7,,0,53.96,43677,nleq_lp_metal: clip flags in metal again on the mended nleq_lp_spare with release 1.7's frozen table and four cell goals at 0 (the same table fails on 82f9229's parts: base_layers clock_tree layer/M1 layer/V1 and 2415/2848/41121/31828 cells); change routed as at 6066092 (3 tries); first sign-off failed only on rebuilt views; views/1.8/nleq_lp_metal updated; SIGNOFF PASS 30 checks with --record; tap slack after the change equals release 1.7's; M2-M5 V2-V5 changed and M1 V1 V7-M9 held
 063,2026-12-23,634c10d,release,38.0,0.0,5.7,,0,53.96,43677,release 1.8 with the mended parts: clean build from an empty folder (clone of 10849c4; its first sign-off failed only on the record check since runs/signoff.csv was not yet committed) then clone of 634c10d beside the lock on the same build: make lp-spare-signoff and make lp-metal-signoff exit 0 (SIGNOFF PASS 30 and 31 checks; own checks all met); --release of nleq_lp_metal passes with nothing open; LOCK PASS; final DEFs equal runs 061/062; views equal views/1.8/nleq_lp_metal; other seven parts unchanged since 82f9229 (run 060 stands); nleq_metal tool row tried again: same 28 VIA12 changes; CI 23 passed on 10849c4 and 08a9a88

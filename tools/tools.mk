@@ -18,3 +18,8 @@ EQUIV_SCRIPT ?= tools/equiv.sh
 
 # Four-state reset simulation of the RTL
 FOUR_STATE_SCRIPT ?= tools/four_state_reset.sh
+
+# One bench run of a design description's RTL, expecting a pass or a caught
+# fault, called as:
+# $(FAULT_BENCH_SCRIPT) --design DESIGN.json --test NAME --work FOLDER --expect pass|fail
+FAULT_BENCH_SCRIPT ?= tools/fault_bench.sh

@@ -39,7 +39,8 @@
       "+test=modulation",
       "+test=config",
       "+test=context",
-      "+test=reset"
+      "+test=reset",
+      "+test=step_words"
     ]
   },
   "spec": "doc/specification.rst",

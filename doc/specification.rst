@@ -610,6 +610,12 @@ S1). Nothing is forwarded into the early read of G3. The outcome of
 each meeting of requests is given in the interface description, section
 Requests that meet.
 
+Words of one kind may follow each other closely, so a word can still be on
+its way down the pipeline when the next one enters. The bench case
+test=step_words (``model/gen_step_cases.py``) sends step words one, two and
+three data beats apart while the block adapts, and its expected outputs
+hold each word's step for the beats between it and the next word.
+
 Clip flags (release 1.3)
 ------------------------
 

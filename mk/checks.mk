@@ -20,6 +20,41 @@ early: place
 ci-signoff:
 	signoff run signoff/nleq.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 8
 
+# One-line faults of the RTL that the bench must catch
+# Each tests/faults/*.patch puts one fault into a copy of rtl/ and names, on a
+# line 'test: NAME', the bench run that catches it. The run passes on the RTL
+# and fails with a mismatch at the ports on each fault.
+FAULT_DIR ?= build/faults
+FAULT_PATCHES := $(sort $(wildcard tests/faults/*.patch))
+.PHONY: faults
+faults:
+	@test -n "$(FAULT_PATCHES)" || { echo "FAIL: no fault in tests/faults"; exit 1; }
+	@rm -rf $(FAULT_DIR)
+	@mkdir -p $(FAULT_DIR)
+	@status=0; \
+	for fault in $(FAULT_PATCHES); do \
+	  name=$$(basename $$fault .patch); \
+	  tests=$$(sed -n 's/^test: //p' $$fault); \
+	  if [ -z "$$tests" ]; then echo "FAIL: $$fault names no bench run"; status=1; continue; fi; \
+	  mkdir -p $(FAULT_DIR)/$$name; \
+	  cp -r rtl $(FAULT_DIR)/$$name/; \
+	  if ! patch -d $(FAULT_DIR)/$$name -p1 --forward --no-backup-if-mismatch < $$fault; then \
+	    echo "FAIL: $$fault does not apply"; status=1; continue; \
+	  fi; \
+	  $(PYTHON) scripts/eco_design.py design.json --rtl $(FAULT_DIR)/$$name/rtl --out $(FAULT_DIR)/$$name/design.json \
+	    || { status=1; continue; }; \
+	  for test in $$tests; do \
+	    if [ ! -f $(FAULT_DIR)/clean/$$test.passed ]; then \
+	      $(FAULT_BENCH_SCRIPT) --design design.json --test $$test --work $(FAULT_DIR)/clean --expect pass \
+	        && touch $(FAULT_DIR)/clean/$$test.passed || status=1; \
+	    fi; \
+	    $(FAULT_BENCH_SCRIPT) --design $(FAULT_DIR)/$$name/design.json --test $$test --work $(FAULT_DIR)/$$name \
+	      --expect fail || status=1; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "faults: each of $(words $(FAULT_PATCHES)) caught"; else echo "faults: FAILED"; fi; \
+	exit $$status
+
 # Simulate the RTL in four states: no control output unknown after reset
 four-state:
 	$(FOUR_STATE_SCRIPT)
@@ -40,7 +75,7 @@ model-test:
 # check of its coefficient copies' clocking. nleq_lp_spare runs through
 # placement with its checks, and its metal-only change, nleq_lp_metal, runs
 # its testbench.
-CI_STEPS := ci-signoff ci-eco model-test four-state place check-floorplan equiv early \
+CI_STEPS := ci-signoff faults ci-eco model-test four-state place check-floorplan equiv early \
   fast-check-floorplan fast-early ci-metal spare-check-floorplan spare-early \
   ci-c128 c128-check-floorplan c128-early ci-lp lp-copy-gate lp-check-floorplan lp-early \
   lp-spare-check-floorplan lp-spare-early ci-lp-metal

@@ -66,6 +66,7 @@ do-lp-spare-rtl:
 	done
 	mkdir -p $(LP_SPARE_MEND)/tests/cases
 	$(PYTHON) $(LP_SPARE_MEND)/model/gen_cases.py --output $(LP_SPARE_MEND)/tests/cases
+	$(PYTHON) $(LP_SPARE_MEND)/model/gen_step_cases.py --output $(LP_SPARE_MEND)/tests/cases
 	$(PYTHON) scripts/eco_design.py design.json --rtl $(LP_SPARE_RTL) --out $(LP_SPARE_PART) \
 	  --flow-config flow/lp_spare/config.mk --bench-root $(LP_SPARE_MEND) --cases $(LP_SPARE_MEND)/tests/cases
 

@@ -62,3 +62,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,utilization_pct,cel
 061,2026-12-23,b27a087,signoff,38.4,0.0,6.1,,0,53.96,43677,nleq_lp_spare: release 1.7's layout rebuilt (clone of 6066092: final DEF MD5 f8a430a5...; landed DEF equal in both builds) and the slicer's mend made as a swap of both slicers' S3 stage on the landed layout (756+768 gates out; 775+774 in; 209 cells added 86 removed 71 moved; 0 router violations); a first try that rewired Booth selects failed the equivalence check and was not kept; SIGNOFF PASS 29 checks with --record; setup and hold equal release 1.7's part under sign-off 1.6d; every tap at release 1.7's slack (lp-spare-tap-keep passes; fails on 82f9229's part); N2 as in 1.7; six tapped nets below the 101.7 ps reserve (lowest 66.9 ps)
 062,2026-12-23,10849c4,signoff,38.0,0.0,5.7,,0,53.96,43677,nleq_lp_metal: clip flags in metal again on the mended nleq_lp_spare with release 1.7's frozen table and four cell goals at 0 (the same table fails on 82f9229's parts: base_layers clock_tree layer/M1 layer/V1 and 2415/2848/41121/31828 cells); change routed as at 6066092 (3 tries); first sign-off failed only on rebuilt views; views/1.8/nleq_lp_metal updated; SIGNOFF PASS 30 checks with --record; tap slack after the change equals release 1.7's; M2-M5 V2-V5 changed and M1 V1 V7-M9 held
 063,2026-12-23,634c10d,release,38.0,0.0,5.7,,0,53.96,43677,release 1.8 with the mended parts: clean build from an empty folder (clone of 10849c4; its first sign-off failed only on the record check since runs/signoff.csv was not yet committed) then clone of 634c10d beside the lock on the same build: make lp-spare-signoff and make lp-metal-signoff exit 0 (SIGNOFF PASS 30 and 31 checks; own checks all met); --release of nleq_lp_metal passes with nothing open; LOCK PASS; final DEFs equal runs 061/062; views equal views/1.8/nleq_lp_metal; other seven parts unchanged since 82f9229 (run 060 stands); nleq_metal tool row tried again: same 28 VIA12 changes; CI 23 passed on 10849c4 and 08a9a88
+064,2026-12-24,b58aeaa,check,,,,,,,,fault at rtl/nleq_config_pipe.v:384 (step carry stages load from S2): passes all nine locked cases (no two step words under four cycles apart); new case test=step_words (model/gen_step_cases.py: pairs 1-3 beats apart; model check 70/48/43 words differ) catches it at cycle 63 in the simulator and in a Verilator build; make faults fails with test=config and passes with test=step_words; CI 24 passed; make signoff on an empty build: SIGNOFF PASS for all parts but nleq_metal (tool row); gatesim 20/20 with the case; mutants 30/30 and 20/20; DEFs equal runs 045 and 063

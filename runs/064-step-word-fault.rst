@@ -143,3 +143,17 @@ was empty, built every part from its sources and exited 0 (3 h 10 min):
   nleq_c128's final DEF (``150bbf84...``) has no recorded MD5 to compare
   with; sign-off's rebuilt check found its views equal to
   ``views/1.8/nleq_c128``.
+
+An excerpt of nleq's sign-off in that run (the function checks and the
+verdict)::
+
+   signoff 1.6d: nleq (block, asap7)
+   PASS  design       14 of 14 items passed, 51 s
+   PASS  bench        13 of 13 items passed, 102 s
+   PASS  coverage     3 of 3 items passed, 255 s
+   PASS  gatesim      20 of 20 items passed, 391 s
+   PASS  mutants      2 of 2 items passed, 473 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS nleq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The layouts equal the released ones, so the committed layout pictures stand.
